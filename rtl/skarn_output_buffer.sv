@@ -23,7 +23,8 @@ module skarn_output_buffer (
   logic          push;
   logic          head_from_skid;
   logic          head_from_result;
-  logic          head_load;
+  logic          head_may_load;
+  logic          first_may_load;
   logic          first_from_second;
   logic          first_from_result;
   logic          second_from_result;
@@ -45,7 +46,8 @@ module skarn_output_buffer (
   // push lands in the first free entry after the pop
   assign head_from_skid = pop & skid_valid_q[0];
   assign head_from_result = push & (~head_full | (pop & ~skid_valid_q[0]));
-  assign head_load = head_from_skid | head_from_result | reduce_q;
+  assign head_may_load = skid_valid_q[0] | push | reduce_q;
+  assign first_may_load = skid_valid_q[1] | push;
   assign first_from_second = pop & skid_valid_q[1];
   assign first_from_result = push & ((head_full & ~skid_valid_q[0] & ~pop) | (pop & skid_valid_q[0] & ~skid_valid_q[1]));
   assign second_from_result = push & ((skid_valid_q[0] & ~skid_valid_q[1] & ~pop) | (pop & skid_valid_q[1]));
@@ -94,9 +96,12 @@ module skarn_output_buffer (
   end
 
   // head
+  // The gates open on any entry that may move, whatever out_ready says, and
+  // the data muxes hold an entry that does not. out_ready arrives late, and
+  // it would leave no margin at an enable, whose gate is clocked early.
   skarn_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load | ~rst_n),
+    .enable      (head_may_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -106,7 +111,7 @@ module skarn_output_buffer (
       out_data_q <= {896'd0, lane_sum};
     end else if (head_from_skid) begin
       out_data_q <= skid_first_q;
-    end else begin
+    end else if (head_from_result) begin
       out_data_q <= incoming;
     end
   end
@@ -116,24 +121,30 @@ module skarn_output_buffer (
   // skid
   skarn_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (first_from_second | first_from_result | ~rst_n),
+    .enable      (first_may_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
   );
 
   always_ff @(posedge first_clk) begin
-    skid_first_q <= first_from_second ? skid_second_q : incoming;
+    if (first_from_second) begin
+      skid_first_q <= skid_second_q;
+    end else if (first_from_result) begin
+      skid_first_q <= incoming;
+    end
   end
 
   skarn_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (second_from_result | ~rst_n),
+    .enable      (push | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
 
   always_ff @(posedge second_clk) begin
-    skid_second_q <= incoming;
+    if (second_from_result) begin
+      skid_second_q <= incoming;
+    end
   end
 
 endmodule
