@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in
 it, and who worked concrete cases through it. Rows R14 to R18 were found
-later, while the interface and the specification were written.
+later, while the interface and the specification were written, and R19
+after the top's first global route.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +175,18 @@ later, while the interface and the specification were written.
        from ring_out back to the host. Hops above 8 pass through and
        address nothing in the unit.
      - smoke
+   * - R19
+     - Top global routing at 6 um spine corridors overflowed by 9,878
+       (top_grt_4), mostly on M6 over SRAMs 4 to 7. East of SRAM 8 each
+       corridor carries the results of three tiles, the factor, sum and
+       weight buses, about 660 nets. The SRAMs block M1 to M4 and the
+       tiles M1 to M6, so across the band a corridor offered about 270
+       horizontal tracks (M2, M4 and M6 after the routing adjustments)
+       and M6 over the SRAMs about 1,130, against some 1,320 nets of
+       both rows and the local wiring.
+     - serious
+     - Corridors of 18 um, so the band is 120 um tall and the die about
+       271 um. Each corridor then offers about 800 tracks, and the
+       crossing demand is under half the horizontal capacity. The tile
+       rows, channels and pin edges are unchanged.
+     - top global route, runs/top_run8.rst

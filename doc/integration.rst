@@ -10,7 +10,7 @@ functions and protocols are specified in doc/interface.rst.
 Outline
 -------
 
-The outline is 420.336 x 248.400 um with its origin at the lower left
+The outline is 420.336 x 271.080 um with its origin at the lower left
 corner. It follows from the tile and SRAM outlines (flow/top/geometry.tcl)
 and changes if the tile outline changes. The block routes signals on M2
 to M7 and its supply mesh on M8 and M9, so cluster routing must go

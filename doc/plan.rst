@@ -682,7 +682,7 @@ Top layout
      - 376 x 72.9
      - tiles 0 to 3, west to east, R0, 8 um channels
    * - central band
-     - 376 x 96
+     - 376 x 120
      - ten SRAMs, lookup, sum register, bus buffers, band registers,
        control
    * - upper tile row
@@ -690,15 +690,22 @@ Top layout
      - tiles 4 to 7, west to east, mirrored (MX) with the spine edge
        facing the band
    * - west column
-     - 22 x 248
+     - 22 x 271
      - witness input, ring node, clocks, resets, scan
    * - east column
-     - 22 x 248
+     - 22 x 271
      - output register and skid buffer
 
-The die is 420.34 x 248.40 um. Four 88 um tiles and three 8 um channels
+The die is 420.34 x 271.08 um. Four 88 um tiles and three 8 um channels
 give the 376 um rows, and the channels stay within the 10 um limit. The
-band is the SRAM height (84 um) plus 6 um above and below for the spine.
+band is the SRAM height (84 um) plus an 18 um spine corridor above and
+below. East of SRAM 8 each corridor carries the results of three tiles
+and the factor, sum and weight buses, about 660 nets, and the SRAMs
+leave only M6 as a horizontal layer over their own height. An 18 um
+corridor gives about 800 horizontal tracks on M2, M4 and M6 after the
+routing adjustments, so the nets crossing the band use under half of
+its horizontal capacity. Corridors of 6 um overflowed (design review
+R19).
 The SRAMs (16.72 x 84 um) stand in five facing pairs, the west one of
 each pair mirrored (MY), so that both pin edges face an 18 um channel.
 From west to east the pairs are SRAMs 0 and 1, 2 and 3, 8 and 9 at the

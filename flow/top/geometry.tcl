@@ -31,7 +31,7 @@ lassign [master_size fakeram_256x128] sram_width sram_height
 set column_width 22.0
 set tile_channel 8.0
 set die_margin 3.24
-set spine_corridor 6.0
+set spine_corridor 18.0
 set sram_channel 18.0
 set pair_gap 6.0
 set band_height [snap [expr {$sram_height + 2 * $spine_corridor}] $row_height]
