@@ -26,6 +26,8 @@ source $::env(FLOW_SDC)
 # buffer, lies 40 ps before the mean register arrival, with 0.5 ps counted
 # against each micron of distance. Early enough for the SRAM's 50 ps hold on
 # its inputs, and late enough for the hold of its read pins (218 ps to data).
+# The builder splits the tree into a macro part and a register part behind
+# its delay buffers (*_regs), and both are candidates.
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 estimate_parasitics -placement
@@ -38,7 +40,8 @@ foreach entry $::sram_clock_pins {
   set best ""
   set best_cost 0
   foreach net [$block getNets] {
-    if {![string match "clknet_*_$root_name" [$net getName]]} {
+    set net_name [$net getName]
+    if {![string match "clknet_*_$root_name" $net_name] && ![string match "clknet_*_${root_name}_regs" $net_name]} {
       continue
     }
     foreach iterm [$net getITerms] {
