@@ -42,3 +42,82 @@ top-slices: top-route
 top-image: top-place
 	ODB=$(TOP_RESULTS)/3_place.odb PNG=$(CURDIR)/runs/skarn_mle_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(CURDIR)/flow/top/image.tcl
+
+# checks across both levels and the hand-off views, on the final databases
+TOP_FINAL ?= $(TOP_RESULTS)
+TILE_FINAL ?= $(tile_results)
+FLAT_TIMING_OUT ?= $(CURDIR)/build/flat_timing
+FLAT_TIMING_CORES ?= 2
+TILE_REPORT ?= $(CURDIR)/build/signoff/skarn_tile/report.json
+TOP_REPORT ?= $(CURDIR)/build/signoff/skarn_mle/report.json
+HANDOFF ?= $(CURDIR)/build/handoff
+TOP_VIEW_STAGE ?= 6_final
+
+top_print = $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
+handoff_work = $(HANDOFF)/work
+handoff_results = $(handoff_work)/results/asap7/skarn_mle/base
+top_view_flow = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(handoff_work) NUM_CORES=$(TOP_CORES) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+.PHONY: flat-timing top-scan ir-sum top-views handoff
+
+# One session a mode and corner, since a session with both corners loaded
+# mixes their clock latencies. The tiles are read as netlists, so their
+# Liberty views stay out of the library list.
+flat-timing:
+	mkdir -p $(FLAT_TIMING_OUT)
+	sram_lib=$$($(top_print) print-SRAM_LIB | sed -n 's/^SRAM_LIB: //p'); \
+	status=0; \
+	for corner in slow fast; do \
+	  list=$$([ $$corner = slow ] && echo WC_NLDM_LIB_FILES || echo BC_NLDM_LIB_FILES); \
+	  libs="$$($(top_print) print-$$list | sed -n "s/^$$list: //p") $$sram_lib"; \
+	  for mode in func shift; do \
+	    log=$(FLAT_TIMING_OUT)/$${mode}_$$corner.log; \
+	    TOP_NETLIST=$(TOP_FINAL)/6_final.v TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+	    TILE_NETLIST=$(TILE_FINAL)/6_final.v TILE_SPEF=$(TILE_FINAL)/6_final.spef \
+	    SDC=$(CURDIR)/constraints/skarn_mle/$$mode.sdc MODE=$$mode CORNER=$$corner LIBS="$$libs" OUT=$(FLAT_TIMING_OUT) \
+	      sta -threads $(FLAT_TIMING_CORES) -no_splash -exit $(CURDIR)/scripts/flat_timing.tcl > $$log 2>&1; \
+	    grep -E '^(setup|hold|FLAT TIMING)' $$log; \
+	    grep -q '^FLAT TIMING PASS' $$log || { status=1; echo "FLAT TIMING FAIL: $$mode $$corner (see $$log)"; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# scan shift through every chain of the top and of the tiles inside it
+top-scan:
+	SCAN_WORK=$(CURDIR)/build/scan_shift/top scripts/scan_shift.sh top $(TOP_FINAL)/6_final.v $(TOP_FINAL)/scan_chains.txt \
+	  $(TILE_FINAL)/6_final.v $(TILE_FINAL)/scan_chains.txt
+
+# static drop of both levels, from their full sign-off runs
+ir-sum:
+	python3 scripts/ir_sum.py $(TILE_REPORT) $(TOP_REPORT)
+
+# Abstract and timing views of the full unit, one session a corner. The
+# flow's SDC is given without set_driving_cell, because write_timing_model
+# would count the clock port's driving cell into every arc.
+top-views:
+	test -f $(TOP_FINAL)/$(TOP_VIEW_STAGE).odb
+	rm -rf $(handoff_work)
+	mkdir -p $(handoff_results)
+	ln -s $(abspath $(TOP_FINAL)/$(TOP_VIEW_STAGE).odb) $(handoff_results)/
+	if [ $(TOP_VIEW_STAGE) = 6_final ]; then ln -s $(abspath $(TOP_FINAL)/6_final.spef) $(handoff_results)/; fi
+	grep -v '^set_driving_cell' $(TOP_FINAL)/$(TOP_VIEW_STAGE).sdc > $(handoff_results)/$(TOP_VIEW_STAGE).sdc
+	for corner in slow typical fast; do \
+	  $(top_view_flow) do-generate_abstract ABSTRACT_SOURCE=$(TOP_VIEW_STAGE) CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $$(TILE_VIEWS)/skarn_tile_typical.lib' || exit 1; \
+	  sed '1,20s/^library *( *skarn_mle *)/library (skarn_mle_'$$corner')/' $(handoff_results)/skarn_mle_$$corner.lib \
+	    > $(HANDOFF)/skarn_mle_$$corner.lib || exit 1; \
+	  grep -q "^library (skarn_mle_$$corner)" $(HANDOFF)/skarn_mle_$$corner.lib || exit 1; \
+	done
+	cp $(handoff_results)/skarn_mle.lef $(HANDOFF)/
+
+# the full unit for chip integration: GDS with the tiles merged, views,
+# netlists and parasitics of both levels, and the constraints by mode
+handoff: top-views
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/skarn_mle.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/skarn_mle.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/skarn_mle.spef
+	cp $(TILE_FINAL)/6_final.v $(HANDOFF)/skarn_tile.v
+	cp $(TILE_FINAL)/6_final.spef $(HANDOFF)/skarn_tile.spef
+	cp constraints/skarn_mle/func.sdc $(HANDOFF)/skarn_mle_func.sdc
+	cp constraints/skarn_mle/shift.sdc $(HANDOFF)/skarn_mle_shift.sdc

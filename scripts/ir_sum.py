@@ -5,6 +5,7 @@ import sys
 from pathlib import Path
 
 LIMIT_PCT = 3.0
+RAILS = {"VDD", "VSS"}
 ROOT = Path(__file__).resolve().parent.parent
 DEFAULTS = (ROOT / "build/signoff/skarn_tile/report.json", ROOT / "build/signoff/skarn_mle/report.json")
 
@@ -60,6 +61,9 @@ def main(arguments):
         return 1
     if tile.keys() != top.keys():
         print(f"IR SUM FAIL: the tile's rails {sorted(tile)} differ from the top's {sorted(top)}")
+        return 1
+    if tile.keys() != RAILS:
+        print(f"IR SUM FAIL: the reports give the rails {sorted(tile)}, not {sorted(RAILS)}")
         return 1
 
     print(f"{'rail':8} {'tile %':>8} {'top %':>8} {'sum %':>8}")

@@ -1,0 +1,287 @@
+Flat timing across the tile and the top
+=======================================
+
+The tiles are signed off alone against their port budgets, and the top
+against the tile's Liberty view, so neither level sees a path that
+crosses a tile pin whole. ``scripts/flat_timing.tcl`` times the full unit
+flat in OpenSTA. It reads the top netlist and the tile netlist, links
+``skarn_mle`` with all eight ``u_tile`` instances as netlists, reads the
+top SPEF and the tile SPEF on each instance (``read_spef -path``), and
+applies the top's SDC of one mode. Each session loads one corner and one
+mode, because a session with both corners loaded mixes their clock
+latencies. ``make flat-timing`` runs func and shift at SS and FF on the
+final databases and writes to build/flat_timing.
+
+A session fails, with a ``FLAT TIMING FAIL`` line and a nonzero exit, on
+a missing input file, a SPEF that cannot be read, more than ten drivers
+with loads but no parasitics or only part of them, a tile count other
+than eight, an unconstrained endpoint or a register without a clock,
+negative setup or hold slack anywhere, and a path from ``core_busy`` to
+``ring_out`` through one tile. Such a path would be untimed at the top,
+since the tile's views carry no arc between these pins. The session also reports the factor broadcast
+(paths through the tiles' ``factor_data`` pins), the result path (through
+``result_data`` and ``result_valid``), the worst hold between registers
+inside each tile, and the arrival at each group of tile pins after the
+mean clock arrival at that tile's registers.
+
+Two groups of endpoints are counted apart from the unconstrained ones.
+In func mode ``scan_in`` is false from its ports, so the head flop of
+each of the 39 chains has no timed path into SI. In shift mode the
+script moves the constant on ``scan_en`` from the port to the SE pins of
+the scan flops, because OpenSTA passes no clock edge through an ICG whose
+SE is held at 1 and would leave every register behind a clock gate
+untimed (5,250 endpoints in the tile alone). The clock gates' SE pins are
+then free, and their gating checks from ``scan_en`` (105 of them) have no
+input delay. An endpoint is counted apart only where its pin is traced
+back through buffers to ``scan_in`` or ``scan_en``.
+
+The port arrivals are reported, not failed. Each is measured at the cell
+that the tile pin drives or that drives it, and carries the derate of
+its whole clock path without the common-path credit that slack gets, so
+a late arrival reads high by about 5% of the clock latency (about 25 ps
+at SS). The slack of the paths through the pins decides.
+
+Inputs of this run
+------------------
+
+The final top database did not exist yet. The script was developed and
+run on the top's database after the clock tree (top_cts_5, placed on
+views of tile_run5), written out as a netlist, with parasitics estimated
+from placement (``estimate_parasitics -placement``), and on the routed
+and extracted tile_run7. The top's tree was therefore balanced to the
+insertion of tile_run5, not of the tile that it was timed with, and
+every figure below is an estimate. The flow writes one SPEF a level, so
+both corners use the same parasitics.
+
+The run is called flat_cts5 here. A session took 4.6 minutes with two
+threads and 4.7 minutes with one, for about 205,000 instances.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - func
+     - SS
+     - -14.5
+     - -17.9
+     - -32.6
+     - -636.1
+   * - shift
+     - SS
+     - +328.9
+     - 0
+     - -61.2
+     - -61.2
+   * - func
+     - FF
+     - +242.3
+     - 0
+     - -8.3
+     - -119.1
+   * - shift
+     - FF
+     - +516.2
+     - 0
+     - -25.1
+     - -54.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths (func)
+     - setup SS (ps)
+     - hold SS (ps)
+     - setup FF (ps)
+     - hold FF (ps)
+   * - factor broadcast, SRAM 8 to the operand registers
+     - +212.1
+     - +275.8
+     - +322.9
+     - +246.6
+   * - result path, tile result registers to the output buffer
+     - +283.6
+     - +33.6
+     - +516.7
+     - +23.0
+   * - between registers inside a tile, worst tile
+     -
+     - +21.6 (u_tile4)
+     -
+     - -3.3 (u_tile4)
+
+No tile has a path from ``core_busy`` to ``ring_out`` in either mode.
+
+The setup miss at SS is the advance register driving the bank 1 clock
+gate of tile 3 through ``cmd_advance``. The advance register in the east
+column is clocked 687 ps after the edge, and the gate in tile 3 at
+381 ps::
+
+   Startpoint: u_output.advance$_SDFF_PN1_
+   Endpoint: u_tile3/multiplier.bank1_gate.icg
+                         686.6  686.6   clock network delay (propagated)
+       4    6.1   40.8   92.1 1196.5 ^ u_tile3/input12/Y (BUFx2_ASAP7_75t_SL)
+                               1301.8   data arrival time
+                         381.1 1381.1   clock network delay (propagated)
+                         -77.7 1287.3   library setup time
+                                -14.5   slack (VIOLATED)
+
+The hold misses at SS lie on the top's input ports (``wit_data`` into
+the input register in func, ``scan_in[4]`` into the first flop of the
+top ring chain in shift). In flat timing ``at_mean_arrival`` in the
+SDC takes the mean over every register of the unit, the tiles' included,
+while the top alone takes it over the top's own registers, so the port
+references differ by the imbalance between the top's and the tiles'
+registers. On this database that imbalance reflects the old tile.
+
+Hold inside the tiles at FF is where flat timing reads worse than the
+tile alone. The tile_run7 database alone, with the same libraries and
+SPEF, gives these worst register-to-register holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, at FF
+     - tile alone (ps)
+     - flat, worst tile (ps)
+   * - core_clk (bank 2 to bank 1 scan path)
+     - +7.8
+     - +7.8
+   * - ring_clk (coefficient assembly to its toggle)
+     - +9.3
+     - -3.3
+
+The core_clk path is unchanged. The ring_clk path loses 15.5 ps (+12.2
+alone, -3.3 flat, for the path that is worst in the flat run). In the
+tile the ring clock splits at the ``ring_clk`` pin into two branches, and
+the top drives that pin from a BUFx16f with five loads over a long wire
+(52.3 fF). The wire to the two branches takes 140.6 ps on the launch
+side and 157.4 ps on the capture side, and because the branches part
+inside the tile, neither that difference nor the 5% derate on the wire
+is credited back (launch clock, then capture clock, from the FF report)::
+
+     5   52.3    9.1   11.8  107.4 ^ wire15123/Y (BUFx16f_ASAP7_75t_SL)
+     2    2.3   18.2  140.6  248.1 ^ u_tile4/clkbuf_0_ring_clk/Y (BUFx8_ASAP7_75t_L)
+     5   53.6    9.2   13.3  121.0 ^ wire15123/Y (BUFx16f_ASAP7_75t_SL)
+     1    3.8   19.2  157.4  278.4 ^ u_tile4/delaybuf_0_ring_clk/Y (BUFx8_ASAP7_75t_L)
+                         -13.6  360.1   clock reconvergence pessimism
+                                 -3.3   slack (VIOLATED)
+
+Alone, the same pin is driven by the SDC's BUFx4 and the two branches
+start 17.0 and 18.9 ps after it. The top's ring clock should therefore
+reach each tile pin from a buffer placed at the pin. The wire here is a
+placement estimate on top_cts_5, so the final top must be timed before
+the margin to keep in the tile is known.
+
+Tile port arrivals in func mode at SS, after the tile's mean register
+clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile pins
+     - late (ps)
+     - budget (ps)
+     - early (ps)
+   * - factor_data
+     - 648.0
+     - 820
+     - 250.1
+   * - sum_data
+     - 475.5
+     - 750
+     - 190.4
+   * - weight_data
+     - 569.8
+     - 750
+     - 192.4
+   * - cmd_*
+     - 601.1
+     - 550
+     - 114.2
+   * - core_busy
+     - 582.4
+     - 550
+     - 195.0
+   * - core_rst_n
+     - 489.1
+     - 550
+     - 247.1
+   * - ring_in
+     - 468.6
+     - 2,770
+     - 32.3
+   * - ring_rst_n
+     - 555.9
+     - 2,770
+     - 140.5
+   * - result_data, result_valid (output)
+     - 224.7
+     - 170
+     - 62.6
+   * - ring_out (output)
+     - 205.8
+     - 2,200
+     - 63.5
+
+``cmd_*`` and ``core_busy`` arrive after their 550 ps, which matches the
+late advance register above. The result outputs read 55 ps over the
+tile's 170 ps, although the result path has +283.6 ps of slack and the
+tile alone meets its output budget. About 25 ps of that is the derate
+of the longer clock path in the arrival measure, and the rest has not
+been traced.
+
+In shift mode the tile's ``scan_in`` pins read 3,563 ps against the
+tile's 3,000 ps, because the top's own ``scan_in`` ports already take
+3,000 ps outside. The two levels' shift budgets therefore do not add
+up, though the shift paths have at least 328.9 ps of setup slack at
+100 MHz.
+
+Failing inputs
+--------------
+
+Each of these was run once and failed as it should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - top SPEF missing (make flat-timing)
+     - ``FLAT TIMING FAIL: missing .../6_final.spef`` in all four sessions, make exits with an error
+   * - the top's SPEF given as the tile SPEF
+     - ``FLAT TIMING FAIL: drivers with loads have no parasitics or only part of them: 72420 unannotated drivers``
+   * - func SDC with ``set_disable_timing`` on tile 3's result clock gate
+     - ``miss: 128 register pins have no clock`` and ``miss: 420 unconstrained endpoints``, session fails
+   * - the estimate itself
+     - negative slack in every session, so ``make flat-timing`` fails
+
+Two other bad inputs were tried and were not caught, and stay as known
+weaknesses. A ``set_false_path -to`` on one operand register's D pin
+leaves the endpoint counted as constrained by OpenSTA, so a false path
+added to the SDC by mistake is not found here. Holding the ENA of a clock
+gate at 0 by case analysis was tried before the script looked for
+registers without a clock. It gave no unconstrained endpoint, and it was
+not run again.
+
+Not run
+-------
+
+The final top database, and therefore any figure that is not an
+estimate. The flat timing of the final unit is run with::
+
+   make flat-timing
+
+which reads ``6_final.v`` and ``6_final.spef`` under
+build/skarn_mle/results/asap7/skarn_mle/base and
+build/skarn_tile/results/asap7/skarn_tile/base. ``TOP_FINAL`` and
+``TILE_FINAL`` name other result folders, for example that of an ECO'd
+tile. The sign-off command's own extraction is per corner, and its
+parasitics are not read by this target yet.
