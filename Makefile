@@ -22,8 +22,12 @@ tower-mul:
 four-state:
 	scripts/four_state_reset.sh
 
+# both levels are run, so that the tile's result is shown when the top fails
 bench:
-	signoff run signoff/skarn_mle.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/checks/bench
+	status=0; \
+	signoff run signoff/skarn_mle.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/checks/bench || status=1; \
+	signoff run signoff/skarn_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/checks/tile_bench || status=1; \
+	exit $$status
 
 tile-early: tile-place
 	signoff run signoff/skarn_tile.toml -j $(SIGNOFF_CORES) --early $(tile_results)/3_place.odb --out build/checks/tile_early

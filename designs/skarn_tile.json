@@ -56,7 +56,17 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=smoke",
+      "+test=load",
+      "+test=expand",
+      "+test=evaluate",
+      "+test=workload",
+      "+test=backpressure +seed=3",
+      "+test=bubbles +seed=5",
+      "+test=busy_writes",
+      "+test=reset_core +seed=7",
+      "+test=reset_ring +seed=11",
+      "+test=reset_both +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -24,6 +24,24 @@ bench_job=$!
 check tile_place make tile-place
 wait $bench_job
 
+# coverage and mutant figures of both levels, from the sign-off reports
+for report in build/checks/bench/report.json build/checks/tile_bench/report.json; do
+  python3 - "$report" <<'EOF'
+import json
+import sys
+
+names = ["lines_percent", "branches_percent", "mutants_percent", "control_mutants_percent"]
+try:
+    with open(sys.argv[1]) as file:
+        report = json.load(file)
+    figures = report["figures"]
+    text = ", ".join(f"{name} {figures[name]:.1f}" if name in figures else f"{name} missing" for name in names)
+    print(f"== {report['name']}: {text}")
+except (OSError, ValueError, KeyError) as error:
+    print(f"== {sys.argv[1]}: no figures ({error})")
+EOF
+done
+
 check tile_early make tile-early
 check floorplan make floorplan-check
 check four_state make four-state

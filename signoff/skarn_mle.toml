@@ -37,3 +37,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched after placement"
+
+# coverage
+[[coverage.exclude]]
+module = "skarn_sequencer"
+text = ["default: phase_d = PHASE_FINISH;"]
+reason = "the ring node refuses a START of op 3, and CONFIG cannot change between an accepted START and the core taking it, so the sequencer never starts op 3"
+
+[[coverage.exclude]]
+module = "skarn_witness_buffer"
+text = ["head_data = skid_valid_q[0] ?", "end else if (pop) begin", "skid_first_q <= first_from_second ?"]
+reason = "a word waits in the skid entries only while advance is low, and advance stays high through a load or an evaluation because the output queue is empty then"

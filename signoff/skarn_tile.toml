@@ -14,6 +14,10 @@ sdc = ["constraints/skarn_tile/func.sdc"]
 name = "shift"
 sdc = ["constraints/skarn_tile/shift.sdc"]
 
+# the tile is tested where it stands, and the top's RTL around it reads the SRAMs
+[[macro]]
+name = "fakeram_256x128"
+
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
@@ -116,3 +120,9 @@ load_ff = 4
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# bench at the tile's own ports, for the command timing and the coefficient crossing
+[[extra_bench]]
+top = "skarn_tile_tb"
+files = ["tb/skarn_tile_tb.sv"]
+plusargs = ["+test=commands +seed=1", "+test=coefficient +seed=2"]

@@ -104,6 +104,7 @@ module skarn_mle_tb;
   int            witness_percent;
   int            words_needed;
   longint        first_word_cycle;
+  longint        last_word_cycle;
   expect_t       expect_mode;
   int            beats_remaining;
   int            beat_index;
@@ -114,6 +115,7 @@ module skarn_mle_tb;
   longint        first_beat_cycle;
   longint        last_beat_cycle;
   longint        valid_cycle;
+  realtime       valid_time;
   realtime       first_beat_time;
   realtime       last_beat_time;
   sink_t         sink_mode;
@@ -131,6 +133,10 @@ module skarn_mle_tb;
   bit           packet_open;
   ring_packet_t responses [$];
   ring_packet_t passed [$];
+  realtime      sampled_time;
+  realtime      header_time;
+  realtime      ring_pass_time;
+  realtime      start_taken_time;
 
   task automatic fail(input string message);
     errors++;
@@ -290,6 +296,7 @@ module skarn_mle_tb;
       flag_core(5, wit_ready && words_needed == 0, "wit_ready high while no witness word is needed");
       if (out_valid && valid_cycle < 0) begin
         valid_cycle = core_cycle;
+        valid_time = $realtime;
       end
     end
 
@@ -307,6 +314,7 @@ module skarn_mle_tb;
       if (first_word_cycle < 0) begin
         first_word_cycle = core_cycle;
       end
+      last_word_cycle = core_cycle;
     end
 
     // a core reset abandons the operation
@@ -384,6 +392,7 @@ module skarn_mle_tb;
           close_packet();
         end
         open_packet.header = ring_out;
+        header_time = $realtime;
         open_packet.length = 0;
         open_packet.payload = '0;
         packet_open = 1'b1;
@@ -405,6 +414,7 @@ module skarn_mle_tb;
     // idle flits carry random bits beside a low valid bit
     if (flit_driven) begin
       flits_sampled++;
+      sampled_time = $realtime;
     end
     if (ring_queue.size() > 0) begin
       ring_in <= ring_queue.pop_front();
@@ -638,9 +648,12 @@ module skarn_mle_tb;
     expect_no_packets(what);
   endtask
 
+  // the top node registers a flit that it passes at the edge where it would take it, so a
+  // passing packet gives the edge at which START completes there
   task automatic start_operation(input logic [31:0] configuration);
     write_register(ADDRESS_CONFIG, configuration);
     write_register(ADDRESS_START, $urandom);
+    start_taken_time = sampled_time + ring_pass_time - RING_PERIOD;
   endtask
 
   task automatic load_table(input int sram, input int first, input logic [127:0] entries [$]);
@@ -740,8 +753,9 @@ module skarn_mle_tb;
   // runs the case whose tables and coefficients are in place; extra words are offered
   // after an evaluation's column and must not be taken
   task automatic run_case(input int extra = 0);
-    int beats;
-    int words;
+    int  beats;
+    int  words;
+    real startup;
 
     if (verbose) begin
       $display("%0.3f ns: %s", $realtime, case_name);
@@ -752,6 +766,13 @@ module skarn_mle_tb;
       beats = 1 << (case_size() - 3);
       start_operation(case_memory[0][31:0]);
       wait_beats(case_name, 60 * beats + 4000);
+
+      // the first beat leaves 26 or 27 core cycles after START completes at the top node
+      startup = (valid_time - core_period - start_taken_time) / core_period;
+      if (valid_cycle < 0 || startup < 26.001 || startup > 27.001) begin
+        fail($sformatf("%s: the first beat left %0.3f core cycles after START completed at the top node",
+                       case_name, startup));
+      end
     end else begin
       words = 1 << (case_size() - 6);
       push_case_witness(extra);
@@ -765,6 +786,10 @@ module skarn_mle_tb;
         @(negedge core_clk);
       end
       wait_beats(case_name, 4000);
+      if (valid_cycle < 0 || valid_cycle - last_word_cycle - 1 > 64) begin
+        fail($sformatf("%s: out_valid rose %0d cycles after the last word was taken", case_name,
+                       valid_cycle - last_word_cycle - 1));
+      end
       if (witness_queue.size() != extra) begin
         fail($sformatf("%s: %0d words beyond the column were taken", case_name, extra - witness_queue.size()));
       end
@@ -837,6 +862,19 @@ module skarn_mle_tb;
       fail($sformatf("%s: packet %04x with %0d data flits %032x left on ring_out, expected %04x with %0d flits %032x",
                      what, packet.header, packet.length, packet.payload, header, length, payload));
     end
+  endtask
+
+  // the latency of the ring from ring_in to ring_out, read from a packet for the next unit
+  task automatic measure_ring_pass();
+    logic [31:0] payload;
+    realtime     header_sampled;
+    @(negedge ring_clk);
+    payload = $urandom;
+    push_read(TOP_HOP + 1, 'h00, payload);
+    ring_wait_sent();
+    header_sampled = sampled_time - 4 * RING_PERIOD;
+    expect_passed(header_flit(0, COMMAND_READ, 'h00), 4, 128'(payload), "read for the next unit");
+    ring_pass_time = header_time - header_sampled;
   endtask
 
   // tests
@@ -1498,12 +1536,21 @@ module skarn_mle_tb;
     push_read(TOP_HOP, ADDRESS_STATUS, $urandom);
     push_write(TOP_HOP, ADDRESS_CONFIG, 128'(config_value(OP_EVALUATE, 12, 0)), 4);
     ring_wait(7);
+    set_sink(SINK_HOLD);
     @(negedge core_clk);
     pulse_reset(1'b0, 1'b1, RESET_LENGTH);
     forget_ring();
     if (beats_remaining == 0) begin
       fail("the expansion ended before the ring reset; the test needs a longer one");
     end
+
+    // the sink holds the expansion open, so STATUS must still show it busy
+    ring_wait(4);
+    expect_register(ADDRESS_STATUS, status_value(1, 0, 0, 0), "STATUS after a ring reset alone in an expansion");
+    if (beats_remaining == 0) begin
+      fail("the expansion ended before STATUS was read");
+    end
+    set_sink(SINK_RANDOM, 70);
     wait_beats(case_name, 20000);
     ring_wait(4);
     forget_ring();
@@ -1624,6 +1671,12 @@ module skarn_mle_tb;
     witness_percent = 100;
     words_needed = 0;
     first_word_cycle = -1;
+    last_word_cycle = -1;
+    valid_time = 0.0;
+    sampled_time = 0.0;
+    header_time = 0.0;
+    ring_pass_time = 0.0;
+    start_taken_time = 0.0;
     expect_mode = EXPECT_CASE;
     beats_remaining = 0;
     beat_index = 0;
@@ -1671,6 +1724,7 @@ module skarn_mle_tb;
     ring_rst_n = 1'b1;
     ring_wait(6);
     expect_status(1'b0, 1'b0, 0, "STATUS after power-on reset");
+    measure_ring_pass();
 
     case (test_name)
       "smoke": test_smoke();

@@ -1,0 +1,224 @@
+Mutant survivors
+================
+
+The sign-off command's mutants check draws 30 mutants over all modules
+and 20 more in control logic, each from the text of one expression, so
+that the same RTL gives the same draw. A mutant is caught when a run of
+the bench fails or hangs. The bars are 26 of 30 and 14 of 20. A mutant
+that a proof shows to change no output is replaced, and one whose proof
+does not finish within about a minute stays a survivor.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - all modules
+     - control logic
+     - survivors
+   * - top
+     - mutants, at commit 3a8f656
+     - 26 of 30
+     - 17 of 20
+     - 7
+   * - top
+     - mut_mle2
+     - 26 of 30
+     - 18 of 20
+     - 6
+   * - tile
+     - mut_tile2
+     - 29 of 30
+     - 20 of 20
+     - 1
+
+The figures are those of each run's sign-off report, and
+mutants/mutants.csv beside it lists every mutant with its verdict. All
+runs of the top bench take 14.1 s of simulation (mut_mle2), and those
+of the tile, with its own bench, 21.7 s (mut_tile2).
+
+Survivors at the top
+--------------------
+
+Line numbers are those of commit 3a8f656.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - seen at the ports
+     - answer
+   * - 4
+     - rtl/skarn_tile.sv:80, ``cmd_valid & (cmd_op >= OP_EXPAND)`` stuck
+       at 1 in the operand load enable
+     - never
+     - none possible, see below
+   * - 13
+     - rtl/skarn_reset_sync.sv:12, the first stage of a tile's core-side
+       copy of the ring reset is never reset
+     - never
+     - none possible
+   * - 23
+     - rtl/skarn_tile.sv:239, the weight gate not forced open in reset
+     - at the tile only, as the weight after a core reset
+     - not stated in the specification
+   * - 25
+     - rtl/skarn_sequencer.sv:225, the evaluation set-up one step short
+     - as the time from START to the first wit_ready
+     - not stated in the specification
+   * - 94
+     - rtl/skarn_tile_ring.sv:191, the hold register's gate open at
+       every ring edge outside reset
+     - at the tile only
+     - tile bench, run ``coefficient``
+   * - 96
+     - rtl/skarn_sync.sv:14, a tile's busy synchronizer never reset
+     - never at the top, at the tile only in the cycle where refusals
+       stop after a core reset
+     - not stated in the specification
+   * - 99
+     - rtl/skarn_tile.sv:224, the result gate not forced open in reset
+     - at the tile only, as result_data after a core reset
+     - proved equivalent from a start of zeros in mut_mle2
+
+Mutant 4 lets the operand registers load at every advancing edge
+without a command. Every command that reads the operands (expand to
+rescale) loads them at its own issue edge, and bank 1 takes them at the
+next advancing edge, which is also the first edge at which a later load
+could change them. Clear, drain and the reserved code use no product.
+No output changes at either level, and the proof does not finish
+within its time because of the multiplier behind the operands.
+
+Mutant 13 makes the copy release one core edge after the tile's
+ring_rst_n rises instead of two. The ring end of the coefficient
+crossing is cleared by the same reset at its first edge, and no write
+can toggle it again for 17 ring cycles, so both ends read 0 whichever
+edge the copy releases on.
+
+Mutant 23 leaves the weight register unchanged through a core reset,
+where the RTL shifts weight_data in. The top shifts a whole weight in
+before any take, block or rescale reads it, so the top's outputs do not
+change. At the tile's ports the difference is the weight's value after
+a core reset, which the specification does not give.
+
+Mutant 25 ends the evaluation's set-up one edge early, so wit_ready
+first rises one core cycle sooner after START and every later event
+moves with it. H is still in the weight registers and the accumulators
+are still clear before the first evaluate and block product, and every
+latency counted from the witness words is unchanged. The specification
+gives the expansion's start-up (the first beat leaves 26 or 27 cycles
+after START completes at the top node, now checked in every expansion)
+but no latency from START to the first wit_ready of an evaluation. A
+test needs that figure in doc/interface.rst.
+
+Mutant 94 lets every ring edge overwrite the held coefficient. At the
+top the tile copies it within three core cycles of the latch edge,
+before the next ring edge, because ring order keeps core_busy low then
+(doc/plan.rst, Configuration ring). At the tile's ports core_busy can
+rise in the ring cycle that ends the write, so the ring node takes the
+write while the core side waits, as doc/interface.rst gives for a
+toggle that arrives while core_busy is high. The tile bench's run
+``coefficient`` does this, passes further packets, checks that the copy
+made when core_busy falls is the held value, and fails with the mutant
+built in by hand. It counts in the tile configuration's mutants check.
+The sign-off command does not count an extra bench at a release.
+
+Mutant 96 lets the synchronizer pass core_busy during a reset instead
+of reading 0, which changes refusal only in the two ring edges after a
+reset ends. No coefficient write can complete there at the top: after a
+ring reset a write needs 17 flits, and after a core reset core_busy is
+already low. At the tile's ports it would show with core_busy held high
+across the end of a core reset, and the specification does not give
+the cycle at which refusals stop then.
+
+Mutant 99 keeps the last result through a core reset, where the RTL
+loads the cleared acc1. The output buffer takes result_data only at a
+push, which always follows a fresh result, so the top's outputs do not
+change. At the tile's ports result_data after a core reset is not
+given: the specification says that the tile's pipelines are cleared
+and that result_data holds its value until the next result. The proof
+replaced this mutant as equivalent in mut_mle1 and mut_mle2, so it no
+longer counts as a survivor.
+
+Checks added
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bench run
+     - specification
+   * - STATUS reads busy after a ring reset alone while an expansion
+       still runs
+     - reset_ring
+     - doc/interface.rst, Top node registers
+   * - the first beat of an expansion leaves 26 or 27 core cycles after
+       START completes at the top node
+     - every expansion of a case
+     - doc/plan.rst, Start-up
+   * - out_valid rises at most 64 cycles after an evaluation's last word
+     - every evaluation of a case
+     - doc/interface.rst, Evaluation
+   * - every tile command against a model of the command table, with
+       result and result_valid compared in every cycle, through stalls
+       and both resets
+     - tile bench, commands
+     - doc/interface.rst, Commands
+   * - a coefficient copy waits while core_busy is high, survives later
+       traffic and is dropped by either reset
+     - tile bench, coefficient
+     - doc/interface.rst, Ring node of a tile
+
+The START edge at the top node is not visible at the ports. The bench
+takes it from a packet for the next unit, which the top node registers
+at the edge where it would have taken the same flit.
+
+Each new check was seen to fail on a fault built in by hand. With the
+expansion's last set-up step moved from 16 to 17, every expansion's first
+beat left 27.7 core cycles after START (26.7 without the fault). With
+STATUS.busy taken from the START and done toggles alone, STATUS read
+``00000000`` after the ring reset in reset_ring. With the bound of the
+evaluation's drain lowered to 17 cycles in a copy of the bench, every
+evaluation failed at 18 cycles, which is the RTL's figure. In the tile
+bench, the hold register's gate inverted (mutant 94) and result_valid
+left out for a drain each failed, and so did the bench's own multiplier
+with the multiply by X left out, against the model's vectors.
+
+Survivors at the tile
+---------------------
+
+The tile configuration draws its own 50 mutants from the tile's
+modules. Its one survivor, mutant 6, holds the coefficient assembly
+register's gate open at every ring edge. A coefficient write's 16 data
+flits follow its header on consecutive ring cycles, and any other flit
+cuts the packet, so the 15 bytes in the assembly register when the last
+flit arrives are those of the write either way, and no output changes.
+The hold register's gate (mutants 15 and 98 of this draw) is caught by
+the tile bench's run ``coefficient``. At a release, where only the top's
+bench counts, the tile's figures are 27 of 30 and 18 of 20.
+
+Specification gaps
+------------------
+
+These would let the remaining survivors be tested, and are for the
+specification's owner to settle:
+
+* the latency from START to the first wit_ready of an evaluation
+  (mutant 25);
+* the values of result_data and of the weight register after a core
+  reset (mutants 99 and 23);
+* the cycle at which a tile's refusals stop after a core reset while
+  core_busy stays high (mutant 96).
+
+The plan's drain table puts an evaluation's result in the output
+register at edge W+17 and lets the sink take it at W+18. The RTL XORs
+the eight results in the head one edge after they land, so out_valid
+rises after edge W+18, and the sink takes the result at W+19. The
+plan's own figure of 65,554 cycles for a 2^22-bit column agrees with
+the RTL. The bench holds the evaluation only to the interface's bound
+of 64 cycles.
