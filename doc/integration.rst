@@ -33,29 +33,29 @@ order from south to north, bit 0 lowest.
      - pitch (um)
    * - west, beside the lower tile row
      - scan_in, scan_out
-     - 4.572 to 74.796
+     - 4.284 to 74.508
      - 0.912
    * - west, beside the band
      - core_rst_n, ring_rst_n, scan_en, ring_clk, core_clk, wit_valid,
        wit_data, wit_ready
-     - 77.148 to 171.228
-     - 1.344
+     - 76.716 to 194.316
+     - 1.680
    * - west, beside the upper tile row
      - ring_in, ring_out
-     - 173.004 to 244.428
+     - 195.948 to 267.372
      - 2.304
    * - east
      - out_data[511:0]
-     - 12.540 to 110.652
-     - 0.192
+     - 5.916 to 128.556
+     - 0.240
    * - east
      - out_valid, out_ready
-     - 123.228 and 125.196
+     - 134.556 and 136.524
      -
    * - east
      - out_data[1023:512]
-     - 137.724 to 235.836
-     - 0.192
+     - 142.476 to 265.116
+     - 0.240
 
 Lanes 0 to 3 of out_data (bits 511:0) come from the lower tile row and
 lanes 4 to 7 from the upper row, so the sumcheck unit must take the bus

@@ -319,13 +319,16 @@ Drain
    * - W+16
      - all tiles present acc1 on result_data
    * - W+17
+     - the eight results land in the output register, with out_valid
+       low
+   * - W+18
      - the XOR of the eight results is in bits 127:0 of the output
-       register
+       register, and out_valid is asserted
 
 The drain issues four edges after the last block product, the same
 spacing as a block product after its last evaluate, so its result edge
 comes well after the last write of acc1. The sink can take the result at
-edge W+18, 18 cycles after the last word is taken and well inside the
+edge W+19, 19 cycles after the last word is taken and well inside the
 64 allowed. A column of 2^22 bits takes its 65,536 words on consecutive
 cycles, and the testbench measures 65,554 cycles for the whole
 evaluation.
@@ -716,7 +719,7 @@ pin, at the far end of a tile in the upper row, lies about 290 um
 
 The top takes wit_*, ring_*, clocks, resets and scan on its west edge
 and out_* on its east edge, in bit order. The out_data pins lie
-0.192 um apart (four M4 tracks). The SRAMs obstruct M1 to M4 only, so
+0.240 um apart (five M4 tracks). The SRAMs obstruct M1 to M4 only, so
 the spine buses cross them on M5 to M7.
 
 Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
