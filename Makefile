@@ -41,19 +41,26 @@ floorplan-check: tile-place
 	ODB=$(tile_results)/3_place.odb UTILIZATION_MIN=51 openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 # timing and abstract views of the tile, one session a corner
+TILE_VIEW_RESULTS ?= $(tile_eco_results)
 TILE_VIEW_STAGE ?= 6_final
+tile_views = $(TILE_WORK)/views
 tile-views:
+	rm -rf $(tile_views).new
+	mkdir -p $(tile_views).new
+	# write_timing_model would count the clock port's driving cell into every arc
+	grep -v '^set_driving_cell' $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).sdc > $(tile_views).new/skarn_tile_views.sdc
 	for corner in slow typical fast; do \
-	  $(tile_make) do-generate_abstract ABSTRACT_SOURCE=$(TILE_VIEW_STAGE) CORNERS=$$corner || exit 1; \
+	  $(tile_make) run RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    TILE_VIEW_ODB=$(abspath $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb) TILE_VIEW_SPEF=$(abspath $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).spef) \
+	    TILE_VIEW_SDC=$(tile_views).new/skarn_tile_views.sdc TILE_VIEW_DIR=$(tile_views).new || exit 1; \
+	  test -s $(tile_views).new/skarn_tile_$$corner.lib || exit 1; \
 	done
-	mkdir -p $(TILE_WORK)/views
-	cp $(tile_results)/skarn_tile.lef $(TILE_WORK)/views/
-	# each corner's view gets a library name of its own, since the top reads two at once
-	for corner in slow typical fast; do \
-	  sed '1,20s/^library *( *skarn_tile *)/library (skarn_tile_'$$corner')/' $(tile_results)/skarn_tile_$$corner.lib \
-	    > $(TILE_WORK)/views/skarn_tile_$$corner.lib || exit 1; \
-	done
-	if [ $(TILE_VIEW_STAGE) = 6_final ]; then cp $(tile_results)/6_final.gds $(TILE_WORK)/views/skarn_tile.gds; fi
+	cmp $(tile_views).new/skarn_tile_slow.lef $(tile_views).new/skarn_tile_fast.lef
+	mv $(tile_views).new/skarn_tile_slow.lef $(tile_views).new/skarn_tile.lef
+	rm $(tile_views).new/skarn_tile_typical.lef $(tile_views).new/skarn_tile_fast.lef
+	if [ $(TILE_VIEW_STAGE) = 6_final ]; then cp $(TILE_VIEW_RESULTS)/6_final.gds $(tile_views).new/skarn_tile.gds; fi
+	rm -rf $(tile_views)
+	mv $(tile_views).new $(tile_views)
 
 # full rebuild and sign-off of both levels, tile first
 signoff: tile-final top-final
