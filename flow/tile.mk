@@ -12,8 +12,9 @@ tile_make = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(tile_root)/flow/tile/config.
   WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_CORES) DONT_USE_CELLS='$(tile_dont_use)'
 
 tile_results = $(TILE_WORK)/results/asap7/skarn_tile/base
+tile_eco_results = $(TILE_WORK)/results/asap7/skarn_tile/eco
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-clean tile-slices
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-clean tile-slices
 
 tile-synth:
 	$(tile_make) synth
@@ -32,9 +33,23 @@ tile-route:
 
 tile-final:
 	$(tile_make) finish
+	$(MAKE) -f $(tile_root)/flow/tile.mk tile-eco
+
+# The last setup, slew and hold misses of the routed tile are fixed on its final database, which the
+# flow's own final report and GDS steps then take as their input (FLOW_VARIANT eco).
+tile-eco: $(tile_eco_results)/6_final.gds
+
+$(tile_eco_results)/6_final.gds: $(tile_results)/6_final.odb $(tile_root)/flow/tile/eco.tcl
+	mkdir -p $(tile_eco_results)
+	$(tile_make) FLOW_VARIANT=eco run RUN_SCRIPT=$(tile_root)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  TILE_ECO_SOURCE=$(tile_results)
+	cp $(tile_results)/6_final.sdc $(tile_eco_results)/6_1_fill.sdc
+	cp $(tile_results)/6_final.sdc $(tile_eco_results)/6_final.sdc
+	cp $(tile_results)/scan_chains.txt $(tile_eco_results)/scan_chains.txt
+	$(tile_make) FLOW_VARIANT=eco do-6_report do-gds
 
 tile-clean:
 	rm -rf $(TILE_WORK)
 
 tile-slices:
-	DB=$(tile_results)/6_final.odb openroad -exit -no_splash -no_init $(tile_root)/scripts/check_slices.tcl
+	DB=$(tile_eco_results)/6_final.odb openroad -exit -no_splash -no_init $(tile_root)/scripts/check_slices.tcl
