@@ -20,10 +20,14 @@ tile_run5,tile depth 6; outline for 54%; result_valid sliced,GDS,-121.7,-41685,-
 top_grt_1,global route of top_cts_3; two congestion iterations,global route,,,,61149,,
 top_grt_2,rows beside and between the tiles removed,global route,,,,42308,,
 top_grt_3,per-layer routing adjustments,global route,,,,14087,,
-tile_run6,tile depth 6; command, busy and reset budgets 550 ps and result 800 ps,global route,-5.3,-5.3,,0,,
+tile_run6,"tile depth 6; command, busy and reset budgets 550 ps and result 800 ps",global route,-5.3,-5.3,,0,,
 tile_run6,tile depth 6; port budgets 550/800/2770 ps; ring_rst_n bound 3500 ps,GDS,-11.4,-32.7,-4.1,0,0,3357
 top_place_4,abstract written from tile_run5's final database,placement,76.3,0,-25.3,,,3089.3
 top_cts_4,clock tree on top_place_4; SRAM clock buffers fed from the nearest tree net,clock tree,0.8,0,-50.5,,,
 top_cts_5,SRAM clock buffers fed from the tree net chosen by arrival,clock tree,0.9,0,7.8,,,3489.5
 top_grt_4,global route of top_cts_5; M6 straps at 10.8 um; two congestion iterations,global route,,,,9878,,
 tile_run7,tile depth 6; port hold buffers; 10 ps setup and hold margin; 264 rows,GDS,-14.2,-60.4,-1.2,0,0,3372
+tile_eco1,ECO on tile_run7: two select nets split; 3 cells to SLVT and 105 port buffers to RVT; only the split nets rerouted,detailed route failed (DRT-1231),,,,,,
+tile_eco2,as tile_eco1; every signal and clock wire routed again along the kept guides,GDS,10.7,0,0.4,,0,3373
+tile_signoff_1,full sign-off of tile_eco2; crossings not listed and stale pending rows,sign-off failed (crossings; pending rows; record),11.2,,0.9,,0,3345.9
+tile_signoff_2,full sign-off of tile_eco2 with the crossings listed,SIGNOFF PASS,11.2,,0.9,,0,3345.9

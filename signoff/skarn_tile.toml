@@ -3,8 +3,8 @@ design = "designs/skarn_tile.json"
 
 [files]
 synth = "build/skarn_tile/results/asap7/skarn_tile/base/1_2_yosys.v"
-odb = "build/skarn_tile/results/asap7/skarn_tile/base/6_final.odb"
-gds = "build/skarn_tile/results/asap7/skarn_tile/base/6_final.gds"
+odb = "build/skarn_tile/results/asap7/skarn_tile/eco/6_final.odb"
+gds = "build/skarn_tile/results/asap7/skarn_tile/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,6 +28,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# clock-domain crossings of the tile, as the plan's table of crossings gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_busy"]
+to = ["ring.busy_sync.stage1"]
+reason = "core_busy is a level from the band register, taken into ring_clk through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.coefficient_toggle_q"]
+reason = "the coefficient toggle enters core_clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.coefficient"]
+to = ["base_q"]
+reason = "the held coefficient is copied into base_q only after the synchronized toggle changes, two core_clk edges after it is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["ring.ring_reset_core.stage1", "ring.ring_reset_core.sync_rst_n"]
+reason = "the core end of the coefficient crossing takes the ring reset through a reset synchronizer in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["ring.core_reset_ring.stage1", "ring.core_reset_ring.sync_rst_n"]
+reason = "the ring end of the crossings takes the core reset through a reset synchronizer in ring_clk"
 
 # port budgets of the tile, from the top's wiring (doc/plan.rst, Timing budgets)
 [[timing.port]]
