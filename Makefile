@@ -63,9 +63,17 @@ tile-views:
 	mv $(tile_views).new $(tile_views)
 
 # full rebuild and sign-off of both levels, tile first
-signoff: tile-final top-final
-	signoff run signoff/skarn_tile.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/skarn_mle.toml -j $(SIGNOFF_CORES)
+# The top reads the views of the tile's ECO database, so they are written
+# before the top's flow starts. Every sign-off run and check runs even after
+# a failure, and the target fails at the end.
+signoff: tile-final
+	$(MAKE) tile-views
+	$(MAKE) top-final
+	status=0; \
+	signoff run signoff/skarn_tile.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/skarn_mle.toml -j $(SIGNOFF_CORES) || status=1; \
+	scripts/signoff_checks.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/checks build/signoff

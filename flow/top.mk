@@ -1,6 +1,6 @@
 TOP_WORK ?= $(CURDIR)/build/skarn_mle
 TOP_CONFIG ?= $(CURDIR)/flow/top/config.mk
-TOP_CORES ?= 6
+TOP_CORES ?= 8
 
 # The platform assigns DONT_USE_CELLS with '=', which only a command-line value
 # overrides. DFFHQx4 has no scan twin. SDFH stays usable, so that repair can
@@ -39,13 +39,15 @@ top-slices: top-route
 	DB=$(TOP_RESULTS)/5_route.odb TABLE=$(CURDIR)/flow/top/slices.tcl \
 	  openroad -exit -no_splash -no_init $(CURDIR)/scripts/check_slices.tcl
 
-top-image: top-place
-	ODB=$(TOP_RESULTS)/3_place.odb PNG=$(CURDIR)/runs/skarn_mle_placed.png QT_QPA_PLATFORM=offscreen \
+top-image:
+	ODB=$(TOP_RESULTS)/6_final.odb PNG=$(CURDIR)/runs/skarn_mle_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(CURDIR)/flow/top/image.tcl
+	ODB=$(tile_eco_results)/6_final.odb PNG=$(CURDIR)/runs/skarn_tile_routed.png RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(CURDIR)/flow/top/image.tcl
 
 # checks across both levels and the hand-off views, on the final databases
 TOP_FINAL ?= $(TOP_RESULTS)
-TILE_FINAL ?= $(tile_results)
+TILE_FINAL ?= $(tile_eco_results)
 FLAT_TIMING_OUT ?= $(CURDIR)/build/flat_timing
 FLAT_TIMING_CORES ?= 2
 TILE_REPORT ?= $(CURDIR)/build/signoff/skarn_tile/report.json
@@ -121,3 +123,18 @@ handoff: top-views
 	cp $(TILE_FINAL)/6_final.spef $(HANDOFF)/skarn_tile.spef
 	cp constraints/skarn_mle/func.sdc $(HANDOFF)/skarn_mle_func.sdc
 	cp constraints/skarn_mle/shift.sdc $(HANDOFF)/skarn_mle_shift.sdc
+
+# The last setup and hold misses of the routed top are repaired on its final
+# database, and the flow's final report and GDS steps then take the result
+# (FLOW_VARIANT eco).
+top_eco_results = $(TOP_WORK)/results/asap7/skarn_mle/eco
+
+.PHONY: top-eco
+top-eco:
+	mkdir -p $(top_eco_results)
+	$(TOP_FLOW) FLOW_VARIANT=eco SETUP_SLACK_MARGIN=5 run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  TOP_ECO_SOURCE=$(TOP_RESULTS)
+	cp $(TOP_RESULTS)/6_final.sdc $(top_eco_results)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(top_eco_results)/6_final.sdc
+	cp $(TOP_RESULTS)/scan_chains.txt $(top_eco_results)/scan_chains.txt
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds

@@ -14,5 +14,7 @@ foreach option $controls {
   lappend options -display_option $option
 }
 
-# 0.8 um a pixel keeps the picture near 525 x 315 and well under 200 kB
-save_image -resolution 0.8 {*}$options $::env(PNG)
+# 0.8 um a pixel keeps the top's picture near 525 x 340 and under 200 kB,
+# and 0.3 suits a tile
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.8}]
+save_image -resolution $resolution {*}$options $::env(PNG)

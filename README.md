@@ -11,7 +11,7 @@ accumulators and a ring node) under a top (`skarn_mle`) that holds ten
 and the configuration ring. The specification is in doc/plan.rst and
 doc/interface.rst.
 
-![placed top, tile rows above and below the SRAM band](runs/skarn_mle_placed.png)
+![routed top (top run 8), tile rows above and below the SRAM band](runs/skarn_mle_routed.png)
 
 The design is **not signed off**. Both levels are synthesized with scan
 flops and clock gates, floorplanned, given their power grids and placed.
