@@ -88,18 +88,23 @@ The top flow reads the tile's views from build/skarn_tile/views, so
      - ``make top-final``
    * - abstract LEF
      - skarn_mle.lef
-     - not yet written
-   * - Liberty, slow and fast
-     - skarn_mle_slow.lib, skarn_mle_fast.lib
-     - not yet written
+     - ``make handoff``
+   * - Liberty at SS, TT and FF
+     - skarn_mle_slow.lib, skarn_mle_typical.lib, skarn_mle_fast.lib
+     - ``make handoff``
 
-The signoff constraints of the interface are constraints/skarn_mle/func.sdc
+``make handoff`` gathers these, the tile's netlist and SPEF and the SDCs
+by mode into build/handoff. Each Liberty view is written in a session
+with one corner loaded and from an SDC without set_driving_cell, so that
+no corner takes another's clock arrival and the clock port's driver is
+not counted into the arcs. The GDS holds the merged tile layout.
+
+The sign-off constraints of the interface are constraints/skarn_mle/func.sdc
 and constraints/skarn_mle/shift.sdc. 6_final.sdc is written from the
 flow's SDC, which adds the scan multicycle paths and leaves scan_en free
-for hold repair, so it is not the functional constraint. The LEF and Liberty views will be generated from
-the final database one corner at a time, as ``make tile-views`` does for
-the tile. No run of the top has reached GDS yet, so every top figure in
-this document comes from placement and clock tree runs.
+for hold repair, so it is not the functional constraint. Top run 8 is the
+first to reach GDS (runs/top_run8.rst). The hand-off targets have been
+run on an earlier clock tree database only.
 
 Clocks
 ------
@@ -126,10 +131,25 @@ not from the clock pins. The cluster tree must therefore see the block's
 insertion delay, which the Liberty view will carry, and clock the
 core_clk pin early by that amount. The same rule holds inside the block
 for the tiles, where the top tree clocks each tile's clock pin early by
-the tile's own insertion delay. The top runs so far used a tile abstract
-with an assumed insertion of 200 ps, and their tree clocked the tile pins
-160 to 220 ps ahead of the top registers. No run record measures the
-insertion of the routed tile or of the whole block yet.
+the tile's own insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile clock
+     - insertion at SS (ps)
+     - insertion at FF (ps)
+   * - core_clk
+     - 241.1 (205.3 to 274.7)
+     - 137.7 (120.0 to 159.8)
+   * - ring_clk
+     - 193.3 (173.3 to 213.4)
+     - 110.0 (99.7 to 121.4)
+
+These are the mean register arrivals of tile_eco2 (range in
+parentheses). In top run 8 the tile core_clk pins are clocked 240 to 340
+ps at SS, and the top's registers about 530 ps after the clock port on
+average, so a tile's registers are clocked close to the top's.
 
 Resets
 ------
@@ -156,11 +176,21 @@ straps at a 21.6 um pitch on M8 and M9, fed at bump sites on M9, with
 M7 straps beneath it that join the tiles' M6 supply pins. The cluster
 connects its bumps or its own grid to the M9 straps.
 
+The drop figures assume bumps on a staggered 43.2 um grid on each rail,
+ten columns a rail, with the outer VDD column on the strap at the east
+edge (x 418.68 um) and the outer VSS column on the strap at the west edge
+(x 5.08 um), and six rows (signoff/skarn_mle.toml, power.sources). With
+nine columns a rail the east edge was 44 um from a VDD bump and VDD
+dropped 2.21% there. The cluster's bump map must feed the block at least
+as densely near both edges.
+
 The static drop is held to 3% per rail, shared as 1.0% in the tiles and
 2.0% in the top, because the drops of the two levels add at a tile cell.
 Each SRAM is assumed to draw 3 mW (30 mW in all), because the SRAM has
 only a typical view. The block's SRAM power and the drop around the
-SRAMs are therefore estimates.
+SRAMs are therefore estimates. Measured: 0.31% in the tile
+(tile_signoff_2) and 1.63% on VDD and 1.62% on VSS in the top (top_ir_8),
+1.93% in all.
 
 Port timing
 -----------

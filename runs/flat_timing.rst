@@ -285,3 +285,45 @@ build/skarn_tile/results/asap7/skarn_tile/base. ``TOP_FINAL`` and
 ``TILE_FINAL`` name other result folders, for example that of an ECO'd
 tile. The sign-off command's own extraction is per corner, and its
 parasitics are not read by this target yet.
+
+flat_run8: the routed top of run 8 with tile_eco2
+-------------------------------------------------
+
+``make flat-timing`` on the final databases of top run 8 and tile_eco2,
+with both levels' extracted parasitics, one mode and corner a session.
+Each session failed, and every miss lies on the top's own ports, as in
+the top's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - worst path
+   * - func SS
+     - -18.9
+     - -27.0
+     - out_ready to u_output.out_data[622] (setup), wit_data[2] to
+       u_witness.in_data_q[2] (hold)
+   * - func FF
+     - +180.7
+     - -19.1
+     - wit_data to the witness input register
+   * - shift SS
+     - +316.7
+     - -25.1
+     - wit_data to the witness input register
+   * - shift FF
+     - +570.4
+     - -12.3
+     - wit_data to the witness input register
+
+The paths across the hierarchy meet their checks: the factor broadcast
+has +119.9 ps of setup at SS and +243.5 ps of hold at FF, the result path
++79.9 ps and +32.5 ps, and hold inside the tiles is at least +4.2 ps at
+FF (u_tile0; +29.7 ps at SS). No path runs from core_busy to ring_out
+through a tile. The arrival figures against the tile's port budgets read
+cmd_* 584.9 ps and core_busy 564.8 ps against 550, and result_* 243.5 ps
+against 170 after the tile's mean register clock, at func SS; these are
+reported, since path slack decides, and the paths themselves meet.

@@ -31,3 +31,16 @@ tile_eco1,ECO on tile_run7: two select nets split; 3 cells to SLVT and 105 port 
 tile_eco2,as tile_eco1; every signal and clock wire routed again along the kept guides,GDS,10.7,0,0.4,,0,3373
 tile_signoff_1,full sign-off of tile_eco2; crossings not listed and stale pending rows,sign-off failed (crossings; pending rows; record),11.2,,0.9,,0,3345.9
 tile_signoff_2,full sign-off of tile_eco2 with the crossings listed,SIGNOFF PASS,11.2,,0.9,,0,3345.9
+top_grt_5,"global route of top run 8's placement, 18 um corridors, two congestion iterations",global route,,,,2930,,
+top_grt_6,"as top_grt_5 with thirty congestion iterations, clean after three",global route,,,,0,,
+top_place_8,"18 um spine corridors; views of tile_run7; out_ready off the gate enables",placement,2.1,0,,,,3934
+top_cts_6,"clock tree of top_place_8; every SRAM clock on one macro-tree leaf",clock tree,0.2,0,-26.0,,,
+top_cts_7,"SRAM clocks may hang on register-tree nets; tile views without driving cells",clock tree,0.6,0,-35.8,,,4058
+top_run8,"top_cts_7 routed; final report on extracted parasitics; views of tile_eco2",GDS,-38.0,-574.1,-8.5,0,0,4325
+top_signoff_8,"full sign-off of top_run8",sign-off open,-20.1,-97.2,-22.7,0,,4325
+top_ir_8,"--only ir on top_run8 with ten bump columns a rail",sign-off ir pass,,,,,,
+flat_run8,"flat timing of top_run8 with tile_eco2, four sessions",flat timing,-18.9,-104.9,-27.0,,,
+top_eco1,"ECO on top_run8: repair_timing setup then hold",crashed (signal 11 in repair_timing),,,,,,
+top_eco2,"as top_eco1 without buffer removal",detailed route refused its options (DRT-0509),,,,,,
+top_eco3,"repair_design first; layer options dropped",detailed placement failed (DPL-0033),5.3,,10.0,,,
+top_eco4,"resized cells free to move",stopped in detailed route,,,,,,
