@@ -37,7 +37,7 @@ top_place_8,"18 um spine corridors; views of tile_run7; out_ready off the gate e
 top_cts_6,"clock tree of top_place_8; every SRAM clock on one macro-tree leaf",clock tree,0.2,0,-26.0,,,
 top_cts_7,"SRAM clocks may hang on register-tree nets; tile views without driving cells",clock tree,0.6,0,-35.8,,,4058
 top_run8,"top_cts_7 routed; final report on extracted parasitics; views of tile_eco2",GDS,-38.0,-574.1,-8.5,0,0,4325
-top_signoff_8,"full sign-off of top_run8",sign-off open,-20.1,-97.2,-22.7,0,,4325
+top_signoff_8,"full sign-off of top_run8",sign-off fail,-20.1,-97.2,-22.7,0,0,4069
 top_ir_8,"--only ir on top_run8 with ten bump columns a rail",sign-off ir pass,,,,,,
 flat_run8,"flat timing of top_run8 with tile_eco2, four sessions",flat timing,-18.9,-104.9,-27.0,,,
 top_eco1,"ECO on top_run8: repair_timing setup then hold",crashed (signal 11 in repair_timing),,,,,,

@@ -1,0 +1,78 @@
+Top: sign-off of run 8
+======================
+
+top_signoff_8
+-------------
+
+::
+
+   SIGNOFF FAIL skarn_mle (not signed off): 22 passed; failed: crossings, routing, ir, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The run was ``signoff run signoff/skarn_mle.toml -j 6``, every check, on
+the final database and GDS of top run 8 with the views of tile_eco2. It
+took 71 minutes, 50 of them in the deck, which ran on 241 of the die's
+1,204 windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure, cause and what followed
+   * - lock, placement, size, structure, design, grid, equiv, parasitics,
+       corners, exceptions, constrained, sdc, macros, goals
+     - pass
+     - 19,806 synthesized cells; cell area 4,069 um2 outside the macros
+   * - lvs
+     - pass
+     - metal and vias traced to the cells' pins; no LVS deck in the kit
+   * - drc
+     - pass
+     - 100,040 markers in 18 rules that stock blocks break too, not judged
+   * - bench, gatesim, rtl, coverage, mutants
+     - pass
+     - 11 runs on RTL and gates; 65,536 and 65,554 cycles
+   * - power
+     - pass
+     - 80.7 mW, SRAMs at 3 mW each
+   * - crossings
+     - fail
+     - no [[crossing]] was listed; the entries added since pass 10 of 10
+       (run top_crossings)
+   * - routing
+     - fail
+     - only the stale pending row of the overflow, which is now 0
+   * - ir
+     - fail
+     - VDD 2.21% against 2.0% at (418.96, 40.23), 44 um from the nearest
+       VDD bump; with a column of bumps at each die edge the same
+       database reads 1.63% and 1.62% (run top_ir_8)
+   * - slack
+     - fail
+     - setup -20.1 ps at SS, out_ready to u_output.out_data[622], 10
+       endpoints; hold -22.7 ps at SS and -20.9 ps at FF, wit_data to
+       the witness input registers, 64 endpoints at FF
+   * - clocks
+     - fail
+     - port-register skew 96 ps at SS against 50 (1,043 of 3,159 port
+       registers over), clock-pin slew 93 ps at TT against 60 on 46
+       ring-node pins
+   * - electrical
+     - fail
+     - 249 pins over the 0.32 ns slew limit at SS (0.421 ns worst on
+       placement buffers) and 2 over 92.16 fF
+   * - levels
+     - fail
+     - the tile's own run was in another folder than build/signoff, so
+       its PASS on the same GDS was not found
+   * - record
+     - error
+     - runs/signoff.csv had no row for the top
+
+The slack, clocks and electrical misses are listed in signoff/pending.
+The output buffer's data selects now take out_ready to every one of its
+3,072 registers, so all of them are port registers, and its three gated
+groups lie about 60 ps apart in the tree. The witness input registers
+are clocked 60 to 100 ps after the mean register arrival, which leaves
+their zero-delay inputs short of hold. Both call for work on the top's
+tree rather than on the budgets.
