@@ -13,42 +13,47 @@ doc/interface.rst.
 
 ![routed top (top run 8), tile rows above and below the SRAM band](runs/skarn_mle_routed.png)
 
-The design is **not signed off**. Both levels are synthesized with scan
-flops and clock gates, floorplanned, given their power grids and placed.
-The tile has been routed to GDS (tile_run5) and rebuilt with port budgets
-set from its paths (tile_run6, in detailed routing when ed4be01 was made). The
-top has been placed and clock-tree built on views written from the
-routed tile_run5, and its global route still overflows. The full `signoff
-run` has not been made at either level, nor the flat timing across the
-hierarchy or the IR sum. signoff/pending lists the measured misses.
+The design is **not signed off**. The tile passes its full sign-off
+(SIGNOFF PASS, tile_signoff_2). The top is routed to GDS with no overflow
+and no router violation (top run 8). Its full sign-off run
+(top_signoff_8) ended SIGNOFF FAIL with 22 checks passed: setup and hold
+miss by about 20 ps, the port-register skew, the clock-pin slew and the
+signal slew are over their limits, and four more failures (crossings,
+a stale pending row, the static drop, the tile's report location) have
+been answered in the configuration since. Each remaining miss stands in
+signoff/pending with its figure and cause. The RTL is frozen
+(runs/rtl_freeze.rst).
 
 ## Targets and results
 
 Each figure names its run, whose record is in runs/ (runs/runs.csv has
-the table of runs), and the commit that holds that record. The flow's own
-reports give the timing figures; only the bench and mutant figures come
-from the sign-off command.
+the table of runs), and the commit that holds that record. The figures
+come from the sign-off command or from the project's scripts. Figures on
+paths through the SRAMs rest on their typical-only view and are
+estimates.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| expansion, 2^19 entries | at most 65,536 cycles (bench_expand_cycles) | 65,536 | signoff bench run workload, e75e8d1 |
-| evaluation, 2^22 bits | at most 65,600 cycles (bench_eval_cycles) | 65,554 | signoff bench run workload, e75e8d1 |
-| testbench on RTL | every run passes | 11 of 11 | signoff bench, e75e8d1 |
-| mutants | 26 of 30, and 14 of 20 in control logic | passed, 7 survivors (below) | signoff mutants, 557aa4d |
-| tile size | depth whose count lies nearest 20,000 cells | depth 6, 20,522 cells | trial_synthesis, d1596db |
-| tile setup at SS, 5% OCV, 30 ps | WNS at least 0 | -14.2 ps extracted on 8 endpoints of one command select net; registers +314 ps | tile_run7, b04c778 |
-| tile hold | at least 0 | -1.2 ps on one factor_data input path | tile_run7, b04c778 |
-| tile routing | no overflow, no DRC marker | 0 and 0 | tile_run7, b04c778 |
-| tile utilization | 54% | 54.4% routed | tile_run7, b04c778 |
-| SLVT share | at most 32% of cells | 25.1% | tile_run7, b04c778 |
-| register slices | 98% within two rows after routing | 100.0% (2,387 of 2,387) | tile_run7, b04c778 |
-| scan shift, every tile chain | no bit lost or inverted | 5 of 5 chains pass | tile_run7, b04c778 |
-| top setup at SS | WNS at least 0 | +0.9 ps after the tree, hold +7.8 ps, on views of the routed tile_run5 | top_cts_5, 028bd8e |
-| top routing | no overflow | 9,878 at global route | top_grt_4, 028bd8e |
-| channels between tiles | at most 10 um | 8 um | flow/top/geometry.tcl, scripts/check_floorplan.tcl |
-| four-state reset | no unknown control output | pass, three release orders | scripts/four_state_reset.sh, d6bf567 |
-| static IR drop | 3% per rail (1.0% tile, 2.0% top) | not run | scripts/ir_sum.py waits for both sign-off runs |
-| flat timing across the levels | met at SS and FF | not run | needs both routed levels |
+| expansion, 2^19 entries | at most 65,536 cycles (bench_expand_cycles) | 65,536 | tile_signoff_2, 1ce89de |
+| evaluation, 2^22 bits | at most 65,600 cycles (bench_eval_cycles) | 65,554 | tile_signoff_2, 1ce89de |
+| testbench on RTL and netlists | every run passes | 11 of 11 on RTL and gates at both levels, and 2 tile-bench runs | tile_signoff_2, 1ce89de; top_signoff_8, 8b1fbfd |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | mut_mle2, mut_tile2, 480c1a9 |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 18, 6 survivors; tile 29 and 20, 1 survivor | mut_mle2, mut_tile2, 480c1a9 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile_signoff_2, 1ce89de |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed (slack, clocks and electrical pending) | top_signoff_8, 8b1fbfd |
+| tile setup and hold at SS and FF, 5% OCV | at least 0 | +11.2 ps setup, +0.9 ps hold | tile_signoff_2, 1ce89de |
+| tile utilization | 54% | 53.99% (3,345.9 um2 of a 6,197.1 um2 core) | tile_eco2, scripts/check_utilization.tcl, 1ce89de |
+| SLVT share | at most 32% of cells | tile 25.2%, top 19.4% | tile_eco2 and top run 8, scripts/check_vt_mix.tcl, ac41577 |
+| register slices | 98% within two rows after routing | tile 100.0% (2,387), top 100.0% (3,776) | tile_eco2 and top run 8, scripts/check_slices.tcl, ac41577 |
+| scan shift, every chain | no bit lost or inverted | tile 5 of 5, full unit 39 of 39 | tile_eco2 and top run 8, scripts/scan_shift.sh, ac41577 |
+| top routing | no overflow, no DRC marker | 0 overflow, 0 router violations; deck passes on 241 of 1,204 windows | top run 8, top_signoff_8, 8b1fbfd |
+| top setup at SS | at least 0 | -20.1 ps (out_ready to the head register) | top_signoff_8, 8b1fbfd |
+| top hold at SS and FF | at least 0 | -22.7 ps (wit_data to the witness input register) | top_signoff_8, 8b1fbfd |
+| channels between tiles | at most 10 um | 8 um | top run 8, scripts/check_floorplan.tcl, ac41577 |
+| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.31%; top 1.63% VDD and 1.62% VSS with ten bump columns a rail (2.21% with nine); sum 1.93% | tile_signoff_2; top_ir_8 (top_signoff_8 with nine); make ir-sum, 8b1fbfd |
+| flat timing across the levels | met at SS and FF in both modes | func SS setup -18.9 ps and hold -27.0 ps, FF hold -19.1 ps, shift hold -25.1 ps, all on the top's own ports | flat_run8, scripts/flat_timing.tcl, ac41577 |
+| four-state reset | no unknown control output | pass | scripts/four_state_reset.sh, ac41577 |
+| die area at RTL freeze | outline never grows | tile 88.02 x 72.36 um, top 420.336 x 271.08 um | runs/rtl_freeze.rst, ac41577 |
 
 ## Building and testing
 
@@ -57,22 +62,30 @@ The test command, which CI runs through .ci/run, is
     make test
 
 It runs the model's self-test, the multiplier unit bench at depths 3 to 6,
-`signoff run signoff/skarn_mle.toml --only lock,design,bench,mutants`, the
-tile flow through placement, `signoff run --early` on the placed tile and
-on the synthesized top, the floorplan check on the placed tile and the
-flow settings, and the four-state reset simulation. It ends with a line
+`signoff run --only lock,design,bench,mutants,coverage` on the top's and
+the tile's configurations, the tile flow through placement, `signoff run
+--early` on the placed tile and on the synthesized top, the floorplan
+check on the placed tile and the flow settings, the tile views from the
+placed tile, and the four-state reset simulation. It ends with a line
 "N passed, N failed".
 
-`make signoff` rebuilds both levels to GDS and runs the sign-off command on
-each. It takes hours. Per-stage targets are `make tile-synth`,
-`tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-final`,
-`tile-views` and the same for `top-`; databases are kept in build/ per
-stage, so a target restarts from the stage whose inputs changed.
+`make signoff` rebuilds both levels to GDS from a clean checkout (the
+tile with its ECO stage, then the tile views, then the top), runs the
+sign-off command on each level, and then scripts/signoff_checks.sh: the
+slice, utilization, Vt mix, floorplan and scan shift checks of both
+levels, flat timing, the IR sum and the four-state simulation. It takes
+hours. Per-stage targets are `make tile-synth`, `tile-floorplan`,
+`tile-place`, `tile-cts`, `tile-route`, `tile-final` (with `tile-eco`),
+`tile-views` and the same for `top-`, and `make top-eco` runs the top's
+ECO stage on its own. `make handoff` writes the full unit's GDS, LEF,
+Liberty at SS, TT and FF, both netlists, both SPEF files and the SDCs
+into build/handoff.
 
 Tools used: the installed `signoff` command, which is the project's
 sign-off and the only source of a SIGNOFF PASS; OpenROAD-flow-scripts with
-OpenROAD and Yosys (read_slang); Verilator; Icarus Verilog; Python 3 with
-NumPy. The ASAP7 platform of the flow is the only kit used.
+OpenROAD and Yosys (read_slang); OpenSTA; Verilator; Icarus Verilog;
+KLayout; Python 3 with NumPy. The ASAP7 platform of the flow is the only
+kit used.
 
 ## Repository
 
@@ -93,32 +106,33 @@ NumPy. The ASAP7 platform of the flow is the only kit used.
 
 ## Open items
 
-- The tile misses by -14.2 ps setup and -1.2 ps hold after extraction
-  (tile_run7), and sign-off's electrical check reads a fast-corner slew
-  of 0.329 ns against 0.32 on the same command select net. Placing the
-  command pins at the middle of the north edge shortened that net by
-  about 18 ps in an experiment, but changes the pin order that the top
-  uses.
-- The top's global route overflows, mostly on M6 over SRAMs 4 to 7
-  (runs/top_route_congestion.rst). The SRAMs block M1 to M4 and the
-  tiles M1 to M6, so the factor, sum and result buses share M6 as the
-  only horizontal layer over the band. Closing it needs a floorplan
-  change, such as a taller band with wider corridors, which must go
-  through the design review first.
-- out_ready drives the clock-gate enables of the 2,048 head and first
-  skid flops, with under 1 ps of margin after the tree (top_cts_5).
-- The full sign-off runs, the flat timing across the hierarchy and the IR
-  sum have not been made, and the hand-off views of the full unit (its
-  LEF and Liberty) have no make target yet.
-- Mutant survivors: seven. Four change only a clock gate's enable in
-  reset or a synchronizer's reset (rtl/skarn_tile.sv lines 224 and 239,
-  rtl/skarn_reset_sync.sv line 12, rtl/skarn_sync.sv line 14), one an
-  operand load while no command is valid (rtl/skarn_tile.sv line 80),
-  one the hold register's gate outside reset (rtl/skarn_tile_ring.sv
-  line 191), and one a start-up step count of the evaluation that shows
-  only in latency (rtl/skarn_sequencer.sv line 225). None is answered by
-  a test yet. The first six leave every output unchanged as far as the
-  bench can drive them; the last calls for a check of the exact
-  evaluation start-up.
+- Top timing (top_signoff_8): setup misses by 20.1 ps on 10 endpoints,
+  from out_ready through the output buffer's data selects into the head
+  register of lanes 4 and 5, and hold by 22.7 ps on the witness input
+  registers, which are clocked 60 to 100 ps after the mean register
+  arrival. Flat timing (flat_run8) finds the same two paths and nothing
+  else: the factor broadcast, the result path and hold inside the tiles
+  meet at both corners.
+- Top clocks: the output buffer's three gated groups of 1,024 flops lie
+  about 60 ps apart, and out_ready now reaches all of them, so 1,043 port
+  registers are more than 50 ps from the mean at SS (96 ps worst). 46
+  ring-node clock pins have a slew of 93 ps at TT against 60.
+- Top slew: 249 pins over 0.32 ns at SS after extraction, on placement
+  buffers of long band nets. The flow repaired them on estimates only.
+- The top's ECO stage (runs/top_eco.rst) repaired slew, setup and hold on
+  estimates, but its detailed route takes the whole die and was stopped;
+  it is not yet part of `make signoff`.
+- The tile's fast-corner hold is +0.9 ps (factor_data[107]), which a
+  hold buffer cannot widen within the 820 ps factor budget.
+- The specification does not give the figures that three surviving
+  mutants need (the START to first wit_ready time of an evaluation, the
+  weight register after a core reset, and when a tile's refusals stop
+  after a core reset with core_busy high), nor result_data after a core
+  reset. Three more survivors cannot be reached from any port
+  (runs/mutants.rst).
 - The witness skid buffer never fills, because advance stays high in a
-  load or an evaluation; it is kept as the plan gives it.
+  load or an evaluation; it is kept as the plan gives it, and its lines
+  are excluded from coverage with that reason.
+- The hand-off targets (`make handoff`) were tried on an older clock-tree
+  database only, not on top run 8, and their SDCs source the sign-off
+  command's helper file.
