@@ -103,8 +103,8 @@ The sign-off constraints of the interface are constraints/skarn_mle/func.sdc
 and constraints/skarn_mle/shift.sdc. 6_final.sdc is written from the
 flow's SDC, which adds the scan multicycle paths and leaves scan_en free
 for hold repair, so it is not the functional constraint. Top run 8 is the
-first to reach GDS (runs/top_run8.rst). The hand-off targets have been
-run on an earlier clock tree database only.
+first to reach GDS, and ``make handoff`` has been run on it
+(runs/top_run8.rst).
 
 Clocks
 ------

@@ -125,3 +125,27 @@ tiles and SRAMs is 4,325 um2.
      - -8.5
      - 0
      - 0
+
+Views and reproduction
+----------------------
+
+Placement read views written from tile_run7 by the stock abstract step,
+the tree and routing read views of tile_run7 written without driving
+cells, and the final report and GDS merge read the views of tile_eco2.
+All three share one LEF. Stages after synthesis were started as the
+flow's do- targets, so that a newer tile view did not restart
+synthesis. ``make signoff`` from a clean checkout reads the views of
+tile_eco2 throughout, so its top can differ from run 8 in the tree and
+in repair. All stages ran on 8 threads (TOP_CORES).
+
+The full sign-off of this database is recorded in runs/top_signoff.rst.
+
+Hand-off views
+--------------
+
+``make handoff`` on this database wrote build/handoff in 95 seconds: the
+merged GDS, the abstract LEF, Liberty at SS, TT and FF each from a
+session with one corner loaded, both levels' netlists and SPEF, and the
+SDCs by mode. The corners are not mixed: out_valid's clock-to-output
+starts at 791 ps at SS, 599 ps at TT and 491 ps at FF in the three
+views.

@@ -133,6 +133,6 @@ kit used.
 - The witness skid buffer never fills, because advance stays high in a
   load or an evaluation; it is kept as the plan gives it, and its lines
   are excluded from coverage with that reason.
-- The hand-off targets (`make handoff`) were tried on an older clock-tree
-  database only, not on top run 8, and their SDCs source the sign-off
-  command's helper file.
+- The hand-off SDCs (`make handoff`, run on top run 8) source the
+  sign-off command's helper file for the mean-arrival port budgets, so
+  they are not yet self-contained for the cluster's timing.
