@@ -92,7 +92,7 @@ kit used.
 | folder | contents |
 | --- | --- |
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the sign-off testbench and the multiplier unit bench |
+| tb/ | the sign-off testbench, the tile bench and the multiplier unit bench |
 | model/ | reference model and its self-test |
 | tests/cases/ | generated bench data, with its generators |
 | tests/models/ | the project's simulation model of the kit's clock gate |
@@ -133,6 +133,14 @@ kit used.
 - The witness skid buffer never fills, because advance stays high in a
   load or an evaluation; it is kept as the plan gives it, and its lines
   are excluded from coverage with that reason.
+- `make signoff` has not been run end to end from a clean checkout in
+  its present form. Top run 8 was built stage by stage with the same
+  scripts, from tile views that changed between its stages
+  (runs/top_run8.rst), and the tile's ECO database comes from tile_run7.
+- Flat timing reads arrivals over the tile's port budgets at SS (cmd_*
+  585 ps and core_busy 565 ps against 550, result_* 244 ps against 170
+  out), although the paths themselves meet, so the budgets and the top's
+  wiring need to be brought back in line.
 - The hand-off SDCs (`make handoff`, run on top run 8) source the
   sign-off command's helper file for the mean-arrival port budgets, so
   they are not yet self-contained for the cluster's timing.
