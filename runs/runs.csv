@@ -44,3 +44,4 @@ top_eco1,"ECO on top_run8: repair_timing setup then hold",crashed (signal 11 in 
 top_eco2,"as top_eco1 without buffer removal",detailed route refused its options (DRT-0509),,,,,,
 top_eco3,"repair_design first; layer options dropped",detailed placement failed (DPL-0033),5.3,,10.0,,,
 top_eco4,"resized cells free to move",stopped in detailed route,,,,,,
+top_cts_exp1,"clock tree of top_place_8 with -balance_levels; views of tile_eco2",clock tree,0.6,0,-35.8,,,

@@ -76,3 +76,43 @@ groups lie about 60 ps apart in the tree. The witness input registers
 are clocked 60 to 100 ps after the mean register arrival, which leaves
 their zero-delay inputs short of hold. Both call for work on the top's
 tree rather than on the budgets.
+
+Clock tree experiment
+---------------------
+
+The port-register skew comes from the tree builder's coarse balance of
+gated against free branches. A clock tree built on the placement of run 8
+with ``clock_tree_synthesis -balance_levels`` added (top_cts_exp1, views
+of tile_eco2, estimated parasitics) drew the register groups closer
+together at SS (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - run 8 tree, mean
+     - with -balance_levels, mean
+   * - output head register
+     - 604
+     - 604
+   * - first skid entry
+     - 637
+     - 613
+   * - second skid entry
+     - 668
+     - 643
+   * - witness buffer
+     - 696
+     - 639
+   * - table load
+     - 696
+     - 617
+   * - all core registers
+     - 651
+     - 628
+
+Setup after the tree stayed at +0.6 ps and hold at -35.8 ps (the same
+SRAM address pins, which the flow repairs at global route). The run was
+not carried further, so its effect on the routed skew and on the witness
+hold is still to be measured; it is the first change for the next top
+run.
