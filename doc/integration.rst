@@ -181,16 +181,17 @@ ten columns a rail, with the outer VDD column on the strap at the east
 edge (x 418.68 um) and the outer VSS column on the strap at the west edge
 (x 5.08 um), and six rows (signoff/skarn_mle.toml, power.sources). With
 nine columns a rail the east edge was 44 um from a VDD bump and VDD
-dropped 2.21% there. The cluster's bump map must feed the block at least
+dropped 2.21% there, with the tiles' power not yet counted. The cluster's bump map must feed the block at least
 as densely near both edges.
 
 The static drop is held to 3% per rail, shared as 1.0% in the tiles and
 2.0% in the top, because the drops of the two levels add at a tile cell.
 Each SRAM is assumed to draw 3 mW (30 mW in all), because the SRAM has
 only a typical view. The block's SRAM power and the drop around the
-SRAMs are therefore estimates. Measured: 0.31% in the tile
-(tile_signoff_2) and 1.63% on VDD and 1.62% on VSS in the top (top_ir_8),
-1.93% in all.
+SRAMs are therefore estimates. Measured: 0.29% on VDD and 0.31% on VSS
+in the tile (tile_signoff_2), and 2.19% and 2.09% in the top with the
+tiles' power counted (top_signoff_8b), over the top's share, so 2.48% and
+2.40% in all.
 
 Port timing
 -----------

@@ -38,10 +38,12 @@ top_cts_6,"clock tree of top_place_8; every SRAM clock on one macro-tree leaf",c
 top_cts_7,"SRAM clocks may hang on register-tree nets; tile views without driving cells",clock tree,0.6,0,-35.8,,,4058
 top_run8,"top_cts_7 routed; final report on extracted parasitics; views of tile_eco2",GDS,-38.0,-574.1,-8.5,0,0,4325
 top_signoff_8,"full sign-off of top_run8",sign-off fail,-20.1,-97.2,-22.7,0,0,4069
-top_ir_8,"--only ir on top_run8 with ten bump columns a rail",sign-off ir pass,,,,,,
+top_ir_8,"--only ir on top_run8 with ten bump columns a rail, tiles' power not yet counted",sign-off ir pass (1.63%),,,,,,
 flat_run8,"flat timing of top_run8 with tile_eco2, four sessions",flat timing,-18.9,-104.9,-27.0,,,
 top_eco1,"ECO on top_run8: repair_timing setup then hold",crashed (signal 11 in repair_timing),,,,,,
 top_eco2,"as top_eco1 without buffer removal",detailed route refused its options (DRT-0509),,,,,,
 top_eco3,"repair_design first; layer options dropped",detailed placement failed (DPL-0033),5.3,,10.0,,,
 top_eco4,"resized cells free to move",stopped in detailed route,,,,,,
 top_cts_exp1,"clock tree of top_place_8 with -balance_levels; views of tile_eco2",clock tree,0.6,0,-35.8,,,
+top_signoff_8b,"full sign-off of top_run8 with crossings, ten bump columns and the tile's report found",sign-off fail (ir),-20.1,-97.2,-22.7,0,0,4069
+top_ir_pads,"--only ir on top_run8, each bump three points along its strap",sign-off ir fail (2.10%),,,,,,

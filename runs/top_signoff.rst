@@ -45,8 +45,9 @@ took 71 minutes, 50 of them in the deck, which ran on 241 of the die's
    * - ir
      - fail
      - VDD 2.21% against 2.0% at (418.96, 40.23), 44 um from the nearest
-       VDD bump; with a column of bumps at each die edge the same
-       database reads 1.63% and 1.62% (run top_ir_8)
+       VDD bump, with the tiles' power left out (see levels); with a
+       column of bumps at each die edge the same database read 1.63% and
+       1.62% (run top_ir_8), still without the tiles' power
    * - slack
      - fail
      - setup -20.1 ps at SS, out_ready to u_output.out_data[622], 10
@@ -64,7 +65,8 @@ took 71 minutes, 50 of them in the deck, which ran on 241 of the die's
    * - levels
      - fail
      - the tile's own run was in another folder than build/signoff, so
-       its PASS on the same GDS was not found
+       its PASS on the same GDS was not found, and the tiles' power
+       (from that run) was not counted in power and ir
    * - record
      - error
      - runs/signoff.csv had no row for the top
@@ -76,6 +78,38 @@ groups lie about 60 ps apart in the tree. The witness input registers
 are clocked 60 to 100 ps after the mean register arrival, which leaves
 their zero-delay inputs short of hold. Both call for work on the top's
 tree rather than on the budgets.
+
+top_signoff_8b
+--------------
+
+::
+
+   SIGNOFF FAIL skarn_mle (not signed off): 25 passed; failed: ir; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The second full run, ``signoff run signoff/skarn_mle.toml -j 8 --record``,
+on the same database after the configuration changes: the crossings
+listed, ten bump columns a rail, the stale routing row removed and the
+tile's PASS report under build/signoff. It took 47 minutes. Crossings,
+routing and levels now pass, and slack, clocks and electrical are open
+on their pending rows with the same figures as before. The record check
+wrote the top's row of runs/signoff.csv.
+
+With the tiles' own power counted (190.1 mW in all, against 80.7 mW
+without it), the static drop is over the top's share:
+
+.. code-block:: text
+
+   fail drop/VDD: 2.1857 % (at most 2), 15.3 mV at u_tile3 (354.192, 39.777)
+   fail drop/VSS: 2.0877 % (at most 2), 14.6 mV at u_tile5 (161.946, 231.687)
+
+The worst points lie in the tiles, where the top's M7 straps feed their M6
+pins, so the top's grid carries the tiles' current with too little metal
+between the bumps and the tile rows. Modelling each bump as three points
+7 um apart along its strap (run top_ir_pads) gave VDD 2.10%, so the bump
+model is not the cause. The sum with the tile's own drop stays within 3%
+per rail (make ir-sum: VDD 2.48%, VSS 2.40%). The miss stands in
+signoff/pending; the fix is a denser top grid over the tile rows (M7 and
+M8 pitch), which needs a new top run.
 
 Clock tree experiment
 ---------------------
