@@ -15,14 +15,13 @@ doc/interface.rst.
 
 The design is **not signed off**. The tile passes its full sign-off
 (SIGNOFF PASS, tile_signoff_2). The top is routed to GDS with no overflow
-and no router violation (top run 8). Its full sign-off run
-(top_signoff_8) ended SIGNOFF FAIL with 22 checks passed: setup and hold
-miss by about 20 ps, the port-register skew, the clock-pin slew and the
-signal slew are over their limits, and four more failures (crossings,
-a stale pending row, the static drop, the tile's report location) have
-been answered in the configuration since. Each remaining miss stands in
-signoff/pending with its figure and cause. The RTL is frozen
-(runs/rtl_freeze.rst).
+and no router violation (top run 8). Its second full sign-off run
+(top_signoff_8b) ends SIGNOFF FAIL with 25 checks passed: the static
+drop is over the top's 2.0% share once the tiles' power is counted, and
+slack (setup and hold miss by about 20 ps), clocks (port-register skew
+and clock-pin slew) and electrical (signal slew) are open. Each miss
+stands in signoff/pending with its figure and cause, the drop included
+since that run. The RTL is frozen (runs/rtl_freeze.rst).
 
 ## Targets and results
 
@@ -40,7 +39,7 @@ estimates.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | mut_mle2, mut_tile2, 480c1a9 |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 18, 6 survivors; tile 29 and 20, 1 survivor | mut_mle2, mut_tile2, 480c1a9 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile_signoff_2, 1ce89de |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed (slack, clocks and electrical pending) | top_signoff_8, 8b1fbfd |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; ir failed; slack, clocks and electrical open | top_signoff_8b, 33f0dca |
 | tile setup and hold at SS and FF, 5% OCV | at least 0 | +11.2 ps setup, +0.9 ps hold | tile_signoff_2, 1ce89de |
 | tile utilization | 54% | 53.99% (3,345.9 um2 of a 6,197.1 um2 core) | tile_eco2, scripts/check_utilization.tcl, 1ce89de |
 | SLVT share | at most 32% of cells | tile 25.2%, top 19.4% | tile_eco2 and top run 8, scripts/check_vt_mix.tcl, ac41577 |
@@ -50,7 +49,7 @@ estimates.
 | top setup at SS | at least 0 | -20.1 ps (out_ready to the head register) | top_signoff_8, 8b1fbfd |
 | top hold at SS and FF | at least 0 | -22.7 ps (wit_data to the witness input register) | top_signoff_8, 8b1fbfd |
 | channels between tiles | at most 10 um | 8 um | top run 8, scripts/check_floorplan.tcl, ac41577 |
-| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.31%; top 1.63% VDD and 1.62% VSS with ten bump columns a rail (2.21% with nine); sum 1.93% | tile_signoff_2; top_ir_8 (top_signoff_8 with nine); make ir-sum, 8b1fbfd |
+| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.29% VDD and 0.31% VSS; top 2.19% VDD and 2.09% VSS; sum 2.48% and 2.40% | tile_signoff_2; top_signoff_8b and make ir-sum, 33f0dca |
 | flat timing across the levels | met at SS and FF in both modes | func SS setup -18.9 ps and hold -27.0 ps, FF hold -19.1 ps, shift hold -25.1 ps, all on the top's own ports | flat_run8, scripts/flat_timing.tcl, ac41577 |
 | four-state reset | no unknown control output | pass | scripts/four_state_reset.sh, ac41577 |
 | die area at RTL freeze | outline never grows | tile 88.02 x 72.36 um, top 420.336 x 271.08 um | runs/rtl_freeze.rst, ac41577 |
@@ -117,6 +116,10 @@ kit used.
   about 60 ps apart, and out_ready now reaches all of them, so 1,043 port
   registers are more than 50 ps from the mean at SS (96 ps worst). 46
   ring-node clock pins have a slew of 93 ps at TT against 60.
+- Top static drop (top_signoff_8b): VDD 2.19% and VSS 2.09% against the
+  top's 2.0% share, worst inside tiles 3 and 5, once the tiles' power is
+  counted (190.1 mW in all). The sum with the tile's own drop stays within
+  3% per rail. A denser top grid over the tile rows needs a new top run.
 - Top slew: 249 pins over 0.32 ns at SS after extraction, on placement
   buffers of long band nets. The flow repaired them on estimates only.
 - The top's ECO stage (runs/top_eco.rst) repaired slew, setup and hold on
