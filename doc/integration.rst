@@ -178,11 +178,12 @@ connects its bumps or its own grid to the M9 straps.
 
 The drop figures assume bumps on a staggered 43.2 um grid on each rail,
 ten columns a rail, with the outer VDD column on the strap at the east
-edge (x 418.68 um) and the outer VSS column on the strap at the west edge
-(x 5.08 um), and six rows (signoff/skarn_mle.toml, power.sources). With
-nine columns a rail the east edge was 44 um from a VDD bump and VDD
-dropped 2.21% there, with the tiles' power not yet counted. The cluster's bump map must feed the block at least
-as densely near both edges.
+edge (x 418.68 um) and the outer VSS column on the strap at the west
+edge (x 5.08 um), and six rows (signoff/skarn_mle.toml, power.sources).
+With nine columns a rail the east edge was 44 um from a VDD bump and VDD
+dropped 2.21% there, with the tiles' power not yet counted. The
+cluster's bump map must feed the block at least as densely near both
+edges.
 
 The static drop is held to 3% per rail, shared as 1.0% in the tiles and
 2.0% in the top, because the drops of the two levels add at a tile cell.
