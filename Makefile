@@ -4,6 +4,8 @@ export FLOW_HOME
 
 include flow/tile.mk
 include flow/top.mk
+include flow/top_eco.mk
+include flow/handoff.mk
 
 SIGNOFF_CORES ?= 8
 

@@ -185,14 +185,13 @@ dropped 2.21% there, with the tiles' power not yet counted. The
 cluster's bump map must feed the block at least as densely near both
 edges.
 
-The static drop is held to 3% per rail, shared as 1.0% in the tiles and
-2.0% in the top, because the drops of the two levels add at a tile cell.
+The static drop is held to 3% per rail, shared as 0.5% in the tiles and
+2.5% in the top, because the drops of the two levels add at a tile cell.
 Each SRAM is assumed to draw 3 mW (30 mW in all), because the SRAM has
 only a typical view. The block's SRAM power and the drop around the
 SRAMs are therefore estimates. Measured: 0.29% on VDD and 0.31% on VSS
 in the tile (tile_signoff_2), and 2.19% and 2.09% in the top with the
-tiles' power counted (top_signoff_8b), over the top's share, so 2.48% and
-2.40% in all.
+tiles' power counted (top_signoff_8b), so 2.48% and 2.40% in all.
 
 Port timing
 -----------

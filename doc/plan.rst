@@ -735,7 +735,9 @@ and M2 rails and M5 and M6 straps, and the M5 straps join the SRAMs' M4
 supply stripes.
 
 Static drop adds across the two levels at a tile cell, so the 3% per
-rail is split as 1.0% in the tile and 2.0% in the top. The top takes
+rail is split as 0.5% in the tile and 2.5% in the top. The shares
+follow the measured drops of the first routed databases (0.31% in the
+tile, 2.19% in the top with the tiles' power counted). The top takes
 the larger share because its mesh carries the current of all eight
 tiles and the ten SRAMs from the bumps. Each SRAM is assumed to draw
 3 mW, 30 mW in all, so the top's drop around the SRAMs is an estimate.

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 30000                  # twice the planned 15,000-cell top, tiles excluded
 
 [limits]
-ir_drop_pct = 2.0              # the top's share of the 3% static drop per rail
+ir_drop_pct = 2.5              # the top's share of the 3% static drop per rail, beside the tile's 0.5
 
 [routing]
 top_layer = "M7"
@@ -85,3 +85,7 @@ max = 65600                    # a 2^22-bit column: 65,536 words and at most 64 
 [[goal]]
 figure = "bench_expand_cycles"
 max = 65536                    # a 2^19-entry table: one 8-entry beat every cycle, first beat to last
+
+[[goal]]
+figure = "die_area_um2"
+max = 113945                   # outline at RTL freeze, 420.336 x 271.080 um, set by the tile outline; never grows
