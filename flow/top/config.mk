@@ -63,8 +63,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(top_flow)/place_prepare.tcl
 export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(top_flow)/place_repair.tcl
 
+# Long band nets extract 20 to 40% over their estimate (runs/top_rc.rst), so
+# repair keeps that much margin on slew and capacitance.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 16 -distance_between_buffers 60 -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(top_flow)/cts_pre.tcl
 export POST_CTS_TCL = $(top_flow)/cts_post.tcl

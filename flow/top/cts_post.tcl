@@ -21,6 +21,8 @@ proc box_centre {box} {
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+source [file join [file dirname [info script]] cts_balance.tcl]
+
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
 # net of the free-running core_clk tree whose slow-corner arrival, less the
 # buffer, lies 40 ps before the mean register arrival, with 0.5 ps counted

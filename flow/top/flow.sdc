@@ -10,3 +10,8 @@ if {[llength $scan_inputs]} {
   set_multicycle_path -setup 10 -to $scan_inputs
   set_multicycle_path -hold 9 -to $scan_inputs
 }
+
+# The tile views give their pins no transition limit, so the ring nets
+# between tiles went unrepaired in the flow. The cells' own 320 ps limit is
+# set on every pin.
+set_max_transition 320 [current_design]

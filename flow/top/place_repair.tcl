@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] select_tree.tcl]
+
 # setup repair on the placed design, ahead of the tree, so that the clock
 # tree starts from placed paths that meet their budgets
 estimate_parasitics -placement

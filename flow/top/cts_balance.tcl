@@ -1,0 +1,264 @@
+# The tree builder leaves gated groups and free registers up to 100 ps
+# from the mean register arrival, and every register of the output and
+# witness buffers is on a port path. Each group whose mean lies outside the
+# band is moved: a clock gate or a free register is hooked to the free-running
+# net whose arrival suits it, and a gate that no net can delay enough gets
+# delay buffers ahead of its clock pin. Arrivals are slow-corner estimates.
+set ::balance_band 15.0
+set ::balance_rounds 5
+set ::balance_count 0
+set ::balance_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+proc balance_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# free-running nets of one clock, with the slow arrival at their driver
+proc balance_free_nets {root} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set name [$net getName]
+    if {![string match "clknet_*_$root" $name] && ![string match "clknet_*_${root}_regs" $name] && ![string match "*_${root}" $name]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [balance_gate_of [$inst findITerm A]] ne ""} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    lassign [$inst getLocation] x y
+    lappend nets [list $net [clock_pin_arrival $pin] $x $y]
+  }
+  return $nets
+}
+
+# wire delay of a new clock branch, fitted to the M7 estimate
+proc balance_wire {distance} {
+  return [expr {0.12 * $distance + 0.0009 * $distance * $distance}]
+}
+
+proc balance_best_net {nets target x y extra} {
+  set best ""
+  set best_cost 0
+  set best_arrival 0
+  set best_distance 0
+  foreach entry $nets {
+    lassign $entry net arrival net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::balance_dbu)}]
+    set estimate [expr {$arrival + [balance_wire $distance] + $extra}]
+    set cost [expr {abs($estimate - $target) + 0.1 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_arrival $estimate
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_arrival $best_distance]
+}
+
+proc balance_delay {inst pin offset} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set count [expr {max(1, int(round(-$offset / 22.0)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
+      -location [list [expr {$x / double($::balance_dbu)}] [expr {$y / double($::balance_dbu)}]] \
+      -buffer_name "balancebuf_[incr ::balance_count]" -net_name "balancenet_$::balance_count"
+    [[[$block findInst "balancebuf_$::balance_count"] findITerm Y] getNet] setSigType CLOCK
+  }
+  puts [format "cts balance: %s %+.1f ps, %d buffers ahead" [$inst getName] $offset $count]
+}
+
+# a new buffer beside the pin, fed from an earlier net
+proc balance_tap {inst iterm net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "balancetap_[incr ::balance_count]"]
+  set tap_net [odb::dbNet_create $block "balancetapnet_$::balance_count"]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tap_net
+  $iterm disconnect
+  $iterm connect $tap_net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc balance_report {clock} {
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival $clock slow]
+  set groups {}
+  foreach pin [balance_clock_pins $clock] {
+    set db_inst [sta::sta_to_db_inst [$pin instance]]
+    if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} {
+      continue
+    }
+    set gate [balance_gate_of [$db_inst findITerm CLK]]
+    set key [expr {$gate eq "" ? "free" : [$gate getName]}]
+    dict lappend groups $key [expr {[clock_pin_arrival $pin] - $mean}]
+  }
+  puts [format "cts balance %s: mean %.1f ps at SS" $clock $mean]
+  dict for {key offsets} $groups {
+    puts [format "  %-40s %5d registers, %+6.1f to %+6.1f ps" $key [llength $offsets] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+}
+
+# buffers left without a load after a move
+proc balance_prune {} {
+  set block [ord::get_db_block]
+  set pruned 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$loads > 0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set inst [$driver getInst]
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr pruned
+      set again 1
+    }
+  }
+  return $pruned
+}
+
+# register clock pins that the clock reaches, gated or not
+proc balance_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc balance_clock {clock root} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $::balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock slow]
+
+    # group the registers by their clock gate, free registers one by one
+    set groups {}
+    set register_pins {}
+    set spread 0.0
+    foreach pin [balance_clock_pins $clock] {
+      set db_inst [sta::sta_to_db_inst [$pin instance]]
+      if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} {
+        continue
+      }
+      set arrival [clock_pin_arrival $pin]
+      set spread [expr {max($spread, abs($arrival - $mean))}]
+      set gate [balance_gate_of [$db_inst findITerm CLK]]
+      set key [expr {$gate eq "" ? $db_inst : $gate}]
+      dict lappend groups $key $arrival
+      if {$gate eq ""} {
+        dict set register_pins $db_inst $pin
+      }
+    }
+    puts [format "cts balance %s round %d: mean %.1f ps, widest %.1f ps from it, %d groups" $clock $round $mean $spread [dict size $groups]]
+    if {$spread <= $::balance_band + 15.0} {
+      break
+    }
+
+    set nets [balance_free_nets $root]
+    set added {}
+    set delays {}
+    set moved 0
+    dict for {key arrivals} $groups {
+      set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set offset [expr {$group_mean - $mean}]
+      if {abs($offset) <= $::balance_band} {
+        continue
+      }
+      set inst $key
+      set iterm [$inst findITerm CLK]
+      if {[dict exists $register_pins $inst]} {
+        set pin [dict get $register_pins $inst]
+      } else {
+        set pin [get_pins [$inst getName]/CLK]
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match balancetap_* [[$driver getInst] getName]]} {
+        set driver [$driver getInst]
+        set inst $driver
+        set iterm [$inst findITerm A]
+        set pin [get_pins [$inst getName]/A]
+      }
+      set target [expr {[clock_pin_arrival $pin] - $offset}]
+      lassign [$inst getLocation] x y
+      lassign [balance_best_net $nets $target $x $y 0.0] net arrival distance
+      if {$net ne "" && abs($arrival - $target) <= $::balance_band && $distance <= 60.0
+          && !([dict exists $added $net] && [dict get $added $net] >= 4)} {
+        dict incr added $net
+        $iterm disconnect
+        $iterm connect $net
+        puts [format "cts balance: %s %+.1f ps, to %s (%.1f ps for %.1f)" [$inst getName] $offset [$net getName] $arrival $target]
+      } elseif {$offset > 0} {
+        lassign [balance_best_net $nets $target $x $y 22.0] net arrival distance
+        balance_tap $inst $iterm $net
+        puts [format "cts balance: %s %+.1f ps, buffer from %s (%.1f ps for %.1f)" [$inst getName] $offset [$net getName] $arrival $target]
+      } else {
+        lappend delays [list $inst $pin $offset]
+      }
+      incr moved
+    }
+
+    # insert_buffer refuses to run with nets edited since the last estimate
+    if {[llength $delays]} {
+      estimate_parasitics -placement
+      foreach entry $delays {
+        balance_delay {*}$entry
+      }
+    }
+    if {$moved == 0} {
+      break
+    }
+    puts "cts balance: [balance_prune] buffers without a load removed"
+  }
+}
+
+balance_clock core_clk core_clk
+estimate_parasitics -placement
+balance_report core_clk
