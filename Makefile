@@ -64,17 +64,50 @@ tile-views:
 	rm -rf $(tile_views)
 	mv $(tile_views).new $(tile_views)
 
+# Each level is rebuilt only when the content of its inputs differs from
+# that of the build in the cache, because a fresh checkout makes every file
+# newer than the cached results. A level's hash covers its RTL, its flow and
+# its constraints, and the top's hash also covers the tile's.
+SIGNOFF_LOG ?= build/signoff_stages.log
+tile_sources = $(shell $(tile_make) -s --no-print-directory print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p') \
+  $(sort $(wildcard flow/tile.mk flow/tile/* flow/common/* constraints/skarn_tile/*))
+top_sources = $(shell $(TOP_FLOW) -s --no-print-directory print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p') \
+  $(sort $(wildcard flow/top.mk flow/top_eco.mk flow/top/* flow/common/* constraints/skarn_mle/*)) $(TILE_WORK)/inputs.hash
+stage_time = echo "$$(date -u '+%F %T') $(1)" >> $(SIGNOFF_LOG)
+
+.PHONY: tile-level top-level
+tile-level:
+	mkdir -p build
+	hash=$$(cat $(tile_sources) | sha256sum | cut -c1-16); \
+	if [ -s $(TILE_WORK)/inputs.hash ] && [ "$$(cat $(TILE_WORK)/inputs.hash)" = "$$hash" ] && [ -s $(tile_views)/skarn_tile.gds ]; then \
+	  echo "tile: inputs unchanged ($$hash), cached build kept"; $(call stage_time,tile kept $$hash); \
+	else \
+	  $(call stage_time,tile start $$hash); \
+	  rm -rf $(TILE_WORK) && $(MAKE) tile-final && $(call stage_time,tile final) && \
+	  $(MAKE) tile-views && echo $$hash > $(TILE_WORK)/inputs.hash && $(call stage_time,tile views); \
+	fi
+
+top-level: tile-level
+	hash=$$(cat $(top_sources) | sha256sum | cut -c1-16); \
+	if [ -s $(TOP_WORK)/inputs.hash ] && [ "$$(cat $(TOP_WORK)/inputs.hash)" = "$$hash" ] && [ -s $(TOP_FINAL)/6_final.gds ]; then \
+	  echo "top: inputs unchanged ($$hash), cached build kept"; $(call stage_time,top kept $$hash); \
+	else \
+	  $(call stage_time,top start $$hash); \
+	  rm -rf $(TOP_WORK) && $(MAKE) top-final && $(call stage_time,top final) && \
+	  echo $$hash > $(TOP_WORK)/inputs.hash; \
+	fi
+
 # full rebuild and sign-off of both levels, tile first
-# The top reads the views of the tile's ECO database, so they are written
-# before the top's flow starts. Every sign-off run and check runs even after
-# a failure, and the target fails at the end.
-signoff: tile-final
-	$(MAKE) tile-views
-	$(MAKE) top-final
+# The top reads the views of the tile's ECO database. Every sign-off run and
+# check runs even after a failure, and the target fails at the end.
+signoff: top-level
 	status=0; \
 	signoff run signoff/skarn_tile.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(call stage_time,tile sign-off); \
 	signoff run signoff/skarn_mle.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(call stage_time,top sign-off); \
 	scripts/signoff_checks.sh || status=1; \
+	$(call stage_time,checks); \
 	exit $$status
 
 clean:

@@ -8,8 +8,9 @@ holds a pipelined tower multiplier with its operand registers and two
 128-bit accumulators, and is placed eight times. The top, ``skarn_mle``,
 holds ten 256x128 SRAMs (fakeram_256x128), the table lookup, the buses
 to the tiles, the output buffer and the ring node with the configuration
-registers. The unit has about 190,000 cells, about 21,800 in each
-routed tile and 12,000 to 15,000 in the top.
+registers. The unit is planned at about 175,000 cells, 20,000 in each
+tile and 15,000 in the top, and the routed unit has 200,785 (see Cell
+counts).
 
 Ports, command codes, the ring format, the register map and the
 behaviour under reset are specified in doc/interface.rst and are not
@@ -918,8 +919,52 @@ Top size
      - about 4,500
 
 With the queue multiplexers, the XOR trees and the bus buffers the top
-has about 12,000 to 15,000 cells.
+was planned at 15,000 cells.
 
 Each bit of the factor bus drives operand A of eight tiles, 1,024 loads
 spread over both tile rows. The sum bus has the same 1,024 loads, and
 1,024 result bits return to the output buffer.
+
+Cell counts
+~~~~~~~~~~~
+
+The counts below are standard cells in the final databases, without
+fill, decap and tap cells and without the SRAM and tile macros. Clock
+tree, repair and hold buffers are included. The tile is counted in
+tile_eco2 and the top in top run 8, and the full unit is the top
+and eight tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned
+     - measured
+     - flops
+     - buffers and inverters
+     - taps
+   * - tile
+     - 20,000
+     - 21,631
+     - 2,937
+     - 3,956
+     - 927
+   * - top
+     - 15,000
+     - 27,737
+     - 4,657
+     - 11,214
+     - 8,778
+   * - full unit
+     - about 175,000
+     - 200,785
+     - 28,153
+     - 42,862
+     - 16,194
+
+The tile is 8% over its plan, and 1,109 cells above the depth-6 trial
+synthesis, which had no clock tree, scan or repair cells. The top is 85%
+over, most of it in buffers. Of the top's 11,214 buffers and inverters,
+3,895 were added by repair during placement, 3,479 by hold repair and 1,062 at the ports,
+none of which the plan counted. The full unit is therefore 15% over
+175,000.

@@ -1,0 +1,166 @@
+Hand-off views of top run 8
+===========================
+
+``make handoff`` was run on copies of the routed top of run 8 and the
+tile of tile_eco2, with the tile views that top run 8 read, and with
+HANDOFF set to a scratch folder::
+
+   make handoff TOP_FINAL=build/top_run8/results_base \
+     TILE_FINAL=build/skarn_tile/results/asap7/skarn_tile/eco TILE_VIEWS=build/top_run8/tile_views
+
+The run is called handoff_run8 here. It wrote the folder skarn_mle-1.0
+in about seven minutes, and ``make handoff-check`` with the same
+variables checked it. The figures in doc/integration.rst that name
+handoff_run8 come from these sessions.
+
+GDS
+---
+
+The top's 6_final.gds already merges the tile layout. Read with KLayout,
+it has one top cell, ``skarn_mle``, and 208 cells in all. ``skarn_tile``
+is placed eight times and holds the tile's full layout (its outline
+is 88.02 x 72.36 um). ``fakeram_256x128`` is placed ten times and holds no
+shapes at all, because the platform ships no layout for the SRAM. The
+delivered skarn_mle.gds therefore marks the SRAM placements only, and
+the tile's own GDS is delivered beside it as skarn_tile.gds.
+
+Abstract
+--------
+
+The flow's ``write_abstract_lef -bloat_occupied_layers`` gives the pins
+in place and the M9 straps as the VDD and VSS pins, but it also blocks
+M9 and the six implant layers over the whole outline, so the M9
+obstruction covers the supply pins that the bumps must reach.
+scripts/handoff_lef.py keeps the pins, checks that each of the 60 bump
+sites of each rail in signoff/skarn_mle.toml lies on a strap of its own
+rail, and writes the obstructions on M1 to M8 only::
+
+   VDD: 20 straps on M9, 60 bump sites on them
+   VSS: 20 straps on M9, 60 bump sites on them
+   obstructions on M1, M2, M3, M4, M5, M6, M7, M8; dropped LVTN, LVTP, M9, RVTN, RVTP, SLVTN, SLVTP
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - flow's abstract
+     - delivered LEF
+   * - signal pins
+     - 1,207 on M4, west and east edges
+     - the same
+   * - supply pins
+     - VDD and VSS, 20 full-height M9 straps each
+     - the same, with every bump site on its rail checked
+   * - obstructions
+     - M1 to M9 and the implant layers, whole outline
+     - M1 to M8, whole outline
+
+OpenROAD reads the delivered LEF after the platform's technology LEF
+and finds the 420.336 x 271.08 um outline, 1,209 pins and eight
+obstructions.
+
+scripts/check_lef_pins.py then compares the LEF with the port list of
+rtl/skarn_mle.sv and the pin table of doc/integration.rst::
+
+   LEF PINS PASS: 1207 signal pins on the west (181) and east (1026) edges match the RTL and the pin table
+
+Delivered constraints
+---------------------
+
+The sign-off SDCs source the sign-off command's Tcl for
+``at_mean_arrival``, so the SDCs that ``make handoff`` copied before
+could not be read outside this machine, and their port delays depended
+on a measurement of the layout. scripts/handoff_sdc.tcl now writes one
+SDC a mode and corner with the reference registers replaced by their
+clock arrivals (doc/integration.rst, Delivered constraints), for
+example at SS in func mode::
+
+   # port delays include the clock arrival (ps) at the register nearest the mean
+   #   u_table_load.write_data[14]$_DFF_P_/CLK late 565.5362 early 496.1245
+   set_input_delay 496.1245 -clock [get_clocks {core_clk}] -add_delay -min [get_ports {wit_data[0]}]
+   set_input_delay 1015.5362 -clock [get_clocks {core_clk}] -add_delay -max [get_ports {wit_data[0]}]
+
+Whether a reference pin is timed from its late or early arrival was
+decided by trial on func at SS. With the late arrival on maximum delays
+and the early one on minimum delays, inputs and outputs alike, every
+port agreed with the sign-off SDC. ``make handoff-check`` then timed
+every port in separate OpenROAD sessions, one with the sign-off SDC and
+one with the delivered SDC, on the same database, SPEF and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - ports timed
+     - largest slack difference (ps)
+   * - func
+     - SS
+     - 1,129
+     - 0.001
+   * - shift
+     - SS
+     - 111
+     - 0.001
+   * - func
+     - TT
+     - 1,129
+     - 0.001
+   * - shift
+     - TT
+     - 111
+     - 0.001
+   * - func
+     - FF
+     - 1,129
+     - 0.001
+   * - shift
+     - FF
+     - 111
+     - 0.001
+
+The 0.001 ps is the rounding of the delays to 0.0001 ps, and the
+comparison fails above 0.005 ps. In shift mode 111 ports are timed with
+either SDC: the scan ports of chains 4 to 38, the ring ports, the resets,
+scan_en and a few control ports. scan_in and scan_out of chains 0 to 3
+have no timed path in shift mode with the sign-off SDC either. That was
+not traced here; runs/flat_timing.rst describes how a clock gate whose SE
+is held at 1 stops the clock in OpenSTA.
+
+Failing inputs
+--------------
+
+Each check was run once on a bad input and failed as it should. The
+edited LEFs were made by hand from the delivered LEF and the flow's LEF
+in a scratch folder, and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - delivered LEF with the shapes of wit_data[3] and wit_data[4]
+       swapped and ring_out[7] moved to M5
+     - ``west edge, south to north: pin 87 is wit_data[4] in the LEF and
+       wit_data[3] in the pin table``, ``ring_out[7] is on M5 in the LEF
+       and on M4 in the pin table``, ``LEF PINS FAIL: 2 differences``,
+       exit 1
+   * - check_lef_pins.py given a LEF that does not exist
+     - ``LEF PINS FAIL: missing missing.lef``, exit 1
+   * - flow's LEF with the VDD strap at x 29.88 um removed, given to
+       handoff_lef.py
+     - ``HANDOFF LEF FAIL: the VDD bump site at (29.88, 29.34) on M9 is
+       on no VDD pin shape``, exit 1
+   * - skarn_mle_func_slow.sdc timed on the database at FF and compared
+       with the sign-off SDC at FF
+     - ``out_data[7] setup: 504.083 with the sign-off SDC, 715.755
+       delivered`` and the like, ``PORT COMPARE FAIL: func_fast: 2250
+       port figures differ by more than 0.005 ps``, exit 1
+
+Not checked
+-----------
+
+The delivered LEF was not placed in a cluster floorplan or routed to,
+and the merged GDS was not run through DRC or LVS here (top_signoff_8
+covers the top's own). The SDCs hold only for this database, and the next top
+run will change every arrival above.
