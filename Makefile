@@ -73,6 +73,9 @@ tile_sources = $(shell $(tile_make) -s --no-print-directory print-VERILOG_FILES 
   $(sort $(wildcard flow/tile.mk flow/tile/* flow/common/* constraints/skarn_tile/*))
 top_sources = $(shell $(TOP_FLOW) -s --no-print-directory print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p') \
   $(sort $(wildcard flow/top.mk flow/top_eco.mk flow/top/* flow/common/* constraints/skarn_mle/*)) $(TILE_WORK)/inputs.hash
+# Called through a variable so that make -n prints these recipes and does
+# not run their rm -rf, which it would do for a line naming $$(MAKE).
+level_make = $(MAKE)
 stage_time = echo "$$(date -u '+%F %T') $(1)" >> $(SIGNOFF_LOG)
 
 .PHONY: tile-level top-level
@@ -83,8 +86,8 @@ tile-level:
 	  echo "tile: inputs unchanged ($$hash), cached build kept"; $(call stage_time,tile kept $$hash); \
 	else \
 	  $(call stage_time,tile start $$hash); \
-	  rm -rf $(TILE_WORK) && $(MAKE) tile-final && $(call stage_time,tile final) && \
-	  $(MAKE) tile-views && echo $$hash > $(TILE_WORK)/inputs.hash && $(call stage_time,tile views); \
+	  rm -rf $(TILE_WORK) && $(level_make) tile-final && $(call stage_time,tile final) && \
+	  $(level_make) tile-views && echo $$hash > $(TILE_WORK)/inputs.hash && $(call stage_time,tile views); \
 	fi
 
 top-level: tile-level
@@ -93,7 +96,7 @@ top-level: tile-level
 	  echo "top: inputs unchanged ($$hash), cached build kept"; $(call stage_time,top kept $$hash); \
 	else \
 	  $(call stage_time,top start $$hash); \
-	  rm -rf $(TOP_WORK) && $(MAKE) top-final && $(call stage_time,top final) && \
+	  rm -rf $(TOP_WORK) && $(level_make) top-final && $(call stage_time,top final) && \
 	  echo $$hash > $(TOP_WORK)/inputs.hash; \
 	fi
 
