@@ -765,7 +765,7 @@ tree, so that tile and top registers are clocked together.
    * - SRAM 8 to tile operand registers
      - 240 SRAM (estimate), 450 top wiring, 150 tile, 60 skew, 30 margin
    * - tile result to top output register
-     - 170 tile, 800 top wiring and setup
+     - 250 tile, 720 top wiring and setup
    * - wit_* to input register
      - 450 outside, 490 inside
    * - output register to out_*
@@ -784,9 +784,13 @@ covers the 290 um to the farthest pin with buffers.
 
 On the result path the tile needs about 150 ps from its clock to the
 pin, for the scan flop's clock to output, the inverter behind its QN
-and the port buffer. The tile's output delay is therefore 800 ps, which
-leaves the top 800 ps less 5% derate and 60 ps of skew, about 700 ps,
-for the wire east along the band and the output register's setup. The
+and the port buffer. Timed flat (flat_run8), the result pins arrive
+224.7 ps after the tile's mean register clock, because the arrival also
+carries the derate of the top's clock path to the tile, which the tile
+alone does not see. The tile keeps 250 ps, and its output delay is
+720 ps, which leaves the top 720 ps less 5% derate and 60 ps of skew,
+about 625 ps, for the wire east along the band and the output register's
+setup. That path had 283.6 ps of slack in flat_run8. The
 sum and weight buses start from top registers, about 180 ps faster
 than the SRAM, and need about 630 ps with the same wiring, skew, margin
 and derate. They are given
@@ -821,8 +825,8 @@ which 490 ps are budgeted and 30 ps kept as margin. On the output
      - 550 input
      - 420
    * - result_data, result_valid
-     - 800 output
-     - 170
+     - 720 output
+     - 250
    * - ring_in, ring_out
      - 2,770 input and output
      - 2,200

@@ -393,7 +393,7 @@ if {$mode eq "func"} {
     core_rst_n in core_clk 550
     ring_in* in ring_clk 2770
     ring_rst_n in ring_clk 2770
-    result_* out core_clk 800
+    result_* out core_clk 720
     ring_out* out ring_clk 2770
   }
 } else {

@@ -25,7 +25,7 @@ set_input_delay {*}$core_side -max 750 [get_ports {sum_data* weight_data*}]
 # the top registers the commands, the busy level and the reset beside each tile
 set_input_delay {*}$core_side -max 550 [get_ports {cmd_* core_busy core_rst_n}]
 set_input_delay {*}$core_side -min 0 [get_ports {factor_data* sum_data* weight_data* cmd_* core_busy core_rst_n}]
-set_output_delay {*}$core_side -max 800 [get_ports {result_data* result_valid}]
+set_output_delay {*}$core_side -max 720 [get_ports {result_data* result_valid}]
 set_output_delay {*}$core_side -min 0 [get_ports {result_data* result_valid}]
 
 # ring_clk interface
@@ -41,7 +41,7 @@ set_input_delay {*}$core_side -max 550 [get_ports {scan_en scan_in[0] scan_in[1]
 set_input_delay {*}$core_side -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$ring_side -max 2770 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring_side -min 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$core_side -max 800 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_side -max 720 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_side -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$ring_side -max 2770 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[4]}]
