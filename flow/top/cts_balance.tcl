@@ -60,13 +60,16 @@ proc balance_wire {distance} {
   return [expr {0.12 * $distance + 0.0009 * $distance * $distance}]
 }
 
-proc balance_best_net {nets target x y extra} {
+proc balance_best_net {nets target x y extra {added {}}} {
   set best ""
   set best_cost 0
   set best_arrival 0
   set best_distance 0
   foreach entry $nets {
     lassign $entry net arrival net_x net_y
+    if {[dict exists $added $net] && [dict get $added $net] >= 4} {
+      continue
+    }
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::balance_dbu)}]
     set estimate [expr {$arrival + [balance_wire $distance] + $extra}]
     set cost [expr {abs($estimate - $target) + 0.1 * $distance}]
@@ -88,7 +91,7 @@ proc balance_delay {inst pin offset} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
       -location [list [expr {$x / double($::balance_dbu)}] [expr {$y / double($::balance_dbu)}]] \
       -buffer_name "balancebuf_[incr ::balance_count]" -net_name "balancenet_$::balance_count"
-    [[[$block findInst "balancebuf_$::balance_count"] findITerm Y] getNet] setSigType CLOCK
+    [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
   }
   puts [format "cts balance: %s %+.1f ps, %d buffers ahead" [$inst getName] $offset $count]
 }
@@ -198,7 +201,7 @@ proc balance_clock {clock root} {
       }
     }
     puts [format "cts balance %s round %d: mean %.1f ps, widest %.1f ps from it, %d groups" $clock $round $mean $spread [dict size $groups]]
-    if {$spread <= $::balance_band + 15.0} {
+    if {$spread <= $::balance_band + 20.0} {
       break
     }
 
@@ -228,15 +231,18 @@ proc balance_clock {clock root} {
       }
       set target [expr {[clock_pin_arrival $pin] - $offset}]
       lassign [$inst getLocation] x y
-      lassign [balance_best_net $nets $target $x $y 0.0] net arrival distance
-      if {$net ne "" && abs($arrival - $target) <= $::balance_band && $distance <= 60.0
-          && !([dict exists $added $net] && [dict get $added $net] >= 4)} {
+      lassign [balance_best_net $nets $target $x $y 0.0 $added] net arrival distance
+      if {$net ne "" && abs($arrival - $target) <= $::balance_band && $distance <= 60.0} {
         dict incr added $net
         $iterm disconnect
         $iterm connect $net
         puts [format "cts balance: %s %+.1f ps, to %s (%.1f ps for %.1f)" [$inst getName] $offset [$net getName] $arrival $target]
       } elseif {$offset > 0} {
-        lassign [balance_best_net $nets $target $x $y 22.0] net arrival distance
+        lassign [balance_best_net $nets $target $x $y 22.0 $added] net arrival distance
+        if {$net eq ""} {
+          continue
+        }
+        dict incr added $net
         balance_tap $inst $iterm $net
         puts [format "cts balance: %s %+.1f ps, buffer from %s (%.1f ps for %.1f)" [$inst getName] $offset [$net getName] $arrival $target]
       } else {
