@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in
 it, and who worked concrete cases through it. Rows R14 to R18 were found
-later, while the interface and the specification were written, and R19
-after the top's first global route.
+later, while the interface and the specification were written, R19
+after the top's first global route, and R20 when the coverage
+exclusions were reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +191,22 @@ after the top's first global route.
        crossing demand is under half the horizontal capacity. The tile
        rows, channels and pin edges are unchanged.
      - top global route, runs/top_run8.rst
+   * - R20
+     - The witness skid buffer never fills, and its lines were excluded
+       from coverage with that reason. A word waits in the skid only
+       when it is not popped at the edge after it is taken, which needs
+       advance low or the sequencer out of its load or evaluate phase.
+       START is taken only with the sequencer idle and the output queue
+       empty, and a load or an evaluation pushes at most its one result,
+       into the empty head, so advance stays high throughout.
+     - minor
+     - Skid entries removed from skarn_witness_buffer with its ports
+       unchanged, and the coverage exclusion removed. A k-induction
+       proof (SymbiYosys, smtbmc with z3, depth 6) of the sequencer, the
+       witness buffer, the table load, the lookup control and the output
+       buffer, with START allowed only after the previous operation's
+       done or a core reset, shows that every word is popped at the edge
+       after it is taken and that the buffer without skid entries gives
+       the same wit_ready, head valid and head data in every cycle.
+     - every top bench run and coverage (mle_bench, mut_mle3). Gate
+       simulation has not yet run on the changed RTL.

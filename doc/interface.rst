@@ -203,6 +203,11 @@ out_data[127:0] and zeros in out_data[1023:128]. out_valid rises at most
 64 cycles after the last word is taken. With the witness offered every
 cycle, words are taken on consecutive cycles.
 
+wit_ready first rises at the third core_clk edge after the edge at which
+the core domain takes START. The START crossing adds two or three core
+cycles, so wit_ready rises 5 or 6 core cycles after the START write
+completes at the top node.
+
 Before START the host writes:
 
 * SRAM b (b from 0 to 7), every entry e: the sum of eq(r_0..5, 8b + i)
@@ -219,8 +224,10 @@ The block is busy from an accepted START until the operation completes:
 a load when its last entry is written, an expansion or an evaluation
 when its last beat has been taken at out_ready. While idle, wit_ready
 and out_valid are low. wit_ready is high only while a load or an
-evaluation still needs words and its input buffer has room. Extra beats
-are not taken.
+evaluation still needs words. A word is taken into the input register
+and passed on at the next edge, so wit_ready stays high from its first
+rise until the last word of the operation is taken. Extra beats are not
+taken.
 
 Configuration ring
 ------------------
@@ -618,8 +625,8 @@ result register and result_valid change at that same edge.
 
 result_valid is high for exactly one advancing cycle after the edge at
 which an expand, take or drain writes the result, and low otherwise.
-result_data holds its value until the next result. With cmd_weight_shift
-and cmd_advance high, the weight register becomes
+result_data holds its value until the next result or a core reset. With
+cmd_weight_shift and cmd_advance high, the weight register becomes
 {weight_data, weight[127:16]}, so a weight enters over eight cycles,
 bits 15:0 first. base is the tile's core copy of its coefficient. The
 top issues at most one command per tile per cycle and keeps the spacing
@@ -629,6 +636,30 @@ change (clear, take or block) is applied first and the product is then
 added to or written over the result. While
 cmd_advance is low no core register of the tile changes and commands are
 not taken.
+
+A core reset acts at every core_clk edge that samples core_rst_n low,
+whatever cmd_advance is. The registers then read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - in and after a core reset
+   * - result_valid
+     - low from the first edge
+   * - result_data
+     - 0 from the second edge until the next result
+   * - acc0, acc1, base
+     - 0 from the first edge
+   * - weight
+     - shifts {weight_data, weight[127:16]} at every edge, so after eight
+       or more edges it holds the last eight weight_data values sampled
+       in reset, the last in bits 127:112
+
+The weight register is not cleared because it is a shift register
+without a reset. The top drives weight_data to 0 from the ninth edge of
+a core reset, so after a reset of the minimum length every tile of
+skarn_mle holds a weight of 0.
 
 Ring node of a tile
 ~~~~~~~~~~~~~~~~~~~
@@ -642,3 +673,14 @@ and core_busy is low. A toggle that arrives while core_busy is high is
 kept and copied when core_busy falls. For writes sent in ring order this
 cannot happen, because the ring domain refuses every write that completes
 after the busy level has reached it. Either reset drops a pending copy.
+
+The node also refuses while its ring_clk copy of core_rst_n is low, and a
+core reset clears the busy synchronizer. Counting from the first ring_clk
+edge that samples core_rst_n high as edge 1, the copy is low until edge
+2 and the synchronizer passes core_busy from edge 3, so it shows
+core_busy high from edge 5. With core_busy held high across the end of a
+core reset, a coefficient write that completes at edge 1 or 2 is
+refused, one that completes at edge 3 or 4 is taken and its copy waits
+for core_busy to fall, and from edge 5 writes are refused again. In
+skarn_mle core_busy falls at the core_clk edge at which the tile's
+core_rst_n rises, so no tile there meets this case.

@@ -474,9 +474,12 @@ cycle before the pipeline refills it.
 
 wit_ready is driven from a register that is high while the operation
 needs more words. No stage behind the input register stalls during a
-load or an evaluation, because advance only falls with beats in the
-output queue, so a word offered while wit_ready is high is always taken
-on and the input needs no skid buffer.
+load or an evaluation, because advance only falls with two beats in the
+output queue. START is taken only once the previous operation's last
+beat has left, so the queue is empty when a load or an evaluation
+begins, and an evaluation pushes its one result after its last word. A
+word taken into the input register is therefore passed on at the next
+edge, and the input register is the only witness entry.
 
 Configuration ring
 ------------------

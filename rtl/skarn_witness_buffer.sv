@@ -20,59 +20,27 @@ module skarn_witness_buffer (
   logic        take;
   logic        in_valid_q;
   logic [63:0] in_data_q;
-  logic [1:0]  skid_valid_q;
-  logic [1:0]  skid_valid_d;
-  logic [63:0] skid_first_q;
-  logic [63:0] skid_second_q;
-  logic        first_load;
-  logic        first_from_second;
-  logic        second_load;
   logic        in_clk;
-  logic        first_clk;
-  logic        second_clk;
 
+  // A load or an evaluation leaves the output queue empty, so advance stays high
+  // and the sequencer pops every word at the edge after it is taken. pop is
+  // therefore not needed here, and the input register is the only entry.
   assign take = wit_valid & ready_q;
-  assign head_valid = skid_valid_q[0] | in_valid_q;
-  assign head_data = skid_valid_q[0] ? skid_first_q : in_data_q;
+  assign head_valid = in_valid_q;
+  assign head_data = in_data_q;
 
-  // A word in the input register moves to the skid at the next edge unless it
-  // is popped there, so the input register is free for every beat taken.
-  always_comb begin
-    first_load = 1'b0;
-    first_from_second = 1'b0;
-    second_load = 1'b0;
-    skid_valid_d = skid_valid_q;
-    if (!skid_valid_q[0]) begin
-      first_load = in_valid_q & ~pop;
-      skid_valid_d[0] = in_valid_q & ~pop;
-    end else if (pop) begin
-      first_load = skid_valid_q[1] | in_valid_q;
-      first_from_second = skid_valid_q[1];
-      second_load = skid_valid_q[1] & in_valid_q;
-      skid_valid_d[0] = skid_valid_q[1] | in_valid_q;
-      skid_valid_d[1] = skid_valid_q[1] & in_valid_q;
-    end else begin
-      second_load = in_valid_q;
-      skid_valid_d[1] = skid_valid_q[1] | in_valid_q;
-    end
-  end
-
-  // Ready only while at most one word is held after this edge. A beat taken at the
-  // next edge then still finds the skid room it needs if that edge pops nothing.
   assign remaining_d = start ? budget : remaining_q - {16'd0, take};
-  assign ready_d = open & (remaining_d != '0) & ~skid_valid_d[1] & ~(skid_valid_d[0] & take);
+  assign ready_d = open & (remaining_d != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       remaining_q <= '0;
       in_valid_q <= 1'b0;
-      skid_valid_q <= '0;
     end else begin
       ready_q <= ready_d;
       remaining_q <= remaining_d;
       in_valid_q <= take;
-      skid_valid_q <= skid_valid_d;
     end
   end
 
@@ -88,28 +56,6 @@ module skarn_witness_buffer (
 
   always_ff @(posedge in_clk) begin
     in_data_q <= wit_data;
-  end
-
-  skarn_clock_gate u_first_gate (
-    .clk         (clk),
-    .enable      (first_load | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (first_clk)
-  );
-
-  always_ff @(posedge first_clk) begin
-    skid_first_q <= first_from_second ? skid_second_q : in_data_q;
-  end
-
-  skarn_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (second_load | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
-  );
-
-  always_ff @(posedge second_clk) begin
-    skid_second_q <= in_data_q;
   end
 
 endmodule

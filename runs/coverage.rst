@@ -32,6 +32,16 @@ Results
      - 100% (576 of 576)
      - 100% (231 of 231)
      - 7 of 302
+   * - top
+     - mle_bench, witness skid entries removed
+     - 100% (562 of 562)
+     - 100% (230 of 230)
+     - 1 of 292
+   * - top
+     - mut_mle3
+     - 100% (562 of 562)
+     - 100% (230 of 230)
+     - 1 of 292
    * - tile
      - cov_tile0, one run (workload)
      - not measured
@@ -47,6 +57,11 @@ Results
      - 100% (145 of 145)
      - 100% (64 of 64)
      - none
+   * - tile
+     - mut_tile3, eleven runs and the tile bench
+     - 100% (145 of 145)
+     - 100% (64 of 64)
+     - none
 
 The figures are those of the sign-off report of each run
 (report.json, check ``coverage``), and coverage/uncovered.txt beside it
@@ -57,20 +72,19 @@ at a release, where the sign-off command does not count an extra bench.
 Code left out
 -------------
 
-Two places cannot be reached from any port, and each stands in the
-top's configuration as a ``[[coverage.exclude]]`` with its reason.
+One place cannot be reached from any port, and it stands in the top's
+configuration as a ``[[coverage.exclude]]`` with its reason. It is the
+default arm of the operation decode at START in ``skarn_sequencer``.
+The ring node refuses a START whose CONFIG.op is 3, and CONFIG cannot
+change between an accepted START and the core domain taking it,
+because writes to it are refused while busy and a ring reset clears it
+to op 0.
 
-* The default arm of the operation decode at START in
-  ``skarn_sequencer``. The ring node refuses a START whose CONFIG.op is
-  3, and CONFIG cannot change between an accepted START and the core
-  domain taking it, because writes to it are refused while busy and a
-  ring reset clears it to op 0.
-* The two skid entries of ``skarn_witness_buffer`` (the head select,
-  the pop arm and the skid data select, 6 points). A word waits there
-  only when the input register is full and not popped, which needs
-  advance low, and advance stays high through a load or an evaluation
-  because the output queue is empty while they run. The buffer is kept
-  as the plan gives it.
+The two skid entries of ``skarn_witness_buffer`` were left out up to
+mut_mle2 (6 points), on the reason that advance stays high through a
+load or an evaluation. They were removed from the RTL instead, with
+their exclusion, as row R20 of the design review gives, so the top's
+count fell from 302 points to 292.
 
 Tile bench
 ----------

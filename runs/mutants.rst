@@ -29,21 +29,40 @@ Results
      - 26 of 30
      - 18 of 20
      - 6
+   * - top
+     - mle_bench, witness skid entries removed
+     - 26 of 30
+     - 18 of 20
+     - 6
+   * - top
+     - mut_mle3
+     - 27 of 30
+     - 18 of 20
+     - 5
    * - tile
      - mut_tile2
+     - 29 of 30
+     - 20 of 20
+     - 1
+   * - tile
+     - mut_tile3
      - 29 of 30
      - 20 of 20
      - 1
 
 The figures are those of each run's sign-off report, and
 mutants/mutants.csv beside it lists every mutant with its verdict. All
-runs of the top bench take 14.1 s of simulation (mut_mle2), and those
-of the tile, with its own bench, 21.7 s (mut_tile2).
+runs of the top bench take 16.7 s of simulation (mut_mle3), and those
+of the tile, with its own bench, 21.8 s (mut_tile3). mle_bench ran
+the bench of mut_mle2 on the RTL without the witness skid entries, and
+drew the same survivors.
 
 Survivors at the top
 --------------------
 
-Line numbers are those of commit 3a8f656.
+The table lists the survivors of mut_mle2 and how each is answered.
+Line numbers are those of commit 3a8f656, and mut_mle3 reports the same
+lines.
 
 .. list-table::
    :header-rows: 1
@@ -65,11 +84,11 @@ Line numbers are those of commit 3a8f656.
    * - 23
      - rtl/skarn_tile.sv:239, the weight gate not forced open in reset
      - at the tile only, as the weight after a core reset
-     - not stated in the specification
+     - tile bench, run ``commands``
    * - 25
      - rtl/skarn_sequencer.sv:225, the evaluation set-up one step short
      - as the time from START to the first wit_ready
-     - not stated in the specification
+     - caught in mut_mle3, first by the run ``smoke``
    * - 94
      - rtl/skarn_tile_ring.sv:191, the hold register's gate open at
        every ring edge outside reset
@@ -77,13 +96,14 @@ Line numbers are those of commit 3a8f656.
      - tile bench, run ``coefficient``
    * - 96
      - rtl/skarn_sync.sv:14, a tile's busy synchronizer never reset
-     - never at the top, at the tile only in the cycle where refusals
+     - never at the top, at the tile only in the cycles where refusals
        stop after a core reset
-     - not stated in the specification
+     - tile bench, run ``coefficient``
    * - 99
      - rtl/skarn_tile.sv:224, the result gate not forced open in reset
      - at the tile only, as result_data after a core reset
-     - proved equivalent from a start of zeros in mut_mle2
+     - proved equivalent from a start of zeros at the top, tile bench,
+       run ``coefficient``
 
 Mutant 4 lets the operand registers load at every advancing edge
 without a command. Every command that reads the operands (expand to
@@ -102,18 +122,15 @@ edge the copy releases on.
 Mutant 23 leaves the weight register unchanged through a core reset,
 where the RTL shifts weight_data in. The top shifts a whole weight in
 before any take, block or rescale reads it, so the top's outputs do not
-change. At the tile's ports the difference is the weight's value after
-a core reset, which the specification does not give.
+change. At the tile's ports the weight after a core reset is now given
+in doc/interface.rst (Commands), and the tile bench's run ``commands``
+multiplies with it before a new weight is shifted in.
 
 Mutant 25 ends the evaluation's set-up one edge early, so wit_ready
 first rises one core cycle sooner after START and every later event
-moves with it. H is still in the weight registers and the accumulators
-are still clear before the first evaluate and block product, and every
-latency counted from the witness words is unchanged. The specification
-gives the expansion's start-up (the first beat leaves 26 or 27 cycles
-after START completes at the top node, now checked in every expansion)
-but no latency from START to the first wit_ready of an evaluation. A
-test needs that figure in doc/interface.rst.
+moves with it. doc/interface.rst (Evaluation) now gives wit_ready's
+first rise as 5 or 6 core cycles after the START write completes at the
+top node, and every evaluation of a case checks it.
 
 Mutant 94 lets every ring edge overwrite the held coefficient. At the
 top the tile copies it within three core cycles of the latch edge,
@@ -131,18 +148,19 @@ Mutant 96 lets the synchronizer pass core_busy during a reset instead
 of reading 0, which changes refusal only in the two ring edges after a
 reset ends. No coefficient write can complete there at the top: after a
 ring reset a write needs 17 flits, and after a core reset core_busy is
-already low. At the tile's ports it would show with core_busy held high
-across the end of a core reset, and the specification does not give
-the cycle at which refusals stop then.
+already low. At the tile's ports, with core_busy held high across the
+end of a core reset, the RTL takes writes that complete at ring edges 3
+and 4 after the reset and refuses them from edge 5, as doc/interface.rst
+(Ring node of a tile) now gives. The tile bench's run ``coefficient``
+checks edges 2 to 5.
 
 Mutant 99 keeps the last result through a core reset, where the RTL
 loads the cleared acc1. The output buffer takes result_data only at a
 push, which always follows a fresh result, so the top's outputs do not
-change. At the tile's ports result_data after a core reset is not
-given: the specification says that the tile's pipelines are cleared
-and that result_data holds its value until the next result. The proof
-replaced this mutant as equivalent in mut_mle1 and mut_mle2, so it no
-longer counts as a survivor.
+change, and the proof replaces this mutant as equivalent at the top.
+At the tile's ports result_data reads 0 from the second edge of a core
+reset (doc/interface.rst, Commands), and the tile bench compares it in
+every cycle.
 
 Checks added
 ------------
@@ -173,6 +191,22 @@ Checks added
        traffic and is dropped by either reset
      - tile bench, coefficient
      - doc/interface.rst, Ring node of a tile
+   * - wit_ready first rises 5 or 6 core cycles after START completes at
+       the top node
+     - every evaluation of a case
+     - doc/interface.rst, Evaluation
+   * - the weight after a core reset is the last eight weight_data values
+       sampled in reset
+     - tile bench, commands
+     - doc/interface.rst, Commands
+   * - result_data reads 0 from the second edge of a core reset
+     - tile bench, commands and coefficient
+     - doc/interface.rst, Commands
+   * - with core_busy high across the end of a core reset, writes that
+       complete at ring edges 2 and 5 are refused and those at edges 3
+       and 4 are taken
+     - tile bench, coefficient
+     - doc/interface.rst, Ring node of a tile
 
 The START edge at the top node is not visible at the ports. The bench
 takes it from a packet for the next unit, which the top node registers
@@ -189,12 +223,21 @@ bench, the hold register's gate inverted (mutant 94) and result_valid
 left out for a drain each failed, and so did the bench's own multiplier
 with the multiply by X left out, against the model's vectors.
 
+The four later checks were seen to fail in the same way, each with one
+mutant built by hand into a copy of the RTL. With mutant 25 every
+evaluation failed, wit_ready first rising 4.707 core cycles after START
+(5.707 in the RTL). With mutant 23 the run ``commands`` failed on the
+drain after the core reset, and with mutant 99 the run ``coefficient``
+failed on result_data after each core reset. With mutant 96 the run
+``coefficient`` failed on the report flits of the writes that complete
+at ring edges 3 and 4.
+
 Survivors at the tile
 ---------------------
 
 The tile configuration draws its own 50 mutants from the tile's
-modules. Its one survivor, mutant 6, holds the coefficient assembly
-register's gate open at every ring edge. A coefficient write's 16 data
+modules. The one survivor of mut_tile3 is again mutant 6, which holds
+the coefficient assembly register's gate open at every ring edge. A coefficient write's 16 data
 flits follow its header on consecutive ring cycles, and any other flit
 cuts the packet, so the 15 bytes in the assembly register when the last
 flit arrives are those of the write either way, and no output changes.
@@ -202,18 +245,28 @@ The hold register's gate (mutants 15 and 98 of this draw) is caught by
 the tile bench's run ``coefficient``. At a release, where only the top's
 bench counts, the tile's figures are 27 of 30 and 18 of 20.
 
-Specification gaps
-------------------
+Remaining survivors
+-------------------
 
-These would let the remaining survivors be tested, and are for the
-specification's owner to settle:
+.. list-table::
+   :header-rows: 1
 
-* the latency from START to the first wit_ready of an evaluation
-  (mutant 25);
-* the values of result_data and of the weight register after a core
-  reset (mutants 99 and 23);
-* the cycle at which a tile's refusals stop after a core reset while
-  core_busy stays high (mutant 96).
+   * - level
+     - mutant
+     - reason
+   * - top
+     - 4, 13
+     - change no output at either level, and their proofs do not
+       finish within the check's time
+   * - top
+     - 23, 94, 96
+     - change no output of the top. The tile bench fails on each of
+       them built in by hand, but the sign-off command counts an extra
+       bench only in the configuration that names it.
+   * - tile
+     - 6
+     - changes no output, since a coefficient write's flits arrive on
+       consecutive ring cycles
 
 The plan's drain table puts an evaluation's result in the output
 register at edge W+17 and lets the sink take it at W+18. The RTL XORs

@@ -91,8 +91,3 @@ reason = "scan_in is driven only while shifting, which shift.sdc times; in func 
 module = "skarn_sequencer"
 text = ["default: phase_d = PHASE_FINISH;"]
 reason = "the ring node refuses a START of op 3, and CONFIG cannot change between an accepted START and the core taking it, so the sequencer never starts op 3"
-
-[[coverage.exclude]]
-module = "skarn_witness_buffer"
-text = ["head_data = skid_valid_q[0] ?", "end else if (pop) begin", "skid_first_q <= first_from_second ?"]
-reason = "a word waits in the skid entries only while advance is low, and advance stays high through a load or an evaluation because the output queue is empty then"

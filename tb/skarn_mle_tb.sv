@@ -116,6 +116,7 @@ module skarn_mle_tb;
   longint        last_beat_cycle;
   longint        valid_cycle;
   realtime       valid_time;
+  realtime       ready_time;
   realtime       first_beat_time;
   realtime       last_beat_time;
   sink_t         sink_mode;
@@ -294,6 +295,9 @@ module skarn_mle_tb;
                 "out_data changed while a beat waited");
       flag_core(4, out_valid && beats_remaining == 0 && low_before == 0, "output beat offered beyond those expected");
       flag_core(5, wit_ready && words_needed == 0, "wit_ready high while no witness word is needed");
+      if (wit_ready && ready_time < 0.0) begin
+        ready_time = $realtime;
+      end
       if (out_valid && valid_cycle < 0) begin
         valid_cycle = core_cycle;
         valid_time = $realtime;
@@ -776,6 +780,7 @@ module skarn_mle_tb;
     end else begin
       words = 1 << (case_size() - 6);
       push_case_witness(extra);
+      ready_time = -1.0;
       start_operation(case_memory[0][31:0]);
       need_words(words);
       for (int cycle = 0; words_needed > 0; cycle++) begin
@@ -786,6 +791,13 @@ module skarn_mle_tb;
         @(negedge core_clk);
       end
       wait_beats(case_name, 4000);
+
+      // wit_ready first rises at the sixth core edge after START completes at the top node
+      startup = (ready_time - core_period - start_taken_time) / core_period;
+      if (ready_time < 0.0 || startup < 5.001 || startup > 6.001) begin
+        fail($sformatf("%s: wit_ready first rose %0.3f core cycles after START completed at the top node",
+                       case_name, startup));
+      end
       if (valid_cycle < 0 || valid_cycle - last_word_cycle - 1 > 64) begin
         fail($sformatf("%s: out_valid rose %0d cycles after the last word was taken", case_name,
                        valid_cycle - last_word_cycle - 1));
@@ -1673,6 +1685,7 @@ module skarn_mle_tb;
     first_word_cycle = -1;
     last_word_cycle = -1;
     valid_time = 0.0;
+    ready_time = -1.0;
     sampled_time = 0.0;
     header_time = 0.0;
     ring_pass_time = 0.0;

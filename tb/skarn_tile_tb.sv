@@ -220,6 +220,7 @@ module skarn_tile_tb;
   bit           model_valid;
   bit           result_known;
   int           weight_shifts;
+  int           reset_edges;
   int           results_checked;
   bit           in_reset;
 
@@ -324,12 +325,28 @@ module skarn_tile_tb;
     end
   endtask
 
+  // The weight register shifts at every edge in reset, whatever cmd_weight_shift says,
+  // and result_data reads 0 from the second edge, once the pipeline and acc1 are clear.
+  task automatic model_reset_edge();
+    model_reset();
+    reset_edges++;
+    model_weight = {weight_data, model_weight[127:16]};
+    weight_shifts = reset_edges;
+    if (reset_edges >= 2) begin
+      model_result = '0;
+      result_known = 1'b1;
+    end
+  endtask
+
   always @(posedge core_clk) begin
     core_cycle++;
     if (!core_rst_n) begin
-      model_reset();
-    end else if (cmd_advance) begin
-      model_edge();
+      model_reset_edge();
+    end else begin
+      reset_edges = 0;
+      if (cmd_advance) begin
+        model_edge();
+      end
     end
   end
 
@@ -566,6 +583,30 @@ module skarn_tile_tb;
     ring_wait(4);
   endtask
 
+  // A write that completes at ring edge k after a core reset, counting the first edge
+  // that samples core_rst_n high as 1, with core_busy high from the reset on. The
+  // write starts before the reset, since 17 flits do not fit after it.
+  task automatic write_across_reset(input int edge_number, input bit taken);
+    logic [127:0] value;
+    logic [15:0]  expected [$];
+    value = random_value();
+    @(negedge ring_clk);
+    push_write(0, 0, value, 16);
+    ring_wait(18 - edge_number - RESET_RING_CYCLES);
+    core_rst_n = 1'b0;
+    core_busy = 1'b1;
+    ring_wait(RESET_RING_CYCLES);
+    core_rst_n = 1'b1;
+    ring_drain();
+    if (!taken) begin
+      expected.push_back(header_flit(0, COMMAND_REPORT, 1));
+    end
+    expect_ring(expected, $sformatf("coefficient write at ring edge %0d after a core reset, core_busy high", edge_number));
+    shift_weight(128'd1);
+    release_busy(taken ? value : '0);
+    expect_base(model_base, $sformatf("base after a write at ring edge %0d after a core reset", edge_number));
+  endtask
+
   // tests
   task automatic test_commands();
     shift_weight(random_value());
@@ -592,6 +633,14 @@ module skarn_tile_tb;
     if (model_base !== '0) begin
       fail("bench: base not cleared in its model");
     end
+
+    // a product with the weight that the reset shifted in
+    issue(OP_EVALUATE);
+    core_wait(4);
+    issue(OP_BLOCK);
+    core_wait(4);
+    issue(OP_DRAIN);
+    core_wait(5);
     shift_weight(random_value());
     show_base();
     issue(OP_DRAIN);
@@ -666,6 +715,13 @@ module skarn_tile_tb;
     shift_weight(128'd1);
     expect_base('0, "base after a core reset with a copy waiting");
 
+    // refusals stop at ring edges 3 and 4 after a core reset, while the busy synchronizer
+    // refills, and resume at edge 5
+    write_across_reset(2, 1'b0);
+    write_across_reset(3, 1'b1);
+    write_across_reset(4, 1'b1);
+    write_across_reset(5, 1'b0);
+
     // so does a ring reset, which leaves base as it was
     write_coefficient(random_value());
     write_deferred(random_value());
@@ -726,6 +782,7 @@ module skarn_tile_tb;
     core_cycle = 0;
     ring_cycle = 0;
     results_checked = 0;
+    reset_edges = 0;
     base_settled = 1'b0;
     stall_percent = 0;
     ring_record = 1'b0;
