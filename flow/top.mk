@@ -11,7 +11,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_W
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_RESULTS = $(TOP_WORK)/results/asap7/skarn_mle/base
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-slices top-image
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-slices top-image
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -24,6 +24,10 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(TOP_FLOW) cts
+
+# global route alone, to judge a run before its detailed route
+top-grt: top-cts
+	$(TOP_FLOW) grt
 
 top-route: top-cts
 	$(TOP_FLOW) route

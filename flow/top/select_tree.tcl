@@ -3,8 +3,8 @@
 # sinks on one long net. Each select is rebuilt as a tree of clusters, at
 # most 16 pins on a leaf buffer and 4 buffers above, placed at the centre
 # of what it drives, and the tree is kept from later repair.
-set select_block [ord::get_db_block]
-set select_dbu [$select_block getDbUnitsPerMicron]
+set ::select_block [ord::get_db_block]
+
 
 proc select_load_iterms {net} {
   set loads {}
@@ -64,9 +64,8 @@ proc select_clusters {items size} {
 }
 
 proc select_buffer {master name items} {
-  global select_block
-  set buffer [odb::dbInst_create $select_block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $select_block "${name}_net"]
+  set buffer [odb::dbInst_create $::select_block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::select_block "${name}_net"]
   [$buffer findITerm Y] connect $net
   foreach item $items {
     [lindex $item 0] disconnect
@@ -112,7 +111,7 @@ proc select_build {root sinks urgent name} {
 
 # select nets: below out_ready through logic, reaching 64 pins or more through buffers
 set ::select_tree_nets {}
-set front [list [[$select_block findBTerm out_ready] getNet]]
+set front [list [[$::select_block findBTerm out_ready] getNet]]
 set roots {}
 for {set depth 0} {$depth < 5} {incr depth} {
   set next {}
@@ -174,7 +173,7 @@ dict for {name entry} $roots {
 }
 
 # nets left without pins by the removed buffers
-foreach net [$select_block getNets] {
+foreach net [$::select_block getNets] {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && [$net getSigType] eq "SIGNAL"} {
     odb::dbNet_destroy $net
   }
