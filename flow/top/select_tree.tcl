@@ -2,7 +2,8 @@
 # Synthesis and repair leave chains of small buffers there, with up to 100
 # sinks on one long net. Each select is rebuilt as a tree of clusters, at
 # most 16 pins on a leaf buffer and 4 buffers above, placed at the centre
-# of what it drives, and the tree is kept from later repair.
+# of what it drives. Repair may still resize or split it, because
+# repair_timing stops at a dont_touch net instead of passing it by.
 set ::select_block [ord::get_db_block]
 
 
@@ -180,4 +181,3 @@ foreach net [$::select_block getNets] {
 }
 
 detailed_placement
-set_dont_touch [get_nets $::select_tree_nets]
