@@ -9,7 +9,7 @@ include flow/handoff.mk
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: test model tower-mul bench four-state tile-early tile-views top-early floorplan-check signoff clean
+.PHONY: test model tower-mul bench four-state witness-proof tile-early tile-views top-early floorplan-check signoff clean
 
 # checks of every landing
 test:
@@ -23,6 +23,10 @@ tower-mul:
 
 four-state:
 	scripts/four_state_reset.sh
+
+# proofs behind the witness buffer without skid entries (review R20)
+witness-proof:
+	tests/formal/witness_skid/run.sh
 
 # both levels are run, so that the tile's result is shown when the top fails
 bench:

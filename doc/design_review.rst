@@ -207,6 +207,9 @@ exclusions were reviewed.
        buffer, with START allowed only after the previous operation's
        done or a core reset, shows that every word is popped at the edge
        after it is taken and that the buffer without skid entries gives
-       the same wit_ready, head valid and head data in every cycle.
+       the same wit_ready, head valid and head data in every cycle
+       (tests/formal/witness_skid, make witness-proof). With head valid
+       gated by ready in the new buffer the equivalence is not proved
+       and the script fails.
      - every top bench run and coverage (mle_bench, mut_mle3). Gate
        simulation has not yet run on the changed RTL.
