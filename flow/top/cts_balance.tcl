@@ -7,6 +7,14 @@
 set ::balance_band 15.0
 set ::balance_rounds 5
 set ::balance_count 0
+
+# a name that the block does not hold yet
+proc balance_name {prefix} {
+  set block [ord::get_db_block]
+  while {[$block findInst "${prefix}_[incr ::balance_count]"] ne "NULL" || [$block findNet "${prefix}net_$::balance_count"] ne "NULL"} {
+  }
+  return $::balance_count
+}
 set ::balance_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 proc balance_gate_of {iterm} {
@@ -90,7 +98,7 @@ proc balance_delay {inst pin offset} {
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
       -location [list [expr {$x / double($::balance_dbu)}] [expr {$y / double($::balance_dbu)}]] \
-      -buffer_name "balancebuf_[incr ::balance_count]" -net_name "balancenet_$::balance_count"
+      -buffer_name "balancebuf_[balance_name balancebuf]" -net_name "balancenet_$::balance_count"
     [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
   }
   puts [format "cts balance: %s %+.1f ps, %d buffers ahead" [$inst getName] $offset $count]
@@ -99,8 +107,9 @@ proc balance_delay {inst pin offset} {
 # a new buffer beside the pin, fed from an earlier net
 proc balance_tap {inst iterm net} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "balancetap_[incr ::balance_count]"]
-  set tap_net [odb::dbNet_create $block "balancetapnet_$::balance_count"]
+  set index [balance_name balancetap]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "balancetap_$index"]
+  set tap_net [odb::dbNet_create $block "balancetapnet_$index"]
   $tap_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $tap_net
@@ -265,6 +274,74 @@ proc balance_clock {clock root} {
   }
 }
 
+# Register clock pins far from their leaf buffer see a slow edge. Each such
+# group of pins gets a buffer of its own at its centre, fed from the same
+# net, which costs a buffer delay that the ring clock's 250 ps port window
+# absorbs.
+proc balance_slew {clock limit} {
+  estimate_parasitics -placement
+  set slow {}
+  foreach pin [balance_clock_pins $clock] {
+    set db_inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$db_inst getMaster] isBlock] || [get_property $pin slew_max_rise] * 1.0 <= $limit} {
+      continue
+    }
+    dict lappend slow [[$db_inst findITerm CLK] getNet] $db_inst
+  }
+  set count 0
+  dict for {net insts} $slow {
+    set items {}
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      lappend items [list $inst $x $y]
+    }
+    foreach group [balance_groups $items [expr {20 * $::balance_dbu}]] {
+      set index [balance_name slewtap]
+      set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "slewtap_$index"]
+      set tap_net [odb::dbNet_create [ord::get_db_block] "slewtapnet_$index"]
+      $tap_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $tap_net
+      set x 0
+      set y 0
+      foreach item $group {
+        set iterm [[lindex $item 0] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $tap_net
+        incr x [lindex $item 1]
+        incr y [lindex $item 2]
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts slew $clock: $count buffers for pins over $limit ps at SS"
+}
+
+# pins within span of the first one left, one group at a time
+proc balance_groups {items span} {
+  set groups {}
+  while {[llength $items]} {
+    lassign [lindex $items 0] first x0 y0
+    set group {}
+    set rest {}
+    foreach item $items {
+      lassign $item inst x y
+      if {abs($x - $x0) + abs($y - $y0) <= $span} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    lappend groups $group
+    set items $rest
+  }
+  return $groups
+}
+
+balance_slew ring_clk 45.0
 balance_clock core_clk core_clk
 estimate_parasitics -placement
 balance_report core_clk
