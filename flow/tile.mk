@@ -39,13 +39,22 @@ tile-final:
 # flow's own final report and GDS steps then take as their input (FLOW_VARIANT eco).
 tile-eco: $(tile_eco_results)/6_final.gds
 
-$(tile_eco_results)/6_final.gds: $(tile_results)/6_final.odb $(tile_root)/flow/tile/eco.tcl
+$(tile_eco_results)/6_final.gds: $(tile_results)/6_final.odb $(tile_root)/flow/tile/eco.tcl $(tile_root)/flow/tile/eco_vt.tcl
 	mkdir -p $(tile_eco_results)
 	$(tile_make) FLOW_VARIANT=eco run RUN_SCRIPT=$(tile_root)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  TILE_ECO_SOURCE=$(tile_results)
 	cp $(tile_results)/6_final.sdc $(tile_eco_results)/6_1_fill.sdc
 	cp $(tile_results)/6_final.sdc $(tile_eco_results)/6_final.sdc
 	cp $(tile_results)/scan_chains.txt $(tile_eco_results)/scan_chains.txt
+	$(tile_make) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) -f $(tile_root)/flow/tile.mk tile-eco-vt
+
+# Vt swaps on the extracted ECO tile, which keep every wire, then the final
+# report and GDS again
+.PHONY: tile-eco-vt
+tile-eco-vt:
+	$(tile_make) FLOW_VARIANT=eco run RUN_SCRIPT=$(tile_root)/flow/tile/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt \
+	  TILE_ECO_SOURCE=$(tile_eco_results)
 	$(tile_make) FLOW_VARIANT=eco do-6_report do-gds
 
 tile-clean:
