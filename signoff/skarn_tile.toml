@@ -102,10 +102,11 @@ input_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# derived again from the flat arrival of 224.7 ps (doc/plan.rst, Timing budgets)
 [[timing.port]]
 name = "result_*"
 modes = ["func"]
-output_ns = [0.0, 0.80]
+output_ns = [0.0, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
