@@ -135,7 +135,7 @@ load_ff = 4
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.80]
+output_ns = [0.0, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
