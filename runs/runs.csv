@@ -47,3 +47,16 @@ top_eco4,"resized cells free to move",stopped in detailed route,,,,,,
 top_cts_exp1,"clock tree of top_place_8 with -balance_levels; views of tile_eco2",clock tree,0.6,0,-35.8,,,
 top_signoff_8b,"full sign-off of top_run8 with crossings, ten bump columns and the tile's report found",sign-off fail (ir),-20.1,-97.2,-22.7,0,0,4069
 top_ir_pads,"--only ir on top_run8, each bump three points along its strap",sign-off ir fail (2.10%),,,,,,
+top_ir_8c,"--only ir on top_run8 under the 2.5% share of the lock, tiles' power counted",sign-off ir pass (2.19% VDD),,,,,,
+top_cts_exp2,"clock step (cts_balance.tcl) on top_place_8 with the run 9 clock tree arguments; views of tile_eco2",clock tree,8.9,0,-40.1,,,
+top_eco5,"ECO on top_run8: flow SDC re-read; guides of unchanged nets cleared",stopped in detailed route,,,,,,
+top_eco6,"as top_eco5, unchanged nets held as special wiring",stopped in detailed route,,,,,,
+top_eco7,"as top_eco6, router in single steps",stopped in detailed route,,,,,,
+top_eco8,"as top_eco7, nets over changed cells released",stopped in detailed route (1715 violations),,,10.0,,,
+top_eco9,"router steps of top_eco8 on the placement of top_eco6",stopped in detailed route,,,,,,
+top_run9a,"top_run8 RTL with the new parasitics, margins and select tree",stopped in global placement,,,,,,
+tile_run8,"tile rebuilt from the committed flow; result budget 720 ps",GDS,-9.7,-93.1,-0.8,0,0,3368.6
+tile_eco3,"ECO stage on tile_run8: two select nets split, Vt swaps, full re-route",GDS,8.3,0,,,0,3369.9
+tile_rb_timing,"--only slack,clocks,electrical on tile_eco3 before its Vt step",sign-off slack fail,-4.1,-5.9,0.9,,,
+tile_eco3_vt,"Vt step on tile_eco3: one cell to SLVT on the cmd_op path",GDS,5.8,0,2.5,,0,
+top_run9,"witness skid removed; fitted wire RC; select tree; clock step; views of tile_eco2 to the tree, tile_eco3 after",global route,-2.7,-2.7,10.0,0,,

@@ -205,3 +205,58 @@ draws them. ASAP7 has no antenna rules and no LVS deck, so those checks
 are what sign-off notes above. The equivalence and RTL checks compare
 only with scan_en at 0, and scan is covered by the scan shift script
 (5 of 5 chains).
+
+tile_signoff_3 and tile_signoff_4
+---------------------------------
+
+The tile was rebuilt from the committed files (runs/tile_rebuild.rst),
+with its result budget derived again as 720 ps outside. Both runs were
+``signoff run signoff/skarn_tile.toml -j 6 --record`` on tile_eco3 after
+its Vt step.
+
+::
+
+   SIGNOFF FAIL skarn_tile (not signed off): 26 passed; failed: sdc
+   fail output_delay/func: result_data[0], result_data[100], result_data[101] and 130 more: [0, 0.72] ns against the mean clock arrival at SS (min at most 0, max at least 0.8)
+
+tile_signoff_3 failed only because the configuration's port entries for
+result_* and scan_* still gave 800 ps. With them at 720 ps, as in the
+SDC, tile_signoff_4 passed in 22 minutes::
+
+   SIGNOFF PASS skarn_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile_signoff_2 (tile_eco2)
+     - tile_signoff_4 (tile_eco3)
+   * - setup at SS
+     - +11.2 ps
+     - +7.7 ps (cmd_op[1] to operand_b_q[3])
+   * - hold at FF
+     - +0.9 ps
+     - +0.9 ps (factor_data[0] to operand_a_q[0])
+   * - static drop VDD, VSS
+     - 0.29%, 0.31%
+     - 0.33%, 0.30% (limit 0.5%)
+   * - core_clk arrival SS, TT, FF
+     - 241.1, 174.8, 137.7 ps
+     - 239.2, 173.7, 137.1 ps
+   * - ring_clk arrival SS, TT, FF
+     - 193.3, 139.7, 110.0 ps
+     - 191.8, 138.5, 109.0 ps
+   * - clock skew, port-register skew
+     - 34.3, 19.4 ps
+     - 34.7, 17.7 ps
+   * - clock-pin slew at TT
+     - 22.6 ps
+     - 21.9 ps
+   * - cell area
+     - 3,345.9 um2
+     - 3,342.8 um2
+
+The release keeps +7.7 ps of setup and +0.9 ps of hold in the tile. The
+hold figure is the same factor path as before, which has no room for a
+hold buffer within its 820 ps budget, and flat timing reads a block's
+hold a few ps worse than the block alone.
