@@ -60,3 +60,8 @@ tile_eco3,"ECO stage on tile_run8: two select nets split, Vt swaps, full re-rout
 tile_rb_timing,"--only slack,clocks,electrical on tile_eco3 before its Vt step",sign-off slack fail,-4.1,-5.9,0.9,,,
 tile_eco3_vt,"Vt step on tile_eco3: one cell to SLVT on the cmd_op path",GDS,5.8,0,2.5,,0,
 top_run9,"witness skid removed; fitted wire RC; select tree; clock step; views of tile_eco2 to the tree, tile_eco3 after",global route,-2.7,-2.7,10.0,0,,
+tile_signoff_3,"full sign-off of tile_eco3 after its Vt step; port entries still at 800 ps",sign-off fail (sdc),7.7,,0.9,,0,3342.8
+tile_signoff_4,"as tile_signoff_3 with the result and scan_out port entries at 720 ps",SIGNOFF PASS,7.7,,0.9,,0,3342.8
+top_run9_route,"top_run9 routed and finished; views of tile_eco3",GDS,0.6,0,,0,0,4059
+top_signoff_9,"full sign-off of top_run9 with tile_eco3",sign-off fail (macros; slack clocks electrical open),17.3,,-71.2,0,0,4059
+flat_run9,"flat timing of top_run9 with tile_eco3, four sessions",flat timing,9.9,0,-76.2,,,

@@ -89,3 +89,103 @@ placement and the clock tree were dated after the new views, and route
 and finish were started by their own targets. The top therefore used the
 views of tile_eco2 up to the clock tree and those of tile_eco3 from
 global route on (runs/tile_rebuild.rst).
+
+Detailed route and final report
+-------------------------------
+
+The router ended with 0 violations after about 75 minutes on 8 threads
+(8,304 violations after its first pass, 1,076 after the second, as in
+run 8). The flow's final report read +0.6 ps of setup on its own SDC.
+
+Sign-off (top_signoff_9)
+------------------------
+
+``signoff run signoff/skarn_mle.toml -j 10 --record`` on the final
+database and GDS with the views of tile_eco3 took 49 minutes::
+
+   SIGNOFF FAIL skarn_mle (not signed off): 25 passed; failed: macros; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_signoff_8b (run 8)
+     - top_signoff_9 (run 9)
+   * - setup at SS
+     - -20.1 ps
+     - +17.3 ps (out_ready to the first skid entry)
+   * - hold, func
+     - -22.7 ps at SS, -20.9 ps at FF
+     - +1.8 ps at SS, -7.8 ps at TT, -16.7 ps at FF (wit_data, 36 endpoints)
+   * - hold, shift
+     - -22.7 ps at SS
+     - -71.2 ps at SS (scan_in[4] to u_ring.ring_to_tiles[7], 1 endpoint)
+   * - port-register skew SS, TT, FF
+     - 96.4, 79.8, 71.5 ps (1,043 over at SS)
+     - 52.1, 63.6, 69.8 ps (8 to 10 over)
+   * - clock-pin slew at TT
+     - 93.3 ps, 46 ring registers
+     - 77.2 ps, 26 lookup pair registers
+   * - signal slew over 320 ps at SS
+     - 249 pins, 421 ps worst
+     - 11 pins, 403 ps worst (clock step buffers)
+   * - static drop VDD, VSS (limit 2.5%)
+     - 2.19%, 2.09%
+     - 2.28%, 2.21%
+   * - DRC
+     - 0 outside the stock classes, 100,040 markers
+     - 0 outside the stock classes, 101,815 markers
+   * - cell area outside the macros
+     - 4,069 um2
+     - 4,059 um2
+
+The insertion delay of each clock, as the mean arrival at the top's
+registers (sign-off figures, func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - core_clk
+     - 591.2
+     - 441.5
+     - 357.1
+   * - ring_clk
+     - 411.2
+     - 310.7
+     - 254.5
+
+The clock skew figure is 87.7 ps, and the port registers lie within
+52 ps of the mean at SS, with the
+witness buffer's head_valid register latest at +52.1 ps. The clock step
+had held every register within 35 ps on placement estimates; after
+routing the witness control registers moved out by 17 ps.
+
+The macros check failed on the tile abstract: the layout was placed with
+tile_eco2's LEF, whose blanket obstruction starts at x 0.540 um, and the
+rebuilt tile_eco3's starts at 0.535 um on the same 12 layers. The deck
+found no marker outside the stock classes with the rebuilt tile's GDS
+merged.
+
+The new slew misses are all inputs of buffers that the clock step added
+(balancetap_*, balancebuf_*). The step chose a feeding net by arrival and
+distance and placed each new buffer at the register or gate it drives,
+so the wire before the buffer can be long. Bounding that distance, or inserting
+the taps with a repeater, is the next change to the step. The witness
+hold was +10 ps on global-route parasitics and is now -16.7 ps at FF,
+and the scan_in[4] hold miss follows from the slew buffer that delayed
+the clock of ring_to_tiles[7]. Both are fixed by hold buffers at those
+inputs, which the top ECO stage would place once its detailed route
+ends in time.
+
+Project checks on run 9 with tile_eco3 (scripts/signoff_checks.sh): slices
+100.0% at both levels (2,387 and 3,776 registers), tile utilization
+53.94%, SLVT 25.2% in the tile and 16.5% in the top, channels 7.9 to
+8.3 um, scan 5 of 5 tile chains and 39 of 39 top chains, four-state
+pass, IR sum 2.61% VDD and 2.51% VSS (make ir-sum, after the sign-off
+run). Flat timing (flat_run9) meets setup (+9.9 ps) and fails hold on
+the same top ports as sign-off: func -33.5 ps at SS and -29.9 ps at FF
+on wit_data, shift -76.2 ps at SS and -47.6 ps at FF on scan_in[4].
