@@ -224,9 +224,9 @@ registers, not from the clock pins. The cluster tree must therefore clock
 core_clk and ring_clk early by the block's insertion delay, so that the
 block's registers are clocked with the cluster's. The insertion delay is
 the mean over the top's registers of the clock arrival, midway between
-early and late, with 5% OCV derate. It was measured on top run 8 in the
-hand-off sessions (handoff_run8), one corner a session, and will change
-with the next top run.
+early and late, with 5% OCV derate. It was measured on top run 9 in the
+hand-off sessions (handoff_run9), one corner a session, and the sign-off
+run of the same database (top_signoff_9) gives the same func figures.
 
 .. list-table::
    :header-rows: 1
@@ -236,38 +236,41 @@ with the next top run.
      - TT (ps)
      - FF (ps)
    * - core_clk, func
-     - 530.8
-     - 404.2
-     - 332.4
+     - 591.2
+     - 441.5
+     - 357.1
    * - core_clk, shift
-     - 587.1
-     - 449.8
-     - 372.7
+     - 610.3
+     - 465.3
+     - 382.6
    * - ring_clk, both modes
-     - 404.4
-     - 306.0
-     - 250.6
+     - 411.2
+     - 310.7
+     - 254.5
 
 Inside the block the same rule holds for the tiles. The top tree clocks
 each tile's clock pin early by the tile's own insertion delay, so that a
-tile's registers are clocked close to the top's. In top run 8 the tile
-core_clk pins are clocked 240 to 340 ps after the clock port at SS.
+tile's registers are clocked close to the top's. Timed flat
+(flat_run9), the tiles' registers are clocked 511.1 to 561.7 ps after
+the core_clk port at SS, against 591.2 ps for the top's registers.
 
 .. list-table::
    :header-rows: 1
 
    * - tile clock
      - insertion at SS (ps)
+     - insertion at TT (ps)
      - insertion at FF (ps)
    * - core_clk
-     - 241.1 (205.3 to 274.7)
-     - 137.7 (120.0 to 159.8)
+     - 239.2
+     - 173.7
+     - 137.1
    * - ring_clk
-     - 193.3 (173.3 to 213.4)
-     - 110.0 (99.7 to 121.4)
+     - 191.8
+     - 138.5
+     - 109.0
 
-These are the mean register arrivals of tile_eco2, with the range in
-parentheses.
+These are the mean register arrivals of tile_eco3 (tile_signoff_4).
 
 Delivered constraints
 ~~~~~~~~~~~~~~~~~~~~~
@@ -413,16 +416,16 @@ Each SRAM is assumed to draw 3 mW (30 mW in all).
      - top, tiles' power counted (%)
      - sum (%)
    * - VDD
-     - 0.29
-     - 2.19
-     - 2.48
+     - 0.33
+     - 2.28
+     - 2.61
    * - VSS
-     - 0.31
-     - 2.09
-     - 2.40
+     - 0.30
+     - 2.21
+     - 2.51
 
-The tile figures are from tile_signoff_2 and the top figures from
-top_signoff_8b. The drop around the SRAMs is an estimate.
+The tile figures are from tile_signoff_4 and the top figures from
+top_signoff_9 (make ir-sum). The drop around the SRAMs is an estimate.
 
 SRAM views
 ----------
@@ -505,15 +508,16 @@ two rows of its slot, along and across the rows. It fails below 98%::
 Without TABLE it reads the tile's table. ``make tile-slices`` and
 ``make top-slices`` run it on the tile's final database and the top's
 routed database. Both levels have 100.0% in place, 2,387 bits in
-tile_eco2 and 3,776 in top run 8.
+tile_eco3 and 3,776 in top run 9.
 
 Known limits
 ------------
 
-The block is not signed off. In top_signoff_8 top setup misses by
-20.1 ps (out_ready into the output head register) and hold by 22.7 ps
-(wit_data into the witness input register). README.md lists every open
-item with its run.
+The block is not signed off. In top_signoff_9 setup meets at every
+corner, hold misses by 16.7 ps at FF on wit_data into the witness input
+register and by 71.2 ps at SS in shift mode on scan_in[4], and the
+port-register skew is 52.1 ps at SS against 50 ps. README.md lists
+every open item with its run.
 
 The Liberty views carry no OCV derate, because ``write_timing_model``
 builds its tables from the delays without the SDC's derates, and each arc
