@@ -164,3 +164,23 @@ The delivered LEF was not placed in a cluster floorplan or routed to,
 and the merged GDS was not run through DRC or LVS here (top_signoff_8
 covers the top's own). The SDCs hold only for this database, and the next top
 run will change every arrival above.
+
+handoff_run9
+------------
+
+``make handoff`` and ``make handoff-check`` were run again on top run 9
+with tile_eco3 (build/handoff/skarn_mle-1.0). The delivered SDCs agree
+with the sign-off SDCs within 0.001 ps on all 1,207 ports in both modes
+at all three corners. The mean core_clk arrival the budgets count from is
+591.2, 441.5 and 357.1 ps in func mode and 610.3, 465.3 and 382.6 ps in
+shift mode at SS, TT and FF.
+
+Against flat timing without derates at SS, the Liberty views differ by
+more than 10 ps only in the classes found on run 8: the early clock to
+output of out_data (+23.2 to +26.8 ps on all 1,024 bits), out_valid
+(+20.3 ps) and wit_ready (+25.5 ps), because each arc has one table for
+early and late; the scan_out and scan_en figures that pass through the
+tiles' own views (up to 47.1 ps); and 9 ring_out figures (up to 18.4 ps).
+Every input setup and hold figure agrees within 10 ps. The margins in
+doc/integration.rst are those of handoff_run8 and were not derived again
+from this run.
