@@ -65,3 +65,4 @@ tile_signoff_4,"as tile_signoff_3 with the result and scan_out port entries at 7
 top_run9_route,"top_run9 routed and finished; views of tile_eco3",GDS,0.6,0,,0,0,4059
 top_signoff_9,"full sign-off of top_run9 with tile_eco3",sign-off fail (macros; slack clocks electrical open),17.3,,-71.2,0,0,4059
 flat_run9,"flat timing of top_run9 with tile_eco3, four sessions",flat timing,9.9,0,-76.2,,,
+handoff_run9,"make handoff and handoff-check on top_run9 with tile_eco3",hand-off views,,,,,,
