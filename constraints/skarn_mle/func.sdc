@@ -71,5 +71,13 @@ for {set chain 0} {$chain < 39} {incr chain} {
 
 # scan_in and scan_out are used only while shifting, where shift.sdc times
 # them. In this mode nothing outside drives scan_in or samples scan_out.
-set_false_path -from [get_ports {scan_in[*]}]
+# The layout flow's own SDC sets skarn_flow_scan_hold, which keeps the hold
+# check from scan_in, so that hold repair sees the first register of each
+# chain at the shift edge, the same check as shift.sdc's. Sign-off and the
+# hand-off SDCs never set it.
+if {[info exists ::skarn_flow_scan_hold]} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+} else {
+  set_false_path -from [get_ports {scan_in[*]}]
+}
 set_false_path -to [get_ports {scan_out[*]}]

@@ -68,7 +68,7 @@ proc balance_wire {distance} {
   return [expr {0.12 * $distance + 0.0009 * $distance * $distance}]
 }
 
-proc balance_best_net {nets target x y extra {added {}}} {
+proc balance_best_net {nets target x y extra {added {}} {reach 60.0}} {
   set best ""
   set best_cost 0
   set best_arrival 0
@@ -79,6 +79,9 @@ proc balance_best_net {nets target x y extra {added {}}} {
       continue
     }
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::balance_dbu)}]
+    if {$distance > $reach} {
+      continue
+    }
     set estimate [expr {$arrival + [balance_wire $distance] + $extra}]
     set cost [expr {abs($estimate - $target) + 0.1 * $distance}]
     if {$best eq "" || $cost < $best_cost} {
@@ -241,14 +244,15 @@ proc balance_clock {clock root} {
       set target [expr {[clock_pin_arrival $pin] - $offset}]
       lassign [$inst getLocation] x y
       lassign [balance_best_net $nets $target $x $y 0.0 $added] net arrival distance
-      if {$net ne "" && abs($arrival - $target) <= $::balance_band && $distance <= 60.0} {
+      if {$net ne "" && abs($arrival - $target) <= $::balance_band} {
         dict incr added $net
         $iterm disconnect
         $iterm connect $net
         puts [format "cts balance: %s %+.1f ps, to %s (%.1f ps for %.1f)" [$inst getName] $offset [$net getName] $arrival $target]
       } elseif {$offset > 0} {
         lassign [balance_best_net $nets $target $x $y 22.0 $added] net arrival distance
-        if {$net eq ""} {
+        if {$net eq "" || abs($arrival - $target) >= abs($offset)} {
+          puts [format "cts balance: %s %+.1f ps, no earlier net within 60 um" [$inst getName] $offset]
           continue
         }
         dict incr added $net
@@ -277,7 +281,7 @@ proc balance_clock {clock root} {
 # Register clock pins far from their leaf buffer see a slow edge. Each such
 # group of pins gets a buffer of its own at its centre, fed from the same
 # net, which costs a buffer delay that the ring clock's 250 ps port window
-# absorbs.
+# absorbs, and that the balancing of core_clk's groups below evens out.
 proc balance_slew {clock limit} {
   estimate_parasitics -placement
   set slow {}
@@ -342,6 +346,11 @@ proc balance_groups {items span} {
 }
 
 balance_slew ring_clk 45.0
+# On top run 9, core_clk pins whose estimate read 50 to 60 ps at SS
+# extracted at up to 87 ps (lookup pair and reset registers, leaf buffers
+# legalized 45 to 55 um from their sinks); the limit at TT is 60 ps. Their
+# groups get a buffer of their own before the groups are balanced.
+balance_slew core_clk 45.0
 balance_clock core_clk core_clk
 estimate_parasitics -placement
 balance_report core_clk
