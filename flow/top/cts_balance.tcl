@@ -1,9 +1,10 @@
 # The tree builder leaves gated groups and free registers up to 100 ps
 # from the mean register arrival, and every register of the output and
 # witness buffers is on a port path. Each group whose mean lies outside the
-# band is moved: a clock gate or a free register is hooked to the free-running
-# net whose arrival suits it, and a gate that no net can delay enough gets
-# delay buffers ahead of its clock pin. Arrivals are slow-corner estimates.
+# band is moved: a clock gate, or the free registers of one net within
+# 20 um, are hooked to the free-running net whose arrival suits them, through
+# a buffer of their own when that net is far, and an early group gets delay
+# buffers ahead of its clock pins. Arrivals are slow-corner estimates.
 set ::balance_band 15.0
 set ::balance_rounds 5
 set ::balance_count 0
@@ -68,14 +69,14 @@ proc balance_wire {distance} {
   return [expr {0.12 * $distance + 0.0009 * $distance * $distance}]
 }
 
-proc balance_best_net {nets target x y extra {added {}} {reach 60.0}} {
+proc balance_best_net {nets target x y extra {added {}} {reach 40.0}} {
   set best ""
   set best_cost 0
   set best_arrival 0
   set best_distance 0
   foreach entry $nets {
     lassign $entry net arrival net_x net_y
-    if {[dict exists $added $net] && [dict get $added $net] >= 4} {
+    if {[dict exists $added $net] && [dict get $added $net] >= 2} {
       continue
     }
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::balance_dbu)}]
@@ -94,21 +95,21 @@ proc balance_best_net {nets target x y extra {added {}} {reach 60.0}} {
   return [list $best $best_arrival $best_distance]
 }
 
-proc balance_delay {inst pin offset} {
-  set block [ord::get_db_block]
-  lassign [$inst getLocation] x y
+proc balance_delay {label pins x y offset} {
   set count [expr {max(1, int(round(-$offset / 22.0)))}]
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap pin $pins {get_full_name $pin}] \
       -location [list [expr {$x / double($::balance_dbu)}] [expr {$y / double($::balance_dbu)}]] \
       -buffer_name "balancebuf_[balance_name balancebuf]" -net_name "balancenet_$::balance_count"
-    [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
   }
-  puts [format "cts balance: %s %+.1f ps, %d buffers ahead" [$inst getName] $offset $count]
+  puts [format "cts balance: %s %+.1f ps, %d buffers ahead" $label $offset $count]
 }
 
-# a new buffer beside the pin, fed from an earlier net
-proc balance_tap {inst iterm net} {
+# A late group gets a buffer of its own, placed at the driver of the earlier
+# net that feeds it, so the long wire hangs on the new buffer and the feeding
+# net, often a trunk, keeps its load.
+proc balance_tap {iterms net} {
   set block [ord::get_db_block]
   set index [balance_name balancetap]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "balancetap_$index"]
@@ -116,9 +117,15 @@ proc balance_tap {inst iterm net} {
   $tap_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $tap_net
-  $iterm disconnect
-  $iterm connect $tap_net
-  lassign [$inst getLocation] x y
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  balance_place_at_driver $buffer $net
+}
+
+proc balance_place_at_driver {buffer net} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
@@ -190,13 +197,14 @@ proc balance_clock_pins {clock} {
 
 proc balance_clock {clock root} {
   set block [ord::get_db_block]
+  set span [expr {20 * $::balance_dbu}]
   for {set round 1} {$round <= $::balance_rounds} {incr round} {
     estimate_parasitics -placement
     set mean [mean_clock_arrival $clock slow]
 
-    # group the registers by their clock gate, free registers one by one
+    # gated registers by their gate, free registers by net and 20 um bin
     set groups {}
-    set register_pins {}
+    set members {}
     set spread 0.0
     foreach pin [balance_clock_pins $clock] {
       set db_inst [sta::sta_to_db_inst [$pin instance]]
@@ -205,12 +213,16 @@ proc balance_clock {clock root} {
       }
       set arrival [clock_pin_arrival $pin]
       set spread [expr {max($spread, abs($arrival - $mean))}]
-      set gate [balance_gate_of [$db_inst findITerm CLK]]
-      set key [expr {$gate eq "" ? $db_inst : $gate}]
-      dict lappend groups $key $arrival
-      if {$gate eq ""} {
-        dict set register_pins $db_inst $pin
+      set iterm [$db_inst findITerm CLK]
+      set gate [balance_gate_of $iterm]
+      if {$gate ne ""} {
+        set key [list gate $gate]
+      } else {
+        lassign [$db_inst getLocation] x y
+        set key [list free [[$iterm getNet] getName] [expr {$x / $span}] [expr {$y / $span}]]
+        dict lappend members $key [list $iterm $pin $x $y]
       }
+      dict lappend groups $key $arrival
     }
     puts [format "cts balance %s round %d: mean %.1f ps, widest %.1f ps from it, %d groups" $clock $round $mean $spread [dict size $groups]]
     if {$spread <= $::balance_band + 20.0} {
@@ -227,39 +239,80 @@ proc balance_clock {clock root} {
       if {abs($offset) <= $::balance_band} {
         continue
       }
-      set inst $key
-      set iterm [$inst findITerm CLK]
-      if {[dict exists $register_pins $inst]} {
-        set pin [dict get $register_pins $inst]
+      if {[lindex $key 0] eq "gate"} {
+        set gate [lindex $key 1]
+        set iterms [list [$gate findITerm CLK]]
+        set pins [list [get_pins [$gate getName]/CLK]]
+        set current [clock_pin_arrival [lindex $pins 0]]
+        lassign [$gate getLocation] x y
+        set label [$gate getName]
       } else {
-        set pin [get_pins [$inst getName]/CLK]
+        set iterms {}
+        set pins {}
+        set x 0
+        set y 0
+        foreach member [dict get $members $key] {
+          lappend iterms [lindex $member 0]
+          lappend pins [lindex $member 1]
+          incr x [lindex $member 2]
+          incr y [lindex $member 3]
+        }
+        set x [expr {$x / [llength $iterms]}]
+        set y [expr {$y / [llength $iterms]}]
+        set current $group_mean
+        set label "[llength $iterms] registers on [lindex $key 1]"
       }
-      set driver [[$iterm getNet] getFirstOutput]
+
+      # a group alone on an earlier tap moves that tap
+      set tap ""
+      set tap_net [[lindex $iterms 0] getNet]
+      set driver [$tap_net getFirstOutput]
       if {$driver ne "NULL" && [string match balancetap_* [[$driver getInst] getName]]} {
-        set driver [$driver getInst]
-        set inst $driver
-        set iterm [$inst findITerm A]
-        set pin [get_pins [$inst getName]/A]
+        set loads 0
+        foreach iterm [$tap_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads == [llength $iterms]} {
+          set tap [$driver getInst]
+          set current [clock_pin_arrival [get_pins [$tap getName]/A]]
+        }
       }
-      set target [expr {[clock_pin_arrival $pin] - $offset}]
-      lassign [$inst getLocation] x y
-      lassign [balance_best_net $nets $target $x $y 0.0 $added] net arrival distance
+      set target [expr {$current - $offset}]
+
+      set reach [expr {$offset > 0 ? 15.0 : 40.0}]
+      lassign [balance_best_net $nets $target $x $y 0.0 $added $reach] net arrival distance
       if {$net ne "" && abs($arrival - $target) <= $::balance_band} {
         dict incr added $net
-        $iterm disconnect
-        $iterm connect $net
-        puts [format "cts balance: %s %+.1f ps, to %s (%.1f ps for %.1f)" [$inst getName] $offset [$net getName] $arrival $target]
+        if {$tap ne ""} {
+          [$tap findITerm A] disconnect
+          [$tap findITerm A] connect $net
+          $tap setLocation $x $y
+        } else {
+          foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        puts [format "cts balance: %s %+.1f ps, to %s (%.1f ps for %.1f)" $label $offset [$net getName] $arrival $target]
       } elseif {$offset > 0} {
-        lassign [balance_best_net $nets $target $x $y 22.0 $added] net arrival distance
+        lassign [balance_best_net $nets $target $x $y [expr {$tap ne "" ? 0.0 : 22.0}] $added 100.0] net arrival distance
         if {$net eq "" || abs($arrival - $target) >= abs($offset)} {
-          puts [format "cts balance: %s %+.1f ps, no earlier net within 60 um" [$inst getName] $offset]
+          puts [format "cts balance: %s %+.1f ps, no earlier net within 100 um" $label $offset]
           continue
         }
         dict incr added $net
-        balance_tap $inst $iterm $net
-        puts [format "cts balance: %s %+.1f ps, buffer from %s (%.1f ps for %.1f)" [$inst getName] $offset [$net getName] $arrival $target]
+        if {$tap ne ""} {
+          [$tap findITerm A] disconnect
+          [$tap findITerm A] connect $net
+          balance_place_at_driver $tap $net
+        } else {
+          balance_tap $iterms $net
+        }
+        puts [format "cts balance: %s %+.1f ps, buffer from %s (%.1f ps for %.1f)" $label $offset [$net getName] $arrival $target]
       } else {
-        lappend delays [list $inst $pin $offset]
+        lappend delays [list $label $pins $x $y $offset]
       }
       incr moved
     }
@@ -279,9 +332,7 @@ proc balance_clock {clock root} {
 }
 
 # Register clock pins far from their leaf buffer see a slow edge. Each such
-# group of pins gets a buffer of its own at its centre, fed from the same
-# net, which costs a buffer delay that the ring clock's 250 ps port window
-# absorbs, and that the balancing of core_clk's groups below evens out.
+# group of pins within 20 um gets a buffer of its own at its centre.
 proc balance_slew {clock limit} {
   estimate_parasitics -placement
   set slow {}
@@ -294,6 +345,12 @@ proc balance_slew {clock limit} {
   }
   set count 0
   dict for {net insts} $slow {
+    # fed from the leaf buffer's input, so the pins keep their group's arrival
+    set feed $net
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
     set items {}
     foreach inst $insts {
       lassign [$inst getLocation] x y
@@ -304,7 +361,7 @@ proc balance_slew {clock limit} {
       set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "slewtap_$index"]
       set tap_net [odb::dbNet_create [ord::get_db_block] "slewtapnet_$index"]
       $tap_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $tap_net
       set x 0
       set y 0
