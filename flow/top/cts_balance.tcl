@@ -46,7 +46,8 @@ proc balance_free_nets {root} {
       continue
     }
     set name [$net getName]
-    if {![string match "clknet_*_$root" $name] && ![string match "clknet_*_${root}_regs" $name] && ![string match "*_${root}" $name]} {
+    set step_net [expr {[string match balancetapnet_* $name] || [string match slewtapnet_* $name] || [string match balancenet_* $name]}]
+    if {!$step_net && ![string match "clknet_*_$root" $name] && ![string match "clknet_*_${root}_regs" $name] && ![string match "*_${root}" $name]} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -58,6 +59,9 @@ proc balance_free_nets {root} {
       continue
     }
     set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    if {$step_net && $root ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+      continue
+    }
     lassign [$inst getLocation] x y
     lappend nets [list $net [clock_pin_arrival $pin] $x $y]
   }
@@ -83,7 +87,12 @@ proc balance_best_net {nets target x y extra {added {}} {reach 40.0}} {
     if {$distance > $reach} {
       continue
     }
-    set estimate [expr {$arrival + [balance_wire $distance] + $extra}]
+    if {$extra > 0} {
+      set stages [balance_stages $distance]
+      set estimate [expr {$arrival + $stages * ([balance_wire [expr {$distance / $stages}]] + $extra)}]
+    } else {
+      set estimate [expr {$arrival + [balance_wire $distance]}]
+    }
     set cost [expr {abs($estimate - $target) + 0.1 * $distance}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
@@ -109,31 +118,42 @@ proc balance_delay {label pins x y offset} {
 # A late group gets a buffer of its own, placed at the driver of the earlier
 # net that feeds it, so the long wire hangs on the new buffer and the feeding
 # net, often a trunk, keeps its load.
-proc balance_tap {iterms net} {
-  set block [ord::get_db_block]
-  set index [balance_name balancetap]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "balancetap_$index"]
-  set tap_net [odb::dbNet_create $block "balancetapnet_$index"]
-  $tap_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $tap_net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $tap_net
-  }
-  balance_place_at_driver $buffer $net
+# A late group is fed from an earlier net by a chain of buffers, one for
+# every 50 um from that net's driver, so the feeding net, often a trunk,
+# keeps its load and no wire of the chain slows the edge.
+proc balance_stages {distance} {
+  return [expr {max(1, int(ceil($distance / 50.0)))}]
 }
 
-proc balance_place_at_driver {buffer net} {
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+proc balance_tap {iterms net x y} {
+  set block [ord::get_db_block]
+  lassign [[[$net getFirstOutput] getInst] getLocation] start_x start_y
+  set stages [balance_stages [expr {(abs($x - $start_x) + abs($y - $start_y)) / double($::balance_dbu)}]]
+  set feed $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name [expr {$stage == $stages - 1 && [llength $iterms] > 8 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+    set index [balance_name balancetap]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $name] "balancetap_$index"]
+    set tap_net [odb::dbNet_create $block "balancetapnet_$index"]
+    $tap_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $tap_net
+    $buffer setLocation [expr {$start_x + ($x - $start_x) * $stage / $stages}] [expr {$start_y + ($y - $start_y) * $stage / $stages}]
+    $buffer setPlacementStatus PLACED
+    set feed $tap_net
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  return $stages
 }
 
 proc balance_report {clock} {
   set block [ord::get_db_block]
   set mean [mean_clock_arrival $clock slow]
   set groups {}
+  set slews {}
   foreach pin [balance_clock_pins $clock] {
     set db_inst [sta::sta_to_db_inst [$pin instance]]
     if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} {
@@ -142,11 +162,12 @@ proc balance_report {clock} {
     set gate [balance_gate_of [$db_inst findITerm CLK]]
     set key [expr {$gate eq "" ? "free" : [$gate getName]}]
     dict lappend groups $key [expr {[clock_pin_arrival $pin] - $mean}]
+    dict lappend slews $key [get_property $pin slew_max_rise]
   }
   puts [format "cts balance %s: mean %.1f ps at SS" $clock $mean]
   dict for {key offsets} $groups {
-    puts [format "  %-40s %5d registers, %+6.1f to %+6.1f ps" $key [llength $offsets] \
-      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    puts [format "  %-40s %5d registers, %+6.1f to %+6.1f ps, slew up to %.1f ps" $key [llength $offsets] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::max {*}[dict get $slews $key]]]
   }
 }
 
@@ -263,54 +284,26 @@ proc balance_clock {clock root} {
         set label "[llength $iterms] registers on [lindex $key 1]"
       }
 
-      # a group alone on an earlier tap moves that tap
-      set tap ""
-      set tap_net [[lindex $iterms 0] getNet]
-      set driver [$tap_net getFirstOutput]
-      if {$driver ne "NULL" && [string match balancetap_* [[$driver getInst] getName]]} {
-        set loads 0
-        foreach iterm [$tap_net getITerms] {
-          if {[$iterm isInputSignal]} {
-            incr loads
-          }
-        }
-        if {$loads == [llength $iterms]} {
-          set tap [$driver getInst]
-          set current [clock_pin_arrival [get_pins [$tap getName]/A]]
-        }
-      }
       set target [expr {$current - $offset}]
 
       set reach [expr {$offset > 0 ? 15.0 : 40.0}]
       lassign [balance_best_net $nets $target $x $y 0.0 $added $reach] net arrival distance
       if {$net ne "" && abs($arrival - $target) <= $::balance_band} {
         dict incr added $net
-        if {$tap ne ""} {
-          [$tap findITerm A] disconnect
-          [$tap findITerm A] connect $net
-          $tap setLocation $x $y
-        } else {
-          foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $net
-          }
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $net
         }
         puts [format "cts balance: %s %+.1f ps, to %s (%.1f ps for %.1f)" $label $offset [$net getName] $arrival $target]
       } elseif {$offset > 0} {
-        lassign [balance_best_net $nets $target $x $y [expr {$tap ne "" ? 0.0 : 22.0}] $added 100.0] net arrival distance
+        lassign [balance_best_net $nets $target $x $y 22.0 $added 160.0] net arrival distance
         if {$net eq "" || abs($arrival - $target) >= abs($offset)} {
-          puts [format "cts balance: %s %+.1f ps, no earlier net within 100 um" $label $offset]
+          puts [format "cts balance: %s %+.1f ps, no earlier net within 160 um" $label $offset]
           continue
         }
         dict incr added $net
-        if {$tap ne ""} {
-          [$tap findITerm A] disconnect
-          [$tap findITerm A] connect $net
-          balance_place_at_driver $tap $net
-        } else {
-          balance_tap $iterms $net
-        }
-        puts [format "cts balance: %s %+.1f ps, buffer from %s (%.1f ps for %.1f)" $label $offset [$net getName] $arrival $target]
+        set stages [balance_tap $iterms $net $x $y]
+        puts [format "cts balance: %s %+.1f ps, %d buffers from %s (%.1f ps for %.1f)" $label $offset $stages [$net getName] $arrival $target]
       } else {
         lappend delays [list $label $pins $x $y $offset]
       }

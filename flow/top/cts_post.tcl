@@ -21,19 +21,20 @@ proc box_centre {box} {
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
-source [file join [file dirname [info script]] cts_balance.tcl]
-
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
 # net of the free-running core_clk tree whose slow-corner arrival, less the
 # buffer, lies 40 ps before the mean register arrival, with 0.5 ps counted
-# against each micron of distance. Early enough for the SRAM's 50 ps hold on
+# against each micron of distance. A net feeds at most two of them, since
+# the long wires slow its other sinks, and the registers are balanced after
+# the SRAMs are hooked up. Early enough for the SRAM's 50 ps hold on
 # its inputs, and late enough for the hold of its read pins (218 ps to data).
 # The builder splits the tree into a macro part and a register part behind
-# its delay buffers (*_regs), and both are candidates.
+# its delay buffers (*_regs), and both, with the delay chains, are candidates.
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 estimate_parasitics -placement
 set target [expr {[mean_clock_arrival core_clk slow] - 40.0 - 20.0}]
+set sram_feeds {}
 foreach entry $::sram_clock_pins {
   lassign $entry name root_name
   set inst [$block findInst $name]
@@ -43,7 +44,11 @@ foreach entry $::sram_clock_pins {
   set best_cost 0
   foreach net [$block getNets] {
     set net_name [$net getName]
-    if {![string match "clknet_*_$root_name" $net_name] && ![string match "clknet_*_${root_name}_regs" $net_name]} {
+    if {![string match "clknet_*_$root_name" $net_name] && ![string match "clknet_*_${root_name}_regs" $net_name] \
+      && ![string match "delaynet_*_$root_name" $net_name]} {
+      continue
+    }
+    if {[dict exists $sram_feeds $net_name] && [dict get $sram_feeds $net_name] >= 2} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -64,6 +69,7 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "no net of the $root_name tree for $name"
   }
+  dict incr sram_feeds [$best getName]
   regexp {u_sram(\d+)} $name -> index
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram$index]
   set clock_net [odb::dbNet_create $block clknet_sram$index]
@@ -77,6 +83,8 @@ foreach entry $::sram_clock_pins {
   puts [format "cts: %s clk buffered from %s, arrival %.1f ps against %.1f" $name [$best getName] $best_arrival $target]
 }
 global_connect
+
+source [file join [file dirname [info script]] cts_balance.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper
