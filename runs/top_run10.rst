@@ -1,0 +1,136 @@
+Top run 10
+==========
+
+Run 10 is the top rebuilt from synthesis on the final tile views
+(tile_eco3), so that its placement uses the same tile abstract as its
+sign-off. It changes the clock step after the tree and the flow's hold
+repair of the top's input ports, following what run 9's sign-off found.
+It ran at 8 threads from commit 5b161c2 up to placement and with the
+clock step of 87e5996 from the tree on.
+
+Why run 9's clock step missed
+-----------------------------
+
+Run 9's clock step held every register within 35 ps of the mean on
+placement estimates, but sign-off read port skew up to 70 ps at FF and
+11 slew misses. Clock arrivals at every register of run 9 were compared
+between the estimate after the tree (4_cts.odb, the flow's wire RC) and
+the extracted final database at SS, each against its own mean register
+arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - estimate after the tree (ps)
+     - extracted (ps)
+   * - u_witness.head_valid, wit_ready, u_ring.u_start_sync.sync_out
+     - +12.5 to +13.4
+     - +51.3 to +53.8
+   * - u_witness.remaining_q (17)
+     - -11.6 to +13.2
+     - -6.0 to +53.6
+   * - u_lookup.pair_q (512)
+     - -9.9 to +33.0
+     - -0.5 to +40.3
+   * - u_output.skid_valid_q (2)
+     - +2.1 to +5.2
+     - +19.5 to +28.1
+   * - u_witness.head_data (64)
+     - -5.3 to +19.7
+     - +3.6 to +19.8
+
+The registers that moved by 40 ps hang on buffers that the step added
+(balancetap_27 and balancetap_16, behind balancetap_90 and
+balancebuf_7318331). Those buffers were fed from delaynet_7_core_clk,
+whose driver stands at x = 410 um, 280 um east of them. The step ranked
+a feeding net by arrival and distance but bounded the distance only when
+it moved a register without a new buffer, so twelve buffer inputs hung on
+one 280 um net. That net's edge reached 403 ps (the 11 slew misses) and
+its delay was far from the estimate. The lookup pair registers' leaf
+buffers had been legalized 45 to 55 um from their sinks, and their clock
+pins, estimated at 58 ps at SS, extracted at 87 ps.
+
+Clock step
+----------
+
+The step (flow/top/cts_balance.tcl, sourced by flow/top/cts_post.tcl)
+now works as follows:
+
+- The SRAM clock buffers are hooked up first, at most two on one net,
+  with the delay chains of the tree among the candidates, so that the
+  balancing sees their load.
+- Register clock pins over 45 ps at SS, on either clock, get a buffer at
+  the centre of each 20 um group, fed from the net ahead of their leaf
+  buffer, so it stands in for that buffer.
+- Gated groups move by their clock gate, and free registers in groups
+  of one net and one 20 um bin. A late group moves directly only to a
+  net whose driver is within 15 um. Otherwise it is fed from an earlier
+  net, of any free-running core_clk net within 160 um, by a chain of
+  buffers that starts at that net's driver and has one stage for every
+  50 um. The feeding net then carries only one more buffer input, and no
+  wire of the chain is long enough to slow the edge. An early group gets
+  delay buffers ahead of its clock pins.
+
+Each version was run on run 9's placement, and the last on run 10's,
+through the tree step alone (do-cts, 5 to 6 minutes at 4 or 8
+threads). Figures are slow-corner estimates after the step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - placement
+     - widest register from the mean (ps)
+     - result
+   * - run 9's step, distance bound on every move (60 um)
+     - run 9
+     - 53.9
+     - did not converge, setup -36.9 ps after the step, repaired to +5.4
+   * - slow pins fed from the net ahead of their leaf
+     - run 9
+     - 64.5
+     - gated groups within 16 ps, free registers drift later each round
+       as moves load the trunk nets
+   * - late groups through a buffer at the earlier net's driver
+     - run 9
+     - 48.5
+     - witness control registers find no earlier net (two moves a net)
+   * - free registers in 20 um groups
+     - run 9
+     - 27.1
+     - converged, but the SRAM buffers, hooked up after the step, then
+       loaded one tree net and moved 24 registers by 35 ps
+   * - SRAMs first, two a net
+     - run 10
+     - 47.7
+     - u_output.skid_valid_q[1] finds no earlier net within 100 um, and
+       a single buffer over 100 um gives 77 ps of clock-pin slew
+   * - buffer chain, one stage per 50 um, 160 um reach
+     - run 10
+     - 19.9
+     - converged in three rounds, free registers -6.0 to +10.7 ps,
+       clock-pin slew at most 52.5 ps, setup +0.7 ps and hold +10.0 ps
+       after repair (1,197 hold buffers)
+
+Run 10's own tree step first ran with the fifth version and was stopped
+in global route. The tree step's result of the last version, run on run
+10's placement with the same inputs and thread count, was taken into run
+10's results, and the flow went on from global route.
+
+Input hold in the flow
+----------------------
+
+The flow's SDC (flow/top/flow.sdc) now repairs hold on wit_data and
+scan_in as if they came 30 ps before sign-off's minimum input delay of
+0, so that their hold buffers stand at the witness and ring registers
+before routing. The functional SDC false-paths scan_in in func mode; the
+flow's SDC sets skarn_flow_scan_hold, which keeps that false path to
+setup, so that the first register of each chain is repaired at the shift
+edge (the shift mode's own check). Sign-off and the hand-off SDCs never
+set it, and sign-off's sdc, exceptions and constrained checks pass with
+the changed file (21, 3 and 19 items on run 9's database). On run 9's
+routed database, with a first margin of 25 ps, the flow's SDC read
+-96.3 ps at scan_in[4] (sign-off read -71.2 ps in shift) and -20.5 ps
+at wit_data[14] at SS (sign-off +4.5 ps), so both paths are now timed in
+the flow with the margin on top. The margin was then set to 30 ps.
