@@ -75,8 +75,10 @@ tile-views:
 SIGNOFF_LOG ?= build/signoff_stages.log
 tile_sources = $(shell $(tile_make) -s --no-print-directory print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p') \
   $(sort $(wildcard flow/tile.mk flow/tile/* flow/common/* constraints/skarn_tile/*))
+# The top's ECO stage is not part of its build, so its files stay out.
 top_sources = $(shell $(TOP_FLOW) -s --no-print-directory print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p') \
-  $(sort $(wildcard flow/top.mk flow/top_eco.mk flow/top/* flow/common/* constraints/skarn_mle/*)) $(TILE_WORK)/inputs.hash
+  $(filter-out flow/top/eco.tcl flow/top/eco_route.tcl,$(sort $(wildcard flow/top.mk flow/top/* flow/common/* constraints/skarn_mle/*))) \
+  $(TILE_WORK)/inputs.hash
 # Called through a variable so that make -n prints these recipes and does
 # not run their rm -rf, which it would do for a line naming $$(MAKE).
 level_make = $(MAKE)

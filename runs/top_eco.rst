@@ -1,14 +1,23 @@
-Top ECO on run 8
-================
+Top ECO
+=======
+
+The ECO stage (flow/top/eco.tcl and flow/top/eco_route.tcl, make top-eco)
+repairs the routed top on its final database and routes again only the
+nets that changed. The flow's own final report and GDS steps then take the
+result as FLOW_VARIANT eco. The stage was first tried on top run 8 with a
+router that held the unchanged wiring as special nets, and then on top run
+9 with tile_eco3 with the stock router. Neither has reached the final
+steps, so the stage is still kept out of make signoff.
+
+Top run 8
+---------
 
 The routed top of run 8 failed sign-off (top_signoff_8b) on setup by
 20.1 ps, on hold by 22.7 ps, on slew at 249 pins and on capacitance at 2
-pins. The ECO stage (flow/top/eco.tcl and flow/top/eco_route.tcl, make
-top-eco) reads the final database with both corners and the extracted
-parasitics and repairs on it. Only new and resized cells are placed, and the
-wires of every net that touches them are removed. The stage then routes
-those nets again while the rest of the wiring is held, and the flow's own
-final report and GDS steps take the result as FLOW_VARIANT eco.
+pins. The stage read the final database with both corners and the
+extracted parasitics and repaired on it. Only new and resized cells were
+placed, and the wires of every net that touches them were removed. The
+stage then routed those nets again while the rest of the wiring was held.
 
 The stage was run on a copy of run 8's results and the tile views that
 they were built with, with TOP_WORK set to a scratch folder:
@@ -18,11 +27,8 @@ they were built with, with TOP_WORK set to a scratch folder:
    make top-eco TOP_WORK=... TOP_RESULTS=$PWD/build/top_run8/results_base \
      TOP_CORES=4 TILE_VIEWS=$PWD/build/top_run8/tile_views
 
-No run of the stage has reached the final steps yet, so the stage is still
-kept out of make signoff.
-
 Attempts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +90,7 @@ Attempts
        of the die; stopped
 
 Routing only the changed nets
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In top_eco4 the router's track assignment took every net, because the
 final database still carried the global route guides of all 30,000 nets:
@@ -124,7 +130,7 @@ after the first pass, though (top_eco9 against top_eco7), and should be
 judged again once a run converges.
 
 Constraints
------------
+~~~~~~~~~~~
 
 6_final.sdc, which the stage first read, has no on-chip variation derates,
 and its port delays keep the reference pins that were chosen before
@@ -147,7 +153,7 @@ input registers, took the worst hold slack from -22.7 ps to +10.0 ps
 with 253 buffers.
 
 Runtime
--------
+~~~~~~~
 
 The stage prints the time of each of its steps to its log and adds it to
 reports/asap7/skarn_mle/eco/eco_runtime.rpt as it goes, down to each pass
@@ -175,7 +181,7 @@ runs, were read from its log:
      - stopped at 20% after 13 min
 
 Before and after
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +206,7 @@ Before and after
      - 1,715 when stopped
 
 Open items
-----------
+~~~~~~~~~~
 
 No ECO run has reached the end of detailed routing, so no ECO database
 has been through the final report, the GDS step or sign-off, and the
@@ -216,3 +222,232 @@ violations were not reached in any run. Nor was it checked that the
 router's final write leaves the held nets' own wires as they were, which
 the stage relies on. With the router left out, releasing the held nets
 restored the wires of all 28,349 of them on the placement of top_eco6.
+
+Top run 9 with tile_eco3
+------------------------
+
+Sign-off of top run 9 with tile_eco3 left two hold misses. At FF, wit_data
+missed by 16.7 ps into u_witness.head_data (36 endpoints), and in shift
+mode at SS, scan_in[4] missed by 71.2 ps into u_ring.ring_to_tiles[7].
+Setup passed by 17.3 ps. The stage was changed to the ECO recipe of the
+kit notes ('signoff help closing'), with nothing held as special wiring
+and the stock detailed_route in place of the single router steps. It reads
+6_final.odb with sign-off's SS and FF extraction (read_spef -corner for
+each) and the flow's SDC, removes the fillers and starts an incremental
+global route. Hold is then repaired, and setup only where it fails.
+Unchanged cells are locked around detailed_placement and set back
+afterwards. Every net on a new, moved or resized cell, or on a pin that
+changed net, loses its wire before the incremental global route ends. The
+routed nets drop their guides, so track assignment and the router take
+only the nets without wires. Fill, global_connect and the antenna check
+follow the route. repair_design no longer runs.
+
+The flow's SDC repairs wit_data and scan_in as if they came 30 ps early,
+and the stage adds a hold margin of 5 ps (TOP_ECO_HOLD_MARGIN in
+flow/top_eco.mk). The sign-off parasitics now come from
+build/signoff/skarn_mle/parasitics (TOP_ECO_PARASITICS). Against these
+constraints the session read 62 endpoints below zero, and the resizer
+placed 166 hold buffers, so 326 nets lost their wires:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max 17.7
+   worst slack min -101.3
+   hold endpoints below 0: 62
+   [INFO RSZ-0046] Found 66 endpoints with hold violations.
+   eco: after repair, changed nets estimated
+   worst slack min 5.1
+   eco: wires removed from 326 nets
+
+The resizer's own summary reported only 8 inserted buffers, but the
+detailed placer moved 166 new cells (at most 20.7 um).
+
+Router time
+~~~~~~~~~~~
+
+In top_eco10 the stock router's first iteration ran over the whole die
+at 3 min 19 s a tenth on 4 threads, with no violation, which set it on
+course for more than half an hour. It was stopped. In its incremental mode
+the router skips no worker in the first iteration, so every gcell of the
+die is loaded and checked even where nothing is left to route.
+
+eco_route.tcl therefore cuts the die area and the gcell grid down to the
+gcells around the guides of the nets without wires, with 5 um of margin,
+while detailed_route runs, and restores both at once afterwards. In
+top_eco11 the window reached 218 um into the die, about half its width,
+because some of the new nets run that far, and track assignment worked in
+8 by 7 boxes instead of 15 by 10:
+
+.. code-block:: text
+
+   eco: routing window (0.0 2.28) (218.31 197.79) um
+   [INFO DRT-0199]   Number of violations = 343.
+   [INFO DRT-0267] cpu time = 01:32:17, elapsed time = 00:23:50, ...
+
+The first iteration still took 23 min 50 s, and the second, which is also
+incremental, 24 min 54 s. The later iterations, which open workers only
+where violations are, took about 4 minutes each.
+
+Router violations
+~~~~~~~~~~~~~~~~~
+
+The violations fell from 343 to 152 in the second iteration and then
+stayed at 145 from the fourth iteration to the seventh, where the run was
+stopped. All 145 are metal spacing on M1 and M2, and 139 of them are on
+clock nets, 109 of these against the VDD and VSS rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - clock net against a rail
+     - clock net, other
+     - signal net against a rail
+   * - M1
+     - 24
+     - 22
+     - 0
+   * - M2
+     - 85
+     - 8
+     - 6
+
+They are spread over the window. The hold buffers sit on data and scan
+inputs, so the stage should have removed no clock net's wire, although the
+list of removed nets was not printed. The stage now prints the clock nets
+among them. One example is the root net of the
+low_clk tree of the table loader at the pin of
+clkbuf_3_2__f_u_table_load.low_clk:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: net:VSS net:clknet_0_u_table_load.low_clk
+   	bbox = (151.8660, 131.7690) - (151.9020, 131.7870) on Layer M1
+
+In 6_final.odb of run 9 that net reaches the pin by a VIA12 and VIA23
+stack at (151.893, 131.805), and the router's own check (drt::check_drc)
+of that area finds no violation there, with or without the window applied
+to the die. The same markers come without any ECO edit. A scratch router
+session on the unchanged 6_final.odb, with the guides cleared as in the
+stage, one signal net (_00277_) stripped of its wire and a window of 22.8
+by 17.1 um around the table loader's clock buffers, ended its first two
+iterations with 6 violations, among them the one above:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: net:VSS net:clknet_0_u_table_load.low_clk
+   	bbox = (151.8700, 131.7690) - (151.9070, 131.7960) on Layer M2
+   violation type: Metal Spacing
+   	srcs: net:VSS net:net18313
+   	bbox = (158.9260, 135.5490) - (158.9630, 135.5760) on Layer M2
+
+The markers therefore come from the way the router reads or reconnects
+the pins of nets that keep their wires, not from the hold buffers, and
+its repair iterations cannot clear them. Clock nets route from M4 up, so
+each of their pin connections is a stack of vias from M1, which may be
+why they are most affected. Whether the window plays a part was not
+settled, since only a run over the whole die can show it. A second scratch
+session that kept the guides of every net was meant to show whether the
+cleared guides cause them, but its track assignment took every net in the
+window and had not ended after 11 minutes, so it was stopped.
+
+Attempts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - top_eco10
+     - kit recipe with sign-off's SS and FF parasitics, hold margin
+       5 ps, no repair_design, stock detailed_route
+     - 166 hold buffers and 326 nets to route. Pin access took 5 min 57 s
+       and the first iteration reached 10% in 3 min 19 s. Stopped 8
+       minutes into it.
+   * - top_eco11
+     - as top_eco10, die and gcell grid cut to the routing window while
+       the router runs
+     - first iteration 23 min 50 s (343 violations), second 24 min 54 s
+       (152), then 150, 145, 145, 145 and 145 at about 4 min each.
+       Stopped in the seventh iteration.
+
+Step times
+~~~~~~~~~~
+
+Times of top_eco11 on 4 threads, from eco_runtime.rpt and the router log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - load, both corners and parasitics
+     - 68 s
+   * - hold repair
+     - 25 s
+   * - placement, wire removal, incremental global route
+     - 10 s
+   * - router pin access
+     - 6 min 6 s
+   * - track assignment
+     - 3 s
+   * - first and second iterations
+     - 23 min 50 s and 24 min 54 s
+   * - third to sixth iterations
+     - 3 min 53 s to 4 min 16 s each
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top run 9 with tile_eco3
+     - top_eco11 (resizer, before routing)
+   * - setup WNS at SS, sign-off and ECO session
+     - +17.3 ps and +17.7 ps
+     - +17.7 ps, unchanged by the stage
+   * - hold WNS, func at FF, sign-off
+     - -16.7 ps, 36 endpoints
+     - repaired (estimates)
+   * - hold WNS, func at TT, sign-off
+     - -7.8 ps, 12 endpoints
+     - not analysed
+   * - hold WNS, shift at SS, sign-off
+     - -71.2 ps, 1 endpoint
+     - repaired (estimates)
+   * - worst hold against the flow's SDC, ECO session
+     - -101.3 ps, 62 endpoints
+     - +5.1 ps, none
+   * - slew over 0.32 ns at SS, sign-off
+     - 11 pins
+     - not repaired
+   * - router violations
+     - 0
+     - 145 when stopped
+
+Open items
+~~~~~~~~~~
+
+No run has written an ECO database, so the final report, the GDS step and
+sign-off's slack, electrical and clocks checks were not run on it. The
+hold figures after repair are the resizer's, with estimated parasitics on
+the changed nets. The next attempt must first settle the clock
+violations, and the small scratch session above reproduces them in about
+8 minutes, most of it pin access. One remedy to try there is to let the
+nets named in them lose their wires after the first iteration, as the
+stage already does for DRT-1231. It was not checked whether the router
+without the window leaves the same violations, because its first
+iteration alone would take over half an hour. The retry on DRT-1231,
+which gives such nets back their guides before the router runs again,
+was never reached, and neither were the filler placement, the antenna
+check and the stage's own exit on router violations. The worst of the 11
+pins over the slew limit at sign-off are a balance tap and a balance
+buffer of the clock step (balancetap_90/A at 0.403 ns), which the stage
+does not touch.
