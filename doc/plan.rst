@@ -728,6 +728,34 @@ the spine buses cross them on M5 to M7.
 
 Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+Every register on a top port path, the witness buffer at the west edge,
+the output buffer at the east edge and the ring node, must be clocked
+within 50 ps of the mean register arrival at SS, TT and FF, and every
+register clock pin must see at most 60 ps of slew at TT. The tree
+builder runs with -balance_levels, clusters of at most 16 sinks within
+40 um and a buffer every 60 um, and leaves the gated groups and the free
+registers up to about 100 ps apart. A step after it then hooks each SRAM
+clock pin, through a buffer of its own, to a tree net about 60 ps before
+the mean register arrival, at most two SRAMs on one net. Clock pins over
+45 ps at SS get a buffer at the centre of each 20 um group, fed from the
+net ahead of their leaf buffer. Last, each gated group and each 20 um
+group of free registers whose mean lies over 15 ps from the mean is
+moved to a free-running net whose arrival suits it. A late group far
+from such a net is fed through a chain of buffers, one stage for every
+50 um, that starts at the driver of the earlier net, so that neither a
+trunk net nor a chain wire is loaded with a long branch. On top run 10's
+placement this left every register within 19.9 ps of the mean on the
+flow's estimates, with clock-pin slew at most 52.5 ps.
+
+The top's input registers are the witness input register for wit_data
+and the first register of each scan chain. Their hold is met with hold
+buffers placed before routing. The flow repairs them as if the input
+came 30 ps before the minimum input delay of 0, because routing took
+27 ps of hold at FF from the witness inputs of top run 9.
+
 Power grid
 ----------
 

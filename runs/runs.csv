@@ -66,3 +66,14 @@ top_run9_route,"top_run9 routed and finished; views of tile_eco3",GDS,0.6,0,,0,0
 top_signoff_9,"full sign-off of top_run9 with tile_eco3",sign-off fail (macros; slack clocks electrical open),17.3,,-71.2,0,0,4059
 flat_run9,"flat timing of top_run9 with tile_eco3, four sessions",flat timing,9.9,0,-76.2,,,
 handoff_run9,"make handoff and handoff-check on top_run9 with tile_eco3",hand-off views,,,,,,
+top_cts_r9a,"clock step with a 60 um bound on every move, on top run 9's placement",clock tree,5.4,0,10.0,,,
+top_cts_r9b,"as top_cts_r9a, slow pins tapped from the net ahead of their leaf",clock tree,2.4,0,10.0,,,
+top_cts_r9c,"as top_cts_r9b, late groups through a buffer at the feeding net's driver",clock tree,1.6,0,10.0,,,
+top_cts_r9d,"as top_cts_r9c, free registers in 20 um groups",clock tree,5.2,0,10.0,,,
+top_cts_r9d_grt,"top_cts_r9d through global route",global route,0.5,0,10.1,0,,
+top_cts_r9e,"as top_cts_r9d, SRAM clocks hooked up before balancing",clock tree,0.1,0,10.0,,,
+top_cts_r10a,"top_cts_r9e on top run 10's placement",clock tree,0.1,0,10.0,,,
+top_cts_r10x,"any free-running net a candidate, one sized buffer, on top run 10's placement",clock tree,0.7,0,10.0,,,
+top_cts_r10b,"buffer chains of one stage per 50 um, 160 um reach, on top run 10's placement; taken into top run 10",clock tree,0.7,0,10.0,,,
+top_eco10,"ECO on top_run9 with tile_eco3: kit recipe, hold only, stock router",stopped in detailed route,17.7,,5.1,,,
+top_eco11,"as top_eco10, router run in a window of the die",stopped in detailed route (145 violations),17.7,,5.1,,,

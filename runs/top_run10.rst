@@ -106,6 +106,13 @@ threads). Figures are slow-corner estimates after the step:
      - 47.7
      - u_output.skid_valid_q[1] finds no earlier net within 100 um, and
        a single buffer over 100 um gives 77 ps of clock-pin slew
+   * - any free-running core_clk net a candidate, one buffer sized by
+       its loads and distance
+     - run 10
+     - 51.7
+     - a first try hung in its third round, because a moved buffer was
+       hooked to a net that it fed itself and closed a loop; with that
+       excluded, u_output.skid_valid_q[1] still finds no earlier net
    * - buffer chain, one stage per 50 um, 160 um reach
      - run 10
      - 19.9
