@@ -75,16 +75,17 @@ tile-views:
 SIGNOFF_LOG ?= build/signoff_stages.log
 tile_sources = $(shell $(tile_make) -s --no-print-directory print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p') \
   $(sort $(wildcard flow/tile.mk flow/tile/* flow/common/* constraints/skarn_tile/*))
-# The top's ECO stage is not part of its build, so its files stay out.
+# The top's ECO stage is not part of its build, and its Vt stage has a stamp
+# of its own, so their files stay out.
 top_sources = $(shell $(TOP_FLOW) -s --no-print-directory print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p') \
-  $(filter-out flow/top/eco.tcl flow/top/eco_route.tcl,$(sort $(wildcard flow/top.mk flow/top/* flow/common/* constraints/skarn_mle/*))) \
+  $(filter-out flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_vt.tcl,$(sort $(wildcard flow/top.mk flow/top/* flow/common/* constraints/skarn_mle/*))) \
   $(TILE_WORK)/inputs.hash
 # Called through a variable so that make -n prints these recipes and does
 # not run their rm -rf, which it would do for a line naming $$(MAKE).
 level_make = $(MAKE)
 stage_time = echo "$$(date -u '+%F %T') $(1)" >> $(SIGNOFF_LOG)
 
-.PHONY: tile-level top-level
+.PHONY: tile-level top-level top-vt-level
 tile-level:
 	mkdir -p build
 	hash=$$(cat $(tile_sources) | sha256sum | cut -c1-16); \
@@ -98,12 +99,23 @@ tile-level:
 
 top-level: tile-level
 	hash=$$(cat $(top_sources) | sha256sum | cut -c1-16); \
-	if [ -s $(TOP_WORK)/inputs.hash ] && [ "$$(cat $(TOP_WORK)/inputs.hash)" = "$$hash" ] && [ -s $(TOP_FINAL)/6_final.gds ]; then \
+	if [ -s $(TOP_WORK)/inputs.hash ] && [ "$$(cat $(TOP_WORK)/inputs.hash)" = "$$hash" ] && [ -s $(TOP_RESULTS)/6_final.gds ]; then \
 	  echo "top: inputs unchanged ($$hash), cached build kept"; $(call stage_time,top kept $$hash); \
 	else \
 	  $(call stage_time,top start $$hash); \
 	  rm -rf $(TOP_WORK) && $(level_make) top-final && $(call stage_time,top final) && \
 	  echo $$hash > $(TOP_WORK)/inputs.hash; \
+	fi
+	$(level_make) top-vt-level
+
+# the Vt stage on the routed top, redone when the top or the stage changes
+top-vt-level:
+	hash=$$(cat $(TOP_WORK)/inputs.hash flow/top_eco.mk flow/top/eco_vt.tcl | sha256sum | cut -c1-16); \
+	if [ -s $(TOP_WORK)/vt.hash ] && [ "$$(cat $(TOP_WORK)/vt.hash)" = "$$hash" ] && [ -s $(TOP_FINAL)/6_final.gds ]; then \
+	  echo "top Vt stage: inputs unchanged ($$hash), cached result kept"; $(call stage_time,top vt kept $$hash); \
+	else \
+	  rm -f $(TOP_WORK)/vt.hash && $(level_make) top-eco-vt && echo $$hash > $(TOP_WORK)/vt.hash && \
+	  $(call stage_time,top vt $$hash); \
 	fi
 
 # full rebuild and sign-off of both levels, tile first

@@ -18,7 +18,7 @@ check() {
 }
 
 tile_final=${TILE_FINAL:-build/skarn_tile/results/asap7/skarn_tile/eco}
-top_final=${TOP_FINAL:-build/skarn_mle/results/asap7/skarn_mle/base}
+top_final=${TOP_FINAL:-build/skarn_mle/results/asap7/skarn_mle/vt}
 
 # tile
 check tile_slices env DB=$tile_final/6_final.odb openroad -exit -no_splash -no_init scripts/check_slices.tcl

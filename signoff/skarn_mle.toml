@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/skarn_mle/results/asap7/skarn_mle/base/1_2_yosys.v"
-odb = "build/skarn_mle/results/asap7/skarn_mle/base/6_final.odb"
-gds = "build/skarn_mle/results/asap7/skarn_mle/base/6_final.gds"
+odb = "build/skarn_mle/results/asap7/skarn_mle/vt/6_final.odb"
+gds = "build/skarn_mle/results/asap7/skarn_mle/vt/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,106 @@
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# the routed top, both corners, the sign-off constraints and its SPEF
+set source $::env(TOP_VT_SOURCE)
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $source/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $source/6_final.spef
+}
+
+set block [ord::get_db_block]
+set hold_margin 5.0
+set setup_reserve 20.0
+puts "eco vt: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Cells on hold paths under the margin move to a slower Vt of the same
+# footprint (SLVT to LVT, LVT to RVT), so no wire changes and the routed
+# database stays valid. A cell with less setup slack than the reserve keeps
+# its Vt.
+set slower {SL L L R}
+for {set round 1} {$round <= 6} {incr round} {
+  set swaps {}
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![llength [get_ports -quiet [get_full_name $pin]]] && [get_property $pin direction] eq "output"} {
+        lappend pins $pin
+      }
+    }
+  }
+  foreach pin [lsort -unique $pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavor] || [dict exists $swaps [$inst getName]]} {
+      continue
+    }
+    set target [[ord::get_db] findMaster $stem[dict get $slower $flavor]]
+    if {$target ne "NULL" && [get_property $pin slack_max] >= $setup_reserve} {
+      dict set swaps [$inst getName] $target
+    }
+  }
+
+  # paths are read in full before any other timing query, which invalidates them
+  dict for {name master} $swaps {
+    [$block findInst $name] swapMaster $master
+  }
+  puts "eco vt: round $round, [dict size $swaps] cells to a slower Vt"
+  if {[dict size $swaps] == 0} {
+    break
+  }
+}
+
+# An SRAM whose inputs still miss hold gets its own clock buffer in a faster
+# Vt, where the SRAM's input setup can spare the earlier clock. The SRAM's
+# read paths gain from it.
+set faster {R L L SL}
+set swaps {}
+set srams {}
+foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin] {
+  lappend srams [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
+}
+foreach sram [lsort -unique $srams] {
+  if {![string match u_sram* [$sram getName]]} {
+    continue
+  }
+  set buffer [[[$sram findITerm clk] getNet] getFirstOutput]
+  if {$buffer eq "NULL" || ![string match clkbuf_sram* [[$buffer getInst] getName]]} {
+    continue
+  }
+  set buffer [$buffer getInst]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$buffer getMaster] getName] -> stem flavor]} {
+    continue
+  }
+  set setup [expr {1e9}]
+  foreach pin [get_pins [$sram getName]/*] {
+    if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne "[$sram getName]/clk"} {
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+    }
+  }
+  if {$setup >= $setup_reserve} {
+    dict set swaps [$buffer getName] [[ord::get_db] findMaster $stem[dict get $faster $flavor]]
+  }
+}
+dict for {name master} $swaps {
+  [$block findInst $name] swapMaster $master
+}
+puts "eco vt: [dict size $swaps] SRAM clock buffers to a faster Vt"
+
+puts "eco vt: after"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
