@@ -964,10 +964,10 @@ Cell counts
 ~~~~~~~~~~~
 
 The counts below are standard cells in the final databases, without
-fill, decap and tap cells and without the SRAM and tile macros. Clock
-tree, repair and hold buffers are included. The tile is counted in
-tile_eco2 and the top in top run 8, and the full unit is the top
-and eight tiles.
+fill, decap and tap cells and without the SRAM and tile macros, counted
+by scripts/cell_counts.tcl. Clock tree, repair and hold buffers are
+included. The tile is counted in tile_eco3 and the top in top run 10,
+and the full unit is the top and eight tiles.
 
 .. list-table::
    :header-rows: 1
@@ -980,26 +980,25 @@ and eight tiles.
      - taps
    * - tile
      - 20,000
-     - 21,631
+     - 21,575
      - 2,937
-     - 3,956
+     - 3,900
      - 927
    * - top
      - 15,000
-     - 27,737
-     - 4,657
-     - 11,214
+     - 28,159
+     - 4,527
+     - 10,995
      - 8,778
    * - full unit
      - about 175,000
-     - 200,785
-     - 28,153
-     - 42,862
+     - 200,759
+     - 28,023
+     - 42,195
      - 16,194
 
-The tile is 8% over its plan, and 1,109 cells above the depth-6 trial
-synthesis, which had no clock tree, scan or repair cells. The top is 85%
-over, most of it in buffers. Of the top's 11,214 buffers and inverters,
-3,895 were added by repair during placement, 3,479 by hold repair and 1,062 at the ports,
-none of which the plan counted. The full unit is therefore 15% over
-175,000.
+The tile is 8% over its plan, and about 1,050 cells above the depth-6
+trial synthesis, which had no clock tree, scan or repair cells. The top
+is 88% over, most of it in buffers that repair added during placement,
+hold repair and the port and clock buffers, none of which the plan
+counted. The full unit is therefore 15% over 175,000.

@@ -141,3 +141,73 @@ routed database, with a first margin of 25 ps, the flow's SDC read
 -96.3 ps at scan_in[4] (sign-off read -71.2 ps in shift) and -20.5 ps
 at wit_data[14] at SS (sign-off +4.5 ps), so both paths are now timed in
 the flow with the margin on top. The margin was then set to 30 ps.
+
+Global and detailed route
+-------------------------
+
+Global route ended with 0 overflow on every layer (17.4% of the capacity
+used). The flow's repair on global-route parasitics left setup at
++0.3 ps (u_output.skid_valid_q[1]) and hold at +10.0 ps after 281 more
+hold buffers, and detailed routing was started. The router ended with 0
+violations after its third iteration (898 violations after the second),
+in 73 minutes on 8 threads, and the flow's final report read +15.8 ps of
+setup on its own SDC.
+
+Sign-off of the routed database
+-------------------------------
+
+``make signoff`` (at d4c30ad) kept the tile and the top by their input
+hashes and ran the sign-off command on the routed top. Every check that
+had failed on run 9 passed: the macros check (the top now carries the
+final tile abstract), clocks (port-register skew and clock-pin slew at
+every corner), electrical (worst slew 0.317 ns at SS against 0.32) and
+hold on wit_data and scan_in. The command reported the pending rows of
+these checks with nothing failing under them. The one real miss was hold
+into the write data and address pins of SRAMs 6 and 7, at FF on 60
+endpoints and at TT on one:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.017684 ns (at least 0), u_table_load.write_data[18]$_DFF_P_/QN to u_sram6.ram/wd_in[18]; 60 of 12811 endpoints miss, by 0.2534 ns in all
+   fail hold/func/TT: -0.000137 ns (at least 0), u_table_load.write_data[18]$_DFF_P_/QN to u_sram6.ram/wd_in[18]; 1 of 12811 endpoints miss
+
+The clock step had hooked SRAMs 6 and 7 to clknet_0_core_clk_regs, whose
+arrival lay 37 ps after their target, since no net near them was
+earlier and still free under the limit of two SRAMs a net. Their inputs
+then need about 100 ps of data delay at FF, and the flow's 10 ps of hold
+margin on global-route parasitics was not enough after extraction. This
+run was stopped before its drc check ended, because the database that
+the Vt stage writes replaces it.
+
+Vt stage
+--------
+
+The routed database is final once no wire changes, so the last hold
+misses are fixed by a scripted stage that swaps cells between Vt
+flavours of the same footprint (make top-eco-vt, flow/top/eco_vt.tcl,
+FLOW_VARIANT vt). It reads the final database with the flow's extracted
+parasitics at both corners and the functional SDC. Cells on hold paths
+under +5 ps move to a slower flavour (SLVT to LVT, LVT to RVT) where
+their setup slack is at least 20 ps, in rounds until none is left. An
+SRAM whose inputs still miss then gets its own clock buffer in a faster
+flavour, which its input setup can spare and its read paths gain from.
+The flow's final report and GDS steps then take the result.
+
+.. code-block:: text
+
+   eco vt: before
+   worst slack min -17.7
+   eco vt: round 1, 132 cells to a slower Vt
+   eco vt: round 2, 1 cells to a slower Vt
+   eco vt: round 3, 0 cells to a slower Vt
+   eco vt: 5 SRAM clock buffers to a faster Vt
+
+Timed again in a session of its own, the Vt result has +2.7 ps of hold
+(u_sram6.ram/wd_in[21]), and the flow's final report reads +15.9 ps of
+setup. The stage's figures in the session that made the swaps are not
+used, because that session reported -1,269 ps of setup after
+swapMaster, which no fresh session reproduces. The first try read its
+timing paths after timing queries had invalidated them, and crashed on
+an assertion in OpenSTA. The stage takes about six minutes on 4 threads
+and is part of make signoff, with a stamp of its own, so it is redone
+when the top or the stage changes.
