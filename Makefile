@@ -121,16 +121,13 @@ top-vt-level:
 # full rebuild and sign-off of both levels, tile first
 # The top reads the views of the tile's ECO database. Every sign-off run and
 # check runs even after a failure, and the target fails at the end.
-# The tile's sign-off runs beside the top's, its log printed once both end.
-TILE_SIGNOFF_CORES ?= 4
+# The top's levels check reads the tile's finished run, so the tile goes first.
 signoff: top-level
 	status=0; \
-	(signoff run signoff/skarn_tile.toml -j $(TILE_SIGNOFF_CORES) > build/signoff_tile.log 2>&1; status=$$?; \
-	  $(call stage_time,tile sign-off); exit $$status) & tile=$$!; \
+	signoff run signoff/skarn_tile.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(call stage_time,tile sign-off); \
 	signoff run signoff/skarn_mle.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(call stage_time,top sign-off); \
-	wait $$tile || status=1; \
-	cat build/signoff_tile.log; \
 	scripts/signoff_checks.sh || status=1; \
 	$(call stage_time,checks); \
 	exit $$status

@@ -7,6 +7,11 @@ macros and ten fakeram_256x128 SRAMs inside it. The witness source
 faces its west edge and the sumcheck unit abuts its east edge. Port
 functions and protocols are specified in doc/interface.rst.
 
+This manual describes release 1.0, built and signed off by ``make
+signoff`` at commit 1a732a8 (top run 10 with tile_eco3), whose views
+``make handoff`` wrote into build/handoff/skarn_mle-1.0
+(runs/release_1.0.rst).
+
 Outline and layers
 ------------------
 
@@ -224,9 +229,8 @@ registers, not from the clock pins. The cluster tree must therefore clock
 core_clk and ring_clk early by the block's insertion delay, so that the
 block's registers are clocked with the cluster's. The insertion delay is
 the mean over the top's registers of the clock arrival, midway between
-early and late, with 5% OCV derate. It was measured on top run 9 in the
-hand-off sessions (handoff_run9), one corner a session, and the sign-off
-run of the same database (top_signoff_9) gives the same func figures.
+early and late, with 5% OCV derate, as the sign-off run of release 1.0
+measured it (top_signoff_10), one corner at a time.
 
 .. list-table::
    :header-rows: 1
@@ -235,24 +239,20 @@ run of the same database (top_signoff_9) gives the same func figures.
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - core_clk, func
-     - 591.2
-     - 441.5
-     - 357.1
-   * - core_clk, shift
-     - 610.3
-     - 465.3
-     - 382.6
+   * - core_clk, both modes
+     - 563.6
+     - 421.1
+     - 341.2
    * - ring_clk, both modes
-     - 411.2
-     - 310.7
-     - 254.5
+     - 411.8
+     - 307.8
+     - 249.7
 
 Inside the block the same rule holds for the tiles. The top tree clocks
 each tile's clock pin early by the tile's own insertion delay, so that a
 tile's registers are clocked close to the top's. Timed flat
-(flat_run9), the tiles' registers are clocked 511.1 to 561.7 ps after
-the core_clk port at SS, against 591.2 ps for the top's registers.
+(flat_run10), the tiles' registers are clocked 504.8 to 557.1 ps after
+the core_clk port at SS, against 563.6 ps for the top's registers.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +270,7 @@ the core_clk port at SS, against 591.2 ps for the top's registers.
      - 138.5
      - 109.0
 
-These are the mean register arrivals of tile_eco3 (tile_signoff_4).
+These are the mean register arrivals of tile_eco3 (tile_signoff_5).
 
 Delivered constraints
 ~~~~~~~~~~~~~~~~~~~~~
@@ -417,15 +417,15 @@ Each SRAM is assumed to draw 3 mW (30 mW in all).
      - sum (%)
    * - VDD
      - 0.33
-     - 2.28
-     - 2.61
+     - 2.05
+     - 2.37
    * - VSS
      - 0.30
-     - 2.21
-     - 2.51
+     - 2.01
+     - 2.31
 
-The tile figures are from tile_signoff_4 and the top figures from
-top_signoff_9 (make ir-sum). The drop around the SRAMs is an estimate.
+The tile figures are from tile_signoff_5 and the top figures from
+top_signoff_10 (make ir-sum). The drop around the SRAMs is an estimate.
 
 SRAM views
 ----------
@@ -447,9 +447,9 @@ Hand-off views
 
 ``make handoff`` writes one folder for each release,
 build/handoff/skarn_mle-1.0, from the final databases of the top
-(build/skarn_mle/results/asap7/skarn_mle/base) and the tile
-(build/skarn_tile/results/asap7/skarn_tile/eco). ``make tile-final``,
-``make tile-views`` and ``make top-final`` must run first.
+(build/skarn_mle/results/asap7/skarn_mle/vt, after the Vt stage) and the
+tile (build/skarn_tile/results/asap7/skarn_tile/eco). ``make signoff``,
+or the level targets that it calls, must run first.
 
 .. list-table::
    :header-rows: 1
@@ -502,22 +502,21 @@ scripts/check_slices.tcl reads a database and a slice table and reports,
 for each register and in all, the share of bits whose origin lies within
 two rows of its slot, along and across the rows. It fails below 98%::
 
-   DB=build/skarn_mle/results/asap7/skarn_mle/base/6_final.odb TABLE=flow/top/slices.tcl \
+   DB=build/skarn_mle/results/asap7/skarn_mle/vt/6_final.odb TABLE=flow/top/slices.tcl \
      openroad -exit -no_splash -no_init scripts/check_slices.tcl
 
 Without TABLE it reads the tile's table. ``make tile-slices`` and
 ``make top-slices`` run it on the tile's final database and the top's
 routed database. Both levels have 100.0% in place, 2,387 bits in
-tile_eco3 and 3,776 in top run 9.
+tile_eco3 and 3,776 in top run 10.
 
 Known limits
 ------------
 
-The block is not signed off. In top_signoff_9 setup meets at every
-corner, hold misses by 16.7 ps at FF on wit_data into the witness input
-register and by 71.2 ps at SS in shift mode on scan_in[4], and the
-port-register skew is 52.1 ps at SS against 50 ps. README.md lists
-every open item with its run.
+Release 1.0 passes sign-off at both levels (tile_signoff_5 and
+top_signoff_10). Flat timing of both netlists misses hold by 1.0 ps at
+FF inside u_tile4 on a scan neighbour pair of ring_clk (flat_run10).
+README.md lists every open item with its run.
 
 The Liberty views carry no OCV derate, because ``write_timing_model``
 builds its tables from the delays without the SDC's derates, and each arc

@@ -77,3 +77,11 @@ top_cts_r10x,"any free-running net a candidate, one sized buffer, on top run 10'
 top_cts_r10b,"buffer chains of one stage per 50 um, 160 um reach, on top run 10's placement; taken into top run 10",clock tree,0.7,0,10.0,,,
 top_eco10,"ECO on top_run9 with tile_eco3: kit recipe, hold only, stock router",stopped in detailed route,17.7,,5.1,,,
 top_eco11,"as top_eco10, router run in a window of the die",stopped in detailed route (145 violations),17.7,,5.1,,,
+top_run10_route,"top run 10 routed and finished on tile_eco3 views; clock step of 87e5996",GDS,15.8,0,,0,0,3994.5
+top_signoff_10_base,"sign-off of top run 10's routed database, stopped before its drc ended",sign-off fail (hold at SRAM 6 and 7 inputs),,,-17.7,0,,
+top_run10_vt,"Vt stage on top run 10: 133 hold-path cells slower, 5 SRAM clock buffers faster",Vt stage,15.9,0,2.7,0,0,
+tile_signoff_5,"make signoff at 1a732a8: tile_eco3",SIGNOFF PASS,7.7,,0.9,,0,3342.8
+top_signoff_10_make,"make signoff at 1a732a8: top run 10 Vt result, beside the tile's run",sign-off fail (levels and record only),2.2,,2.7,0,0,
+top_signoff_10,"top run 10 Vt result, run again alone after tile_signoff_5 with --record",see runs/release_1.0.rst,2.2,,2.7,0,0,
+flat_run10,"flat timing of top run 10's Vt result with tile_eco3, four sessions",flat timing fail (hold inside u_tile4 at FF),19.0,0,-1.0,,,
+handoff_run10,"make handoff and handoff-check on top run 10's Vt result with tile_eco3",hand-off views,,,,,,

@@ -211,3 +211,50 @@ timing paths after timing queries had invalidated them, and crashed on
 an assertion in OpenSTA. The stage takes about six minutes on 4 threads
 and is part of make signoff, with a stamp of its own, so it is redone
 when the top or the stage changes.
+
+Sign-off of the Vt result (top_signoff_10)
+------------------------------------------
+
+``make signoff`` at 1a732a8 ran the Vt stage and then the sign-off
+command on the Vt result. Every check of the layout passed; its levels
+and record checks failed for reasons of order that runs/release_1.0.rst
+gives, and the top's run was repeated alone with ``--record`` on the same
+database. The figures of both runs are the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_signoff_9 (run 9)
+     - top_signoff_10 (run 10 after the Vt stage)
+   * - setup at SS, TT, FF
+     - +17.3, +158.9, +229.7 ps
+     - +2.2, +150.7, +231.0 ps (out_ready to the output register)
+   * - hold at SS, TT, FF (both modes)
+     - +1.8, -7.8, -16.7 ps func; -71.2 ps shift at SS
+     - +21.1, +13.0, +2.7 ps
+   * - port-register skew at SS, TT, FF
+     - 52.1, 63.6, 69.8 ps
+     - 19.4, 18.3, 18.1 ps, no port register over
+   * - clock-pin slew at TT
+     - 77.2 ps (26 pins over)
+     - 55.9 ps (u_core_reset.sync_rst_n)
+   * - signal slew at SS
+     - 11 pins over, 403 ps worst
+     - none over, 316.7 ps worst (wire19614/A)
+   * - static drop VDD, VSS
+     - 2.28%, 2.21%
+     - 2.05%, 2.01%
+   * - DRC outside the stock classes
+     - 0 (101,815 stock markers)
+     - 0 (101,636 stock markers, 241 of 1,204 windows)
+   * - insertion delay of core_clk at SS, TT, FF
+     - 591.2, 441.5, 357.1 ps
+     - 563.6, 421.1, 341.2 ps
+   * - insertion delay of ring_clk at SS, TT, FF
+     - 411.2, 310.7, 254.5 ps
+     - 411.8, 307.8, 249.7 ps
+
+Setup at SS is the thinnest figure of the release: +2.2 ps on out_ready
+into the output register, which the select tree feeds. Hold at FF is
++2.7 ps into the write data of SRAM 6, on the SRAM's typical-only view.
