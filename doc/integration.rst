@@ -417,12 +417,12 @@ Each SRAM is assumed to draw 3 mW (30 mW in all).
      - sum (%)
    * - VDD
      - 0.33
-     - 2.05
-     - 2.37
+     - 2.24
+     - 2.57
    * - VSS
      - 0.30
-     - 2.01
-     - 2.31
+     - 2.14
+     - 2.44
 
 The tile figures are from tile_signoff_5 and the top figures from
 top_signoff_10 (make ir-sum). The drop around the SRAMs is an estimate.

@@ -184,3 +184,17 @@ tiles' own views (up to 47.1 ps); and 9 ring_out figures (up to 18.4 ps).
 Every input setup and hold figure agrees within 10 ps. The margins in
 doc/integration.rst are those of handoff_run8 and were not derived again
 from this run.
+
+handoff_run10
+-------------
+
+``make handoff`` and ``make handoff-check`` were run on release 1.0, the
+Vt result of top run 10 with tile_eco3 (build/handoff/skarn_mle-1.0).
+The LEF check passed on all 1,207 signal pins (181 on the west edge and
+1,026 on the east), and the delivered SDCs agree with the sign-off SDCs
+within 0.001 ps on every port in both modes at SS, TT and FF. Against
+flat timing of the same database, 2,330 of the port figures at SS differ
+by more than 10 ps from the derated flat figures and 1,087 from the
+underated ones (2,330 and 1,079 at TT). The differences of run 10 were
+not read port by port or sorted into the classes above, and the margins
+in doc/integration.rst are still those of handoff_run8.

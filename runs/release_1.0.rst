@@ -23,7 +23,7 @@ The top's Vt stage took 7.5 minutes on 8 threads. At that commit the
 Makefile ran the two sign-off runs side by side, the tile's on 4 threads
 (35 minutes) and the top's on 8 (56 minutes). The tile passed::
 
-   SIGNOFF PASS skarn_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS skarn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The top's run passed every check but levels, which found no finished
 run of the tile on the same GDS, because the tile's run had not yet
@@ -37,14 +37,42 @@ the tile's report was written (top_signoff_10)::
 
    signoff run signoff/skarn_mle.toml -j 12 --out build/signoff_release/skarn_mle
 
-<<TOP_VERDICT_BLOCK>>
+It ended at 18:04 after 35 minutes on 14 threads, and wrote the run's
+figures into runs/signoff.csv::
+
+   SIGNOFF PASS skarn_mle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are those of the run beside the tile's, but for the static
+drop, which that run read without the tiles' power because the tile's
+report did not yet exist (2.05% and 2.01% there, 2.24% and 2.14% here).
+runs/top_run10.rst gives the figures.
 
 Project checks
 --------------
 
 scripts/signoff_checks.sh ran after the two sign-off runs:
 
-<<CHECKS>>
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - tile slices, utilization, Vt mix, scan
+     - pass: 100.0% of 2,387 bits, 53.94%, SLVT 25.2%, 5 of 5 chains
+   * - top slices, floorplan, Vt mix, scan
+     - pass: 100.0% of 3,776 bits, channels and scan coverage, SLVT
+       16.4%, 39 of 39 chains (1,051 s)
+   * - flat timing
+     - fail: hold -1.0 ps at FF in func and shift inside u_tile4; setup
+       +19.0 ps and hold +14.8 ps at SS (flat_run10)
+   * - IR sum
+     - pass: 2.57% VDD and 2.44% VSS with top_signoff_10's report
+
+The flat timing figures are those of flat_run10, run with ``make
+flat-timing`` on the same databases while the sign-off runs went on;
+the script's own run of it inside make signoff had not ended when this
+record was written, nor had its IR sum, which reads the report of the
+top's first run (without the tiles' power), or its four-state run.
 
 Hand-off
 --------
@@ -72,7 +100,12 @@ top's Vt result and the tile's ECO database in about seven minutes:
    * - skarn_mle_func_slow.sdc and the five others
      - 321,560 to 324,550 each
 
-<<HANDOFF_CHECK>>
+``make handoff-check`` then passed the LEF pin check (1,207 signal pins)
+and found the delivered SDCs within 0.001 ps of the sign-off SDCs on
+every port in both modes at every corner. Its comparison of the Liberty
+views with flat timing reports 2,330, 2,330 and 2,329 port figures more
+than 10 ps from the derated flat figures at SS, TT and FF
+(runs/handoff_views.rst, handoff_run10).
 
 Commits after the build
 -----------------------

@@ -219,7 +219,9 @@ Sign-off of the Vt result (top_signoff_10)
 command on the Vt result. Every check of the layout passed; its levels
 and record checks failed for reasons of order that runs/release_1.0.rst
 gives, and the top's run was repeated alone with ``--record`` on the same
-database. The figures of both runs are the same:
+database. The figures of both runs are the same, but for the static
+drop, which the run beside the tile's read without the tiles' power
+(2.05% and 2.01%), since the tile's report was not yet written:
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +246,7 @@ database. The figures of both runs are the same:
      - none over, 316.7 ps worst (wire19614/A)
    * - static drop VDD, VSS
      - 2.28%, 2.21%
-     - 2.05%, 2.01%
+     - 2.24%, 2.14% (tiles' power counted)
    * - DRC outside the stock classes
      - 0 (101,815 stock markers)
      - 0 (101,636 stock markers, 241 of 1,204 windows)

@@ -55,10 +55,10 @@ are estimates.
 | tile utilization | 54% | 53.94% | tile_eco3, scripts/check_utilization.tcl, 1a732a8 |
 | SLVT share | at most 32% of cells | tile 25.2%, top 16.4% | tile_eco3 and top run 10, scripts/check_vt_mix.tcl, 1a732a8 |
 | register slices | 98% within two rows after routing | tile 100.0% (2,387), top 100.0% (3,776) | tile_eco3 and top run 10, scripts/check_slices.tcl, 1a732a8 |
-| scan shift, every chain | no bit lost or inverted | tile 5 of 5, full unit <<TOPSCAN>> | tile_eco3 and top run 10, scripts/scan_shift.sh, 1a732a8 |
+| scan shift, every chain | no bit lost or inverted | tile 5 of 5, full unit 39 of 39 | tile_eco3 and top run 10, scripts/scan_shift.sh, 1a732a8 |
 | routing and DRC | no overflow, no marker outside the stock classes | top: 0 overflow, 0 router violations; deck finds nothing outside the stock classes on 241 of 1,204 windows (101,636 stock markers in 18 rules) | top run 10, top_signoff_10, 1a732a8 |
 | channels between tiles | at most 10 um | 8 um | top run 10, scripts/check_floorplan.tcl, 1a732a8 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.33% VDD and 0.30% VSS; top 2.05% VDD and 2.01% VSS; sum 2.37% and 2.31% | tile_signoff_5, top_signoff_10 and make ir-sum, 1a732a8 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.33% VDD and 0.30% VSS; top 2.24% VDD and 2.14% VSS; sum 2.57% and 2.44% | tile_signoff_5, top_signoff_10 and make ir-sum, 1a732a8 |
 | flat timing across the levels | met at SS and FF in both modes | setup +19.0 ps; hold +14.8 ps at SS, -1.0 ps at FF inside u_tile4 (func and shift) | flat_run10, scripts/flat_timing.tcl, 1a732a8 |
 | tile port budgets seen flat | within the tile's budgets | every tile port within its budget but cmd_* (562.3 ps against 550); core_busy 547.0 ps | flat_run10, 1a732a8 |
 | four-state reset | no unknown control output | pass | scripts/four_state_reset.sh, 1a732a8 |
