@@ -68,11 +68,13 @@ scripts/signoff_checks.sh ran after the two sign-off runs:
    * - IR sum
      - pass: 2.57% VDD and 2.44% VSS with top_signoff_10's report
 
-The flat timing figures are those of flat_run10, run with ``make
-flat-timing`` on the same databases while the sign-off runs went on;
-the script's own run of it inside make signoff had not ended when this
-record was written, nor had its IR sum, which reads the report of the
-top's first run (without the tiles' power), or its four-state run.
+The script ended with 10 passed and 1 failed (flat timing), so ``make
+signoff`` ended with an error at 18:11. Its flat timing gave the same
+figures as flat_run10, run with ``make flat-timing`` on the same
+databases while the sign-off runs went on. Its IR sum read the report of
+the top's first run, without the tiles' power, and passed at 2.37% and
+2.31%; ``make ir-sum`` with top_signoff_10's report gives the figures in
+the table. The four-state run passed.
 
 Hand-off
 --------
