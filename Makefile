@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include flow/tile.mk
+include flow/tile_hold.mk
 include flow/top.mk
 include flow/top_eco.mk
 include flow/handoff.mk
@@ -47,7 +48,7 @@ floorplan-check: tile-place
 	ODB=$(tile_results)/3_place.odb UTILIZATION_MIN=51 openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 # timing and abstract views of the tile, one session a corner
-TILE_VIEW_RESULTS ?= $(tile_eco_results)
+TILE_VIEW_RESULTS ?= $(tile_hold_results)
 TILE_VIEW_STAGE ?= 6_final
 tile_views = $(TILE_WORK)/views
 tile-views:
@@ -73,31 +74,49 @@ tile-views:
 # newer than the cached results. A level's hash covers its RTL, its flow and
 # its constraints, and the top's hash also covers the tile's.
 SIGNOFF_LOG ?= build/signoff_stages.log
+# The tile's hold stage has a stamp of its own, so its files stay out.
 tile_sources = $(shell $(tile_make) -s --no-print-directory print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p') \
-  $(sort $(wildcard flow/tile.mk flow/tile/* flow/common/* constraints/skarn_tile/*))
+  $(filter-out flow/tile/eco_hold.tcl,$(sort $(wildcard flow/tile.mk flow/tile/* flow/common/* constraints/skarn_tile/*)))
 # The top's ECO stage is not part of its build, and its Vt stage has a stamp
-# of its own, so their files stay out.
+# of its own, so their files stay out. The top's flow reads the tile's
+# abstract and timing views, so their content stands for the tile: a change
+# inside the tile that leaves them as they were does not rebuild the top.
+# The tile's GDS is merged by the Vt stage, whose stamp covers it.
+top_tile_views = $(tile_views)/skarn_tile.lef $(tile_views)/skarn_tile_slow.lib $(tile_views)/skarn_tile_fast.lib
 top_sources = $(shell $(TOP_FLOW) -s --no-print-directory print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p') \
   $(filter-out flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_vt.tcl,$(sort $(wildcard flow/top.mk flow/top/* flow/common/* constraints/skarn_mle/*))) \
-  $(TILE_WORK)/inputs.hash
+  $(top_tile_views)
 # Called through a variable so that make -n prints these recipes and does
 # not run their rm -rf, which it would do for a line naming $$(MAKE).
 level_make = $(MAKE)
 stage_time = echo "$$(date -u '+%F %T') $(1)" >> $(SIGNOFF_LOG)
 
-.PHONY: tile-level top-level top-vt-level
+.PHONY: tile-level tile-hold-level top-level top-vt-level
 tile-level:
 	mkdir -p build
 	hash=$$(cat $(tile_sources) | sha256sum | cut -c1-16); \
-	if [ -s $(TILE_WORK)/inputs.hash ] && [ "$$(cat $(TILE_WORK)/inputs.hash)" = "$$hash" ] && [ -s $(tile_views)/skarn_tile.gds ]; then \
+	if [ -s $(TILE_WORK)/inputs.hash ] && [ "$$(cat $(TILE_WORK)/inputs.hash)" = "$$hash" ] && [ -s $(tile_eco_results)/6_final.gds ]; then \
 	  echo "tile: inputs unchanged ($$hash), cached build kept"; $(call stage_time,tile kept $$hash); \
 	else \
 	  $(call stage_time,tile start $$hash); \
-	  rm -rf $(TILE_WORK) && $(level_make) tile-final && $(call stage_time,tile final) && \
-	  $(level_make) tile-views && echo $$hash > $(TILE_WORK)/inputs.hash && $(call stage_time,tile views); \
+	  rm -rf $(TILE_WORK) && $(level_make) tile-final && echo $$hash > $(TILE_WORK)/inputs.hash && \
+	  $(call stage_time,tile final); \
+	fi
+	$(level_make) tile-hold-level
+
+# the hold stage on the routed tile and the tile's views, redone when the
+# tile or the stage changes
+tile-hold-level:
+	hash=$$(cat $(TILE_WORK)/inputs.hash flow/tile_hold.mk flow/tile/eco_hold.tcl | sha256sum | cut -c1-16); \
+	if [ -s $(TILE_WORK)/hold.hash ] && [ "$$(cat $(TILE_WORK)/hold.hash)" = "$$hash" ] && [ -s $(tile_views)/skarn_tile.gds ]; then \
+	  echo "tile hold stage: inputs unchanged ($$hash), cached result kept"; $(call stage_time,tile hold kept $$hash); \
+	else \
+	  rm -f $(TILE_WORK)/hold.hash && $(level_make) tile-hold && $(call stage_time,tile hold $$hash) && \
+	  $(level_make) tile-views && echo $$hash > $(TILE_WORK)/hold.hash && $(call stage_time,tile views); \
 	fi
 
 top-level: tile-level
+	cat $(top_sources) > /dev/null
 	hash=$$(cat $(top_sources) | sha256sum | cut -c1-16); \
 	if [ -s $(TOP_WORK)/inputs.hash ] && [ "$$(cat $(TOP_WORK)/inputs.hash)" = "$$hash" ] && [ -s $(TOP_RESULTS)/6_final.gds ]; then \
 	  echo "top: inputs unchanged ($$hash), cached build kept"; $(call stage_time,top kept $$hash); \
@@ -108,9 +127,10 @@ top-level: tile-level
 	fi
 	$(level_make) top-vt-level
 
-# the Vt stage on the routed top, redone when the top or the stage changes
+# the Vt stage on the routed top, which also merges the tile's GDS, redone
+# when the top, the stage or the tile's GDS changes
 top-vt-level:
-	hash=$$(cat $(TOP_WORK)/inputs.hash flow/top_eco.mk flow/top/eco_vt.tcl | sha256sum | cut -c1-16); \
+	hash=$$(cat $(TOP_WORK)/inputs.hash flow/top_eco.mk flow/top/eco_vt.tcl $(tile_views)/skarn_tile.gds | sha256sum | cut -c1-16); \
 	if [ -s $(TOP_WORK)/vt.hash ] && [ "$$(cat $(TOP_WORK)/vt.hash)" = "$$hash" ] && [ -s $(TOP_FINAL)/6_final.gds ]; then \
 	  echo "top Vt stage: inputs unchanged ($$hash), cached result kept"; $(call stage_time,top vt kept $$hash); \
 	else \

@@ -46,12 +46,12 @@ top-slices: top-route
 top-image:
 	ODB=$(TOP_RESULTS)/6_final.odb PNG=$(CURDIR)/runs/skarn_mle_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(CURDIR)/flow/top/image.tcl
-	ODB=$(tile_eco_results)/6_final.odb PNG=$(CURDIR)/runs/skarn_tile_routed.png RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	ODB=$(TILE_FINAL)/6_final.odb PNG=$(CURDIR)/runs/skarn_tile_routed.png RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(CURDIR)/flow/top/image.tcl
 
 # checks across both levels and the hand-off views, on the final databases
 TOP_FINAL ?= $(TOP_RESULTS)
-TILE_FINAL ?= $(tile_eco_results)
+TILE_FINAL ?= $(tile_hold_results)
 FLAT_TIMING_OUT ?= $(CURDIR)/build/flat_timing
 FLAT_TIMING_CORES ?= 2
 TILE_REPORT ?= $(CURDIR)/build/signoff/skarn_tile/report.json

@@ -17,7 +17,7 @@ check() {
   echo "== $name: $(cat $out/$name.status) s"
 }
 
-tile_final=${TILE_FINAL:-build/skarn_tile/results/asap7/skarn_tile/eco}
+tile_final=${TILE_FINAL:-build/skarn_tile/results/asap7/skarn_tile/hold}
 top_final=${TOP_FINAL:-build/skarn_mle/results/asap7/skarn_mle/vt}
 
 # tile

@@ -3,8 +3,8 @@ design = "designs/skarn_tile.json"
 
 [files]
 synth = "build/skarn_tile/results/asap7/skarn_tile/base/1_2_yosys.v"
-odb = "build/skarn_tile/results/asap7/skarn_tile/eco/6_final.odb"
-gds = "build/skarn_tile/results/asap7/skarn_tile/eco/6_final.gds"
+odb = "build/skarn_tile/results/asap7/skarn_tile/hold/6_final.odb"
+gds = "build/skarn_tile/results/asap7/skarn_tile/hold/6_final.gds"
 
 [[mode]]
 name = "func"
