@@ -19,6 +19,7 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 set hold_margin 5.0
 set setup_reserve 20.0
+set hold_reserve 15.0
 puts "eco vt: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -63,6 +64,64 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
 }
+
+# The tiles' command, busy and reset inputs have a budget of 550 ps after
+# the tile's mean register clock, which flat timing read exceeded by up to
+# 12 ps at SS (cmd_* of u_tile3 in flat_run10) although the paths meet
+# through the tile's views. Cells on the worst paths into those pins of
+# every tile move to SLVT of the same footprint, where the pin and the
+# cell keep the hold reserve.
+set budget_pins {}
+foreach tile [get_cells -filter "ref_name == skarn_tile" *] {
+  foreach pattern {cmd_* core_busy core_rst_n} {
+    foreach pin [get_pins -quiet [get_full_name $tile]/$pattern] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend budget_pins $pin
+      }
+    }
+  }
+}
+set kept 0
+set hold_ok {}
+foreach pin $budget_pins {
+  if {[get_property $pin slack_min] < $hold_reserve} {
+    incr kept
+  } else {
+    lappend hold_ok $pin
+  }
+}
+# paths are read in full before any other timing query, which invalidates them
+set outs {}
+foreach pin $hold_ok {
+  foreach path [find_timing_paths -path_delay max -to $pin -group_path_count 4 -endpoint_path_count 4] {
+    foreach point [get_property $path points] {
+      set out [get_property $point pin]
+      if {![llength [get_ports -quiet [get_full_name $out]]] && [get_property $out direction] eq "output"} {
+        lappend outs $out
+      }
+    }
+  }
+}
+set swaps {}
+foreach out [lsort -unique $outs] {
+  set inst [sta::sta_to_db_inst [$out instance]]
+  if {[[$inst getMaster] isBlock] || [dict exists $swaps [$inst getName]]} {
+    continue
+  }
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavor]} {
+    continue
+  }
+  set target [[ord::get_db] findMaster ${stem}SL]
+  if {$target eq "NULL" || [get_property $out slack_min] < $hold_reserve} {
+    incr kept
+    continue
+  }
+  dict set swaps [$inst getName] $target
+}
+dict for {name master} $swaps {
+  [$block findInst $name] swapMaster $master
+}
+puts "eco vt: [llength $budget_pins] budget pins of the tiles, [dict size $swaps] cells to SLVT, $kept kept for hold"
 
 # An SRAM whose inputs still miss hold gets its own clock buffer in a faster
 # Vt, where the SRAM's input setup can spare the earlier clock. The SRAM's
