@@ -65,6 +65,45 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
+# Cells on setup paths under the setup margin move to SLVT of the same
+# footprint, where their hold slack is at least the reserve. Registers and
+# clock gates keep their Vt, since a register's clock pin load is part of
+# the balanced tree.
+set setup_margin 10.0
+for {set round 1} {$round <= 4} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![llength [get_ports -quiet [get_full_name $pin]]] && [get_property $pin direction] eq "output"} {
+        lappend pins $pin
+      }
+    }
+  }
+  set swaps {}
+  foreach pin [lsort -unique $pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match *DF* $master] || [string match ICG* $master]} {
+      continue
+    }
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem] || [dict exists $swaps [$inst getName]]} {
+      continue
+    }
+    set target [[ord::get_db] findMaster ${stem}SL]
+    if {$target ne "NULL" && [get_property $pin slack_min] >= $hold_reserve} {
+      dict set swaps [$inst getName] $target
+    }
+  }
+  dict for {name master} $swaps {
+    [$block findInst $name] swapMaster $master
+  }
+  puts "eco vt: setup round $round, [dict size $swaps] cells to SLVT"
+  if {[dict size $swaps] == 0} {
+    break
+  }
+}
+
 # The tiles' command, busy and reset inputs have a budget of 550 ps after
 # the tile's mean register clock, which flat timing read exceeded by up to
 # 12 ps at SS (cmd_* of u_tile3 in flat_run10) although the paths meet
