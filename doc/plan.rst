@@ -868,6 +868,16 @@ leave time for the wire between them. 5,000 - 30 - 2 x 2,200 = 570 ps
 remain for it, and the top's 2,500 ps at ring_in leave 270 ps to the
 ring_in pin of tile 0.
 
+Hold between two registers of a tile needs margin in the tile alone.
+Where their clock paths part at the tile's clock pin, the tile credits no
+common path, but inside the top the wire from the top's last clock buffer
+to the tile pin (about 120 ps at FF) carries the early and late derates
+uncredited, which costs such a pair about 12 ps (runs/tile_hold.rst). The
+tile's hold stage therefore holds register-to-register hold at 18 ps in
+the tile alone. At the top, the Vt stage moves the cells of the command,
+busy and reset paths into the tiles to SLVT, so that the top's share
+stays within its 550 ps.
+
 Sizes
 -----
 
