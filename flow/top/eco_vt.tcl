@@ -198,6 +198,52 @@ dict for {name master} $swaps {
 }
 puts "eco vt: [dict size $swaps] SRAM clock buffers to a faster Vt"
 
+# Pins over the slew limit less a margin get their driver in SLVT of the
+# same footprint, where the driver keeps the hold reserve. The flow's
+# repair left a few long nets of placement buffers over the limit at SS,
+# and the hold rounds above make drivers weaker.
+set slew_limit 320.0
+set slew_margin 10.0
+set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set drivers {}
+foreach line [split $text \n] {
+  if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    lappend drivers $driver
+  }
+}
+set swaps {}
+set kept 0
+foreach driver [lsort -unique $drivers] {
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match *DF* $master] || [string match ICG* $master]
+      || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+    incr kept
+    continue
+  }
+  set target [[ord::get_db] findMaster ${stem}SL]
+  if {$target eq "NULL" || [get_property $driver slack_min] < $hold_reserve} {
+    incr kept
+    continue
+  }
+  dict set swaps [$inst getName] $target
+}
+dict for {name master} $swaps {
+  puts "eco vt: slew, $name [[[$block findInst $name] getMaster] getName] to [$master getName]"
+  [$block findInst $name] swapMaster $master
+}
+puts "eco vt: [llength [lsort -unique $drivers]] drivers of pins over [expr {$slew_limit - $slew_margin}] ps, [dict size $swaps] to SLVT, $kept kept"
+
 puts "eco vt: after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
