@@ -287,13 +287,13 @@ takes the late arrival and a minimum delay the early one, because OpenSTA
 times a delay with a reference pin from the arrival at that pin on the
 same side. The arrival is added to an input delay and subtracted from an
 output delay. For example, wit_data has a maximum input delay of
-450 + 565.5 = 1,015.5 ps from the core_clk port at SS.
+450 + 595.3 = 1,045.3 ps from the core_clk port at SS.
 
 The resulting delays count from the clock ports, so the files hold only
 with propagated clocks on the delivered netlist and SPEF of the same run.
 Each corner has its own file because the arrivals differ, and the
 reference register is chosen again at each corner. Its arrivals in
-handoff_run8 are:
+handoff_run11 are:
 
 .. list-table::
    :header-rows: 1
@@ -303,21 +303,21 @@ handoff_run8 are:
      - TT late, early (ps)
      - FF late, early (ps)
    * - func, core_clk
-     - 565.5, 496.1
-     - 430.6, 377.8
-     - 353.9, 311.0
+     - 595.3, 523.1
+     - 444.6, 390.9
+     - 360.5, 317.1
    * - func, ring_clk
-     - 430.1, 378.4
-     - 325.0, 286.7
-     - 265.9, 234.6
+     - 432.2, 379.7
+     - 325.6, 286.5
+     - 266.1, 234.3
    * - shift, core_clk
-     - 633.7, 561.5
-     - 485.2, 430.4
-     - 401.7, 356.3
+     - 604.2, 533.7
+     - 462.6, 411.6
+     - 376.8, 335.4
    * - shift, ring_clk
-     - 430.1, 378.4
-     - 325.0, 286.7
-     - 265.9, 234.6
+     - 432.2, 379.7
+     - 325.6, 286.5
+     - 266.1, 234.3
 
 Timed with the sign-off SDC and with the delivered SDC in separate
 sessions on the same database, every port's setup and hold slack agrees
@@ -448,7 +448,8 @@ Hand-off views
 ``make handoff`` writes one folder for each release,
 build/handoff/skarn_mle-1.0, from the final databases of the top
 (build/skarn_mle/results/asap7/skarn_mle/vt, after the Vt stage) and the
-tile (build/skarn_tile/results/asap7/skarn_tile/eco). ``make signoff``,
+tile (build/skarn_tile/results/asap7/skarn_tile/hold, after its hold
+stage). ``make signoff``,
 or the level targets that it calls, must run first.
 
 .. list-table::
@@ -524,7 +525,7 @@ has one table for early and late. Against flat timing of both netlists
 with 5% derate, the views ask too little setup and hold at the inputs and
 give the clock to output too early (late) and too late (early) by up to
 these amounts, which the cluster must add as margin at the block's ports
-(handoff_run8, runs/handoff_ports.rst):
+(handoff_run11, runs/handoff_views.rst):
 
 .. list-table::
    :header-rows: 1
@@ -534,20 +535,20 @@ these amounts, which the cluster must add as margin at the block's ports
      - clock to output, late (ps)
      - clock to output, early (ps)
    * - SS
-     - 49.4
-     - 45.6
-     - 66.5
+     - 48.9
+     - 44.3
+     - 65.1
    * - TT
-     - 34.1
-     - 35.9
-     - 50.2
+     - 36.9
+     - 36.1
+     - 46.8
    * - FF
-     - 29.9
-     - 31.3
-     - 40.6
+     - 30.3
+     - 32.0
+     - 36.4
 
 These cover the functional ports. scan_en and scan_out need up to
-157.0 ps and 105.5 ps at SS, on paths that run at 100 MHz.
+161.0 ps and 98.1 ps at SS, on paths that run at 100 MHz.
 
 Paths to scan_en and from the tile chains' scan_out pins pass through
 the tiles' own Liberty views in the block's view, so they carry the same

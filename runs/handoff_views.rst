@@ -198,3 +198,64 @@ by more than 10 ps from the derated flat figures and 1,087 from the
 underated ones (2,330 and 1,079 at TT). The differences of run 10 were
 not read port by port or sorted into the classes above, and the margins
 in doc/integration.rst are still those of handoff_run8.
+
+At SS, read from the port tables before the next hand-off replaced them,
+the 1,087 figures of run 10 more than 10 ps from the underated flat
+figures fall into the classes of run 9: the early clock to output of
+out_data (+23.8 to +27.3 ps, all 1,024 bits), out_valid (+19.3 ps) and
+wit_ready (+23.3 ps); 13 ring_out figures (early up to +20.0 ps, late
+down to -12.4 ps); scan_en setup (-27.5 ps) and 47 scan_out figures.
+TT and FF were not read port by port.
+
+handoff_run11
+-------------
+
+``make handoff`` (8 minutes) and ``make handoff-check`` were run on top
+run 11 after its Vt stage with the tile's hold stage
+(build/handoff/skarn_mle-1.0), beside the top's sign-off run. The LEF
+check passed on all 1,207 signal pins (181 west, 1,026 east), and the
+delivered SDCs agree with the sign-off SDCs within 0.001 ps on every
+port in both modes at SS, TT and FF.
+
+Against flat timing with the sign-off derates, 2,330, 2,330 and 2,329
+figures differ by more than 10 ps at SS, TT and FF. Every port differs
+there, because the views carry no derate (doc/integration.rst gives the
+margins). Without derates 1,086, 1,077 and 1,073 figures differ, in
+these classes at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - Liberty less flat (ps)
+     - over 10 ps
+     - cause
+   * - out_data (1,024), out_valid, wit_ready
+     - early clock to output
+     - +16.7 to +27.3
+     - 1,026
+     - one table for early and late in each arc
+   * - ring_out (16)
+     - early, late clock to output
+     - +6.2 to +19.9, -12.3 to -0.4
+     - 12
+     - the early side as above; the late figures were not traced
+   * - scan_en
+     - setup
+     - -25.2
+     - 1
+     - paths through the tiles' own views
+   * - scan_out (39)
+     - early, late clock to output
+     - -33.8 to +28.7, -50.3 to 0.0
+     - 47
+     - paths through the tiles' own views
+   * - every other input
+     - setup, hold
+     - -0.7 to 0.0
+     - 0
+     -
+
+The late clock to output of out_data, out_valid and wit_ready agrees
+within 1.6 ps, and every functional input within 0.7 ps.

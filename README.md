@@ -80,11 +80,13 @@ placed tile, and the four-state reset simulation. It ends with a line
 "N passed, N failed".
 
 `make signoff` rebuilds each level to GDS only when the content of its
-inputs (its RTL, flow and constraints, and for the top the tile's) differs
-from the hash stored with the cached build, so that a run can resume from
-the build cache of an earlier one. It builds the tile with its ECO stages
-(`tile-eco`, `tile-eco-vt`) and views, then the top and the top's Vt
-stage (`top-eco-vt`, redone by a stamp of its own), runs the sign-off
+inputs (its RTL, flow and constraints, and for the top the tile's LEF and
+Liberty views) differs from the hash stored with the cached build, so
+that a run can resume from the build cache of an earlier one. It builds
+the tile with its ECO stages (`tile-eco`, `tile-eco-vt`), then the tile's
+hold stage (`tile-hold`) and views, then the top and the top's Vt stage
+(`top-eco-vt`). The two stages on routed databases have stamps of their
+own, so each is redone when it or its input changes. It then runs the sign-off
 command on the tile and then on the top, whose levels check reads the
 tile's finished run, and then scripts/signoff_checks.sh:
 the slice, utilization, Vt mix, floorplan and scan shift checks of both
