@@ -7,10 +7,11 @@ macros and ten fakeram_256x128 SRAMs inside it. The witness source
 faces its west edge and the sumcheck unit abuts its east edge. Port
 functions and protocols are specified in doc/interface.rst.
 
-This manual describes release 1.0, built and signed off by ``make
-signoff`` at commit 1a732a8 (top run 10 with tile_eco3), whose views
-``make handoff`` wrote into build/handoff/skarn_mle-1.0
-(runs/release_1.0.rst).
+This manual describes release 1.0, the tile after its hold stage and top
+run 11 after its Vt stage, built by ``make signoff`` at commit c4481b0,
+whose views ``make handoff`` wrote into build/handoff/skarn_mle-1.0
+(runs/release_1.0.rst). The tile is signed off. The top's sign-off is
+open on the slew of three pins (Known limits).
 
 Outline and layers
 ------------------
@@ -230,7 +231,7 @@ core_clk and ring_clk early by the block's insertion delay, so that the
 block's registers are clocked with the cluster's. The insertion delay is
 the mean over the top's registers of the clock arrival, midway between
 early and late, with 5% OCV derate, as the sign-off run of release 1.0
-measured it (top_signoff_10), one corner at a time.
+measured it (top_signoff_11), one corner at a time.
 
 .. list-table::
    :header-rows: 1
@@ -240,19 +241,19 @@ measured it (top_signoff_10), one corner at a time.
      - TT (ps)
      - FF (ps)
    * - core_clk, both modes
-     - 563.6
-     - 421.1
-     - 341.2
+     - 559.2
+     - 417.7
+     - 338.8
    * - ring_clk, both modes
-     - 411.8
-     - 307.8
-     - 249.7
+     - 406.0
+     - 306.2
+     - 250.2
 
 Inside the block the same rule holds for the tiles. The top tree clocks
 each tile's clock pin early by the tile's own insertion delay, so that a
 tile's registers are clocked close to the top's. Timed flat
-(flat_run10), the tiles' registers are clocked 504.8 to 557.1 ps after
-the core_clk port at SS, against 563.6 ps for the top's registers.
+(flat_run11), the tiles' registers are clocked 505.9 to 561.3 ps after
+the core_clk port at SS, against 559.2 ps for the top's registers.
 
 .. list-table::
    :header-rows: 1
@@ -264,13 +265,14 @@ the core_clk port at SS, against 563.6 ps for the top's registers.
    * - core_clk
      - 239.2
      - 173.7
-     - 137.1
+     - 137.0
    * - ring_clk
-     - 191.8
-     - 138.5
+     - 191.7
+     - 138.4
      - 109.0
 
-These are the mean register arrivals of tile_eco3 (tile_signoff_5).
+These are the mean register arrivals of the tile after its hold stage
+(tile_signoff_6).
 
 Delivered constraints
 ~~~~~~~~~~~~~~~~~~~~~
@@ -417,15 +419,15 @@ Each SRAM is assumed to draw 3 mW (30 mW in all).
      - sum (%)
    * - VDD
      - 0.33
-     - 2.24
-     - 2.57
+     - 2.29
+     - 2.61
    * - VSS
      - 0.30
-     - 2.14
-     - 2.44
+     - 2.18
+     - 2.48
 
-The tile figures are from tile_signoff_5 and the top figures from
-top_signoff_10 (make ir-sum). The drop around the SRAMs is an estimate.
+The tile figures are from tile_signoff_6 and the top figures from
+top_signoff_11 (make ir-sum). The drop around the SRAMs is an estimate.
 
 SRAM views
 ----------
@@ -508,16 +510,18 @@ two rows of its slot, along and across the rows. It fails below 98%::
 
 Without TABLE it reads the tile's table. ``make tile-slices`` and
 ``make top-slices`` run it on the tile's final database and the top's
-routed database. Both levels have 100.0% in place, 2,387 bits in
-tile_eco3 and 3,776 in top run 10.
+routed database. Both levels have 100.0% in place, 2,387 bits in the
+tile and 3,776 in top run 11.
 
 Known limits
 ------------
 
-Release 1.0 passes sign-off at both levels (tile_signoff_5 and
-top_signoff_10). Flat timing of both netlists misses hold by 1.0 ps at
-FF inside u_tile4 on a scan neighbour pair of ring_clk (flat_run10).
-README.md lists every open item with its run.
+Release 1.0 is signed off at the tile (tile_signoff_6) but not at the
+top (top_signoff_11). Three inputs on net17060, the long net of one
+placement buffer, see 0.328 ns of slew at SS against the 0.32 ns limit,
+which the top's ECO stage cannot yet mend without rerouting. The cells
+that they feed are timed at that slew with positive slack. README.md
+lists every open item with its run.
 
 The Liberty views carry no OCV derate, because ``write_timing_model``
 builds its tables from the delays without the SDC's derates, and each arc

@@ -976,8 +976,8 @@ Cell counts
 The counts below are standard cells in the final databases, without
 fill, decap and tap cells and without the SRAM and tile macros, counted
 by scripts/cell_counts.tcl. Clock tree, repair and hold buffers are
-included. The tile is counted in tile_eco3 and the top in top run 10,
-and the full unit is the top and eight tiles.
+included. The tile is counted after its hold stage (the same as in
+tile_eco3) and the top in top run 11 after its Vt stage, and the full unit is the top and eight tiles.
 
 .. list-table::
    :header-rows: 1
@@ -996,19 +996,19 @@ and the full unit is the top and eight tiles.
      - 927
    * - top
      - 15,000
-     - 28,159
+     - 28,422
      - 4,527
-     - 10,995
+     - 11,252
      - 8,778
    * - full unit
      - about 175,000
-     - 200,759
+     - 201,022
      - 28,023
-     - 42,195
+     - 42,452
      - 16,194
 
 The tile is 8% over its plan, and about 1,050 cells above the depth-6
 trial synthesis, which had no clock tree, scan or repair cells. The top
-is 88% over, most of it in buffers that repair added during placement,
+is 89% over, most of it in buffers that repair added during placement,
 hold repair and the port and clock buffers, none of which the plan
 counted. The full unit is therefore 15% over 175,000.

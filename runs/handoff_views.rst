@@ -212,7 +212,8 @@ handoff_run11
 
 ``make handoff`` (8 minutes) and ``make handoff-check`` were run on top
 run 11 after its Vt stage with the tile's hold stage
-(build/handoff/skarn_mle-1.0), beside the top's sign-off run. The LEF
+(build/handoff/skarn_mle-1.0), and again on the Vt result with its slew
+round (top_run11_vt2), which gave the same figures. The LEF
 check passed on all 1,207 signal pins (181 west, 1,026 east), and the
 delivered SDCs agree with the sign-off SDCs within 0.001 ps on every
 port in both modes at SS, TT and FF.

@@ -85,3 +85,16 @@ top_signoff_10_make,"make signoff at 1a732a8: top run 10 Vt result, beside the t
 top_signoff_10,"top run 10 Vt result, run again alone after tile_signoff_5 with --record",see runs/release_1.0.rst,2.2,,2.7,0,0,
 flat_run10,"flat timing of top run 10's Vt result with tile_eco3, four sessions",flat timing fail (hold inside u_tile4 at FF),19.0,0,-1.0,,,
 handoff_run10,"make handoff and handoff-check on top run 10's Vt result with tile_eco3",hand-off views,,,,,,
+tile_hold_m6,"tile hold stage at 6 ps of margin on tile_eco3",hold stage (no swap),5.8,0,2.5,,,
+tile_hold_m18p,"tile hold stage at 18 ps, registers on port paths and their clock nets kept",hold stage (views changed),5.0,0,2.4,,,
+tile_hold,"tile hold stage at 18 ps (committed, 3fed1b6): 983 cells to a slower Vt",hold stage,5.0,0,2.4,,,3342.8
+flat_vt_test,"flat timing at SS and FF in func of top run 10 with the tile hold stage and the Vt stage of 9318584",flat timing pass,19.6,0,2.3,,,
+top_run11,"top rebuilt from synthesis by make signoff at 3fed1b6 on the tile hold stage's views",GDS,23.7,0,,0,0,
+top_run11_vt,"Vt stage on top run 11 (9318584): 95 hold cells slower, 133 budget-path cells and 2 SRAM clock buffers faster",Vt stage,20.2,0,1.6,0,0,
+tile_signoff_6a,"make signoff at 3fed1b6: tile with its hold stage",SIGNOFF PASS,7.8,,0.9,,0,3342.8
+top_signoff_11a,"make signoff at 3fed1b6: top run 11 Vt result; stopped after electrical failed",sign-off fail (4 pins over the slew limit at SS),,,,0,,
+top_run11_vt2,"Vt stage again with its slew round (ff7a700): 2 drivers to SLVT",Vt stage,20.2,0,1.6,0,0,
+tile_signoff_6,"make signoff at c4481b0: tile with its hold stage",SIGNOFF PASS,7.8,,0.9,,0,3342.8
+top_signoff_11,"make signoff at c4481b0: top run 11 Vt result with its slew round",SIGNOFF OPEN (electrical: 3 pins at 0.328 ns),12.3,,1.6,0,0,4018.5
+flat_run11,"flat timing of top run 11's Vt result with the tile's hold stage (make signoff at c4481b0)",flat timing pass (result_* over its budget),25.0,0,1.2,,,
+handoff_run11,"make handoff and handoff-check on top run 11's Vt result with the tile's hold stage",hand-off views,,,,,,

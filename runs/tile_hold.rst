@@ -115,3 +115,13 @@ The 0.8 ps of setup comes from the reference register of the port
 budgets, which moved when the clock pins' loads changed. The session
 that makes the swaps reports -3,108 ps of setup after swapMaster, which
 no fresh session reproduces, as in the top's Vt stage (runs/top_run10.rst).
+
+Not checked
+-----------
+
+The setup reserve is taken in the tile alone, where the 720 ps output
+delay of result_data leaves each result register ample slack, so the
+stage moved 110 of them to RVT. Flat timing of top run 11 then read the
+result pins 258.8 ps after the tile's mean register clock at SS, over
+the tile's 250 ps budget, although the paths meet (+79.2 ps). Registers
+that drive output ports should keep their Vt in the next build.
