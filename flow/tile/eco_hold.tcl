@@ -11,6 +11,14 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 # to RVT), so no wire changes and the routed database stays valid. Paths
 # from or to a port are the top's to time through the views and are left
 # as they are; clock-tree cells and clock gates keep their Vt.
+#
+# The result registers launch scan shift paths inside the tile too (QN to
+# the next register's SI, with no cell between), so the margin makes most
+# of them RVT, which adds about 21 ps to the result outputs' arrival, and
+# the top budgets that at 250 ps (result_*). A last step gives the other
+# cells between the result registers and the result ports, the inverters
+# and output buffers that only port paths cross, the fastest Vt of their
+# footprint where their hold slack allows.
 set source $::env(TILE_HOLD_SOURCE)
 set hold_margin $::env(TILE_HOLD_MARGIN)
 set setup_reserve 20.0
@@ -108,6 +116,50 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 puts "eco hold: kept for setup $kept_setup"
+
+# result outputs: the cells between the result registers and the ports to
+# the fastest Vt, registers and clock cells aside, where the hold slack at
+# their output keeps the margin and 10 ps for the faster cell
+set faster 0
+set result_swaps {}
+set result_cells [get_fanin -to [get_ports result_*] -flat -only_cells]
+foreach cell $result_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  # the fan-in lists the top instance for the ports
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match *DF* $master] || [string match ICG* $master] || [string match clkbuf* $name]
+      || [string match clkload* $name]} {
+    continue
+  }
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor]} {
+    continue
+  }
+  set target [[ord::get_db] findMaster ${stem}SL]
+  if {$target eq "NULL"} {
+    continue
+  }
+  set hold ""
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $output slack_min]
+    if {$slack ne "" && ($hold eq "" || $slack < $hold)} {
+      set hold $slack
+    }
+  }
+  if {$hold eq "" || $hold < $hold_margin + 10.0} {
+    continue
+  }
+  lappend result_swaps $inst $target
+}
+foreach {inst target} $result_swaps {
+  puts "eco hold: result output [$inst getName] [[$inst getMaster] getName] -> [$target getName]"
+  $inst swapMaster $target
+  incr faster
+}
+puts "eco hold: [llength $result_cells] cells in the fan-in of result_*, $faster to the fastest Vt"
 
 puts "eco hold: after"
 report_worst_slack -max -digits 1

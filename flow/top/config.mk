@@ -64,8 +64,11 @@ export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(top_flow)/place_repair.tcl
 
 # Long band nets extract 20 to 40% over their estimate (runs/top_rc.rst), so
-# repair keeps that much margin on slew and capacitance.
-export SLEW_MARGIN = 20
+# repair keeps that much margin on slew and capacitance. Top run 11 repaired
+# slew with 20% margin after global route (0.256 ns), and net17060 extracted
+# at 0.341 ns after routing, 1.33 times over: 35% (0.208 ns) leaves that net
+# at about 0.28 ns.
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 
 # clock tree
