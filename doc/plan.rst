@@ -977,7 +977,7 @@ The counts below are standard cells in the final databases, without
 fill, decap and tap cells and without the SRAM and tile macros, counted
 by scripts/cell_counts.tcl. Clock tree, repair and hold buffers are
 included. The tile is counted after its hold stage (the same as in
-tile_eco3) and the top in top run 11 after its Vt stage, and the full unit is the top and eight tiles.
+tile_eco3) and the top in top run 12 after its Vt stage, and the full unit is the top and eight tiles.
 
 .. list-table::
    :header-rows: 1
@@ -996,19 +996,19 @@ tile_eco3) and the top in top run 11 after its Vt stage, and the full unit is th
      - 927
    * - top
      - 15,000
-     - 28,422
+     - 28,737
      - 4,527
-     - 11,252
+     - 11,567
      - 8,778
    * - full unit
      - about 175,000
-     - 201,022
+     - 201,337
      - 28,023
-     - 42,452
+     - 42,767
      - 16,194
 
 The tile is 8% over its plan, and about 1,050 cells above the depth-6
 trial synthesis, which had no clock tree, scan or repair cells. The top
-is 89% over, most of it in buffers that repair added during placement,
+is 92% over, most of it in buffers that repair added during placement,
 hold repair and the port and clock buffers, none of which the plan
 counted. The full unit is therefore 15% over 175,000.

@@ -98,3 +98,9 @@ tile_signoff_6,"make signoff at c4481b0: tile with its hold stage",SIGNOFF PASS,
 top_signoff_11,"make signoff at c4481b0: top run 11 Vt result with its slew round",SIGNOFF OPEN (electrical: 3 pins at 0.328 ns),12.3,,1.6,0,0,4018.5
 flat_run11,"flat timing of top run 11's Vt result with the tile's hold stage (make signoff at c4481b0)",flat timing pass (result_* over its budget),25.0,0,1.2,,,
 handoff_run11,"make handoff and handoff-check on top run 11's Vt result with the tile's hold stage",hand-off views,,,,,,
+tile_hold_2,"tile hold stage of b867e8f: 983 cells to a slower Vt, then 258 cells between the result registers and the result ports to SLVT (result_* setup +89.4 ps alone, was +74.3; flow final report +8.35 ps setup)",hold stage,8.4,,,,,
+tile_signoff_7e,"early sign-off of the tile hold stage of b867e8f (6 threads, own out folder)",SIGNOFF PASS,7.8,,0.9,,0,3342.8
+top_run12,"top built again from synthesis by make signoff at b867e8f (tile views of the new hold stage, 35% slew margin in repair): 0 overflow, router 0 violations; flow final report +4.66 ps",route,4.7,0,,0,0,
+top_run12_vt,"top run 12's Vt stage: 55 cells slower, 153 to SLVT (setup), 132 to SLVT (tile budgets), 1 slew driver to SLVT; before it the stage read setup +1.2 ps and hold -4.8 ps",Vt stage,,,,0,0,
+top_signoff_12a,"first sign-off of top run 12's Vt result, stopped: electrical failed only on the stale pending row",stopped,,,,,,
+top_signoff_12,"sign-off of top run 12's Vt result with --record, signoff/pending empty",SIGNOFF PASS,16.0,,5.1,0,0,4111.3

@@ -3,19 +3,19 @@ skarn_mle,bench_eval_cycles,65554
 skarn_mle,bench_expand_cycles,65536
 skarn_mle,bench_power_from_ns,2773
 skarn_mle,bench_power_to_ns,68309
-skarn_mle,cell_area_um2,3994.54
+skarn_mle,cell_area_um2,4111.28
 skarn_mle,core_area_um2,112908
 skarn_mle,die_area_um2,113945
 skarn_mle,excepted_endpoints,482
 skarn_mle,exceptions,16
-skarn_mle,hold_slack_ns,0.002688
+skarn_mle,hold_slack_ns,0.005092
 skarn_mle,max_delays_ns,1
 skarn_mle,period_ns,1
-skarn_mle,power_mw,190.962
-skarn_mle,setup_slack_ns,0.002241
+skarn_mle,power_mw,190.379
+skarn_mle,setup_slack_ns,0.015987
 skarn_mle,synth_cells,21239
 skarn_mle,timed_endpoints,27800
-skarn_mle,wire_length_um,818298
+skarn_mle,wire_length_um,822387
 skarn_tile,bench_eval_cycles,65554
 skarn_tile,bench_expand_cycles,65536
 skarn_tile,bench_power_from_ns,2773

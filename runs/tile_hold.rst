@@ -116,12 +116,48 @@ budgets, which moved when the clock pins' loads changed. The session
 that makes the swaps reports -3,108 ps of setup after swapMaster, which
 no fresh session reproduces, as in the top's Vt stage (runs/top_run10.rst).
 
-Not checked
------------
+Result outputs
+--------------
 
 The setup reserve is taken in the tile alone, where the 720 ps output
 delay of result_data leaves each result register ample slack, so the
 stage moved 110 of them to RVT. Flat timing of top run 11 then read the
 result pins 258.8 ps after the tile's mean register clock at SS, over
-the tile's 250 ps budget, although the paths meet (+79.2 ps). Registers
-that drive output ports should keep their Vt in the next build.
+the tile's 250 ps budget, although the paths meet (+79.2 ps).
+
+Keeping the registers in the fan-in of the result ports at their Vt was
+tried first, in trial runs of ``make tile-hold``.
+The result registers also launch scan shift paths (QN straight to the
+next register's SI), and with them kept, 131 register-to-register hold
+paths stayed under the 18 ps margin (11.1 ps the least, against 19 under
+it with the committed stage), which flat timing would take below zero on
+a tile whose clock pin sees the top's long wire. Keeping only the ring
+outputs' fan-in free changed nothing for result_*.
+
+The stage now swaps as before and then gives the other cells between the
+result registers and the result ports, the inverters and output buffers
+that only port paths cross, SLVT where the hold slack at their output
+keeps the margin and 10 ps more. A probe session on each database (both
+corners, 6_final.spef, the flow's SDC) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - hold stage of c4481b0
+     - hold stage of b867e8f
+   * - cells to a slower Vt (rounds)
+     - 983 (930, 45, 8)
+     - 983 (930, 45, 8)
+   * - cells of the result outputs to SLVT
+     - 0
+     - 258 of 388 in the fan-in of result_*
+   * - result_* setup at SS (tile alone)
+     - +74.3 ps (result_data[31])
+     - +89.4 ps (result_data[5])
+   * - register-to-register hold paths under 18 ps
+     - 19
+     - 19
+
+The 15.1 ps won back would bring the flat arrival to about 243.7 ps; the
+flat timing of the next top build gives the figure.
