@@ -8,10 +8,10 @@ faces its west edge and the sumcheck unit abuts its east edge. Port
 functions and protocols are specified in doc/interface.rst.
 
 This manual describes release 1.0, the tile after its hold stage and top
-run 11 after its Vt stage, built by ``make signoff`` at commit c4481b0,
+run 12 after its Vt stage, built by ``make signoff`` at commit b867e8f,
 whose views ``make handoff`` wrote into build/handoff/skarn_mle-1.0
-(runs/release_1.0.rst). The tile is signed off. The top's sign-off is
-open on the slew of three pins (Known limits).
+(runs/release_1.0.rst). Both levels are signed off (tile_signoff_7e and
+top_signoff_12).
 
 Outline and layers
 ------------------
@@ -231,7 +231,7 @@ core_clk and ring_clk early by the block's insertion delay, so that the
 block's registers are clocked with the cluster's. The insertion delay is
 the mean over the top's registers of the clock arrival, midway between
 early and late, with 5% OCV derate, as the sign-off run of release 1.0
-measured it (top_signoff_11), one corner at a time.
+measured it (top_signoff_12), one corner at a time.
 
 .. list-table::
    :header-rows: 1
@@ -241,19 +241,19 @@ measured it (top_signoff_11), one corner at a time.
      - TT (ps)
      - FF (ps)
    * - core_clk, both modes
-     - 559.2
-     - 417.7
-     - 338.8
+     - 562.7
+     - 419.9
+     - 339.9
    * - ring_clk, both modes
-     - 406.0
-     - 306.2
-     - 250.2
+     - 397.7
+     - 299.3
+     - 243.7
 
 Inside the block the same rule holds for the tiles. The top tree clocks
 each tile's clock pin early by the tile's own insertion delay, so that a
 tile's registers are clocked close to the top's. Timed flat
-(flat_run11), the tiles' registers are clocked 505.9 to 561.3 ps after
-the core_clk port at SS, against 559.2 ps for the top's registers.
+(flat_run12), the tiles' registers are clocked 512.5 to 571.3 ps after
+the core_clk port at SS, against 562.7 ps for the top's registers.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +272,7 @@ the core_clk port at SS, against 559.2 ps for the top's registers.
      - 109.0
 
 These are the mean register arrivals of the tile after its hold stage
-(tile_signoff_6).
+(tile_signoff_7e, the same as in tile_signoff_6).
 
 Delivered constraints
 ~~~~~~~~~~~~~~~~~~~~~
@@ -289,13 +289,13 @@ takes the late arrival and a minimum delay the early one, because OpenSTA
 times a delay with a reference pin from the arrival at that pin on the
 same side. The arrival is added to an input delay and subtracted from an
 output delay. For example, wit_data has a maximum input delay of
-450 + 595.3 = 1,045.3 ps from the core_clk port at SS.
+450 + 600.3 = 1,050.3 ps from the core_clk port at SS.
 
 The resulting delays count from the clock ports, so the files hold only
 with propagated clocks on the delivered netlist and SPEF of the same run.
 Each corner has its own file because the arrivals differ, and the
 reference register is chosen again at each corner. Its arrivals in
-handoff_run11 are:
+handoff_run12 are:
 
 .. list-table::
    :header-rows: 1
@@ -305,21 +305,21 @@ handoff_run11 are:
      - TT late, early (ps)
      - FF late, early (ps)
    * - func, core_clk
-     - 595.3, 523.1
-     - 444.6, 390.9
-     - 360.5, 317.1
+     - 600.3, 525.0
+     - 447.1, 392.6
+     - 361.1, 318.7
    * - func, ring_clk
-     - 432.2, 379.7
-     - 325.6, 286.5
-     - 266.1, 234.3
+     - 425.3, 377.0
+     - 319.4, 283.6
+     - 259.6, 230.7
    * - shift, core_clk
-     - 604.2, 533.7
-     - 462.6, 411.6
-     - 376.8, 335.4
+     - 621.8, 549.9
+     - 470.0, 416.2
+     - 383.1, 339.6
    * - shift, ring_clk
-     - 432.2, 379.7
-     - 325.6, 286.5
-     - 266.1, 234.3
+     - 425.3, 377.0
+     - 319.4, 283.6
+     - 259.6, 230.7
 
 Timed with the sign-off SDC and with the delivered SDC in separate
 sessions on the same database, every port's setup and hold slack agrees
@@ -419,15 +419,15 @@ Each SRAM is assumed to draw 3 mW (30 mW in all).
      - sum (%)
    * - VDD
      - 0.33
-     - 2.29
-     - 2.61
+     - 2.20
+     - 2.53
    * - VSS
      - 0.30
-     - 2.18
-     - 2.48
+     - 2.08
+     - 2.38
 
-The tile figures are from tile_signoff_6 and the top figures from
-top_signoff_11 (make ir-sum). The drop around the SRAMs is an estimate.
+The tile figures are from tile_signoff_7e and the top figures from
+top_signoff_12 (make ir-sum). The drop around the SRAMs is an estimate.
 
 SRAM views
 ----------
@@ -511,17 +511,15 @@ two rows of its slot, along and across the rows. It fails below 98%::
 Without TABLE it reads the tile's table. ``make tile-slices`` and
 ``make top-slices`` run it on the tile's final database and the top's
 routed database. Both levels have 100.0% in place, 2,387 bits in the
-tile and 3,776 in top run 11.
+tile and 3,776 in top run 12.
 
 Known limits
 ------------
 
-Release 1.0 is signed off at the tile (tile_signoff_6) but not at the
-top (top_signoff_11). Three inputs on net17060, the long net of one
-placement buffer, see 0.328 ns of slew at SS against the 0.32 ns limit,
-which the top's ECO stage cannot yet mend without rerouting. The cells
-that they feed are timed at that slew with positive slack. README.md
-lists every open item with its run.
+Release 1.0 is signed off at both levels (tile_signoff_7e and
+top_signoff_12). Its hold margin at the fast corner is thin: +0.9 ps in
+the tile (factor_data[0]) and +5.1 ps in the top (u_sram6 write data).
+README.md lists every open item with its run.
 
 The Liberty views carry no OCV derate, because ``write_timing_model``
 builds its tables from the delays without the SDC's derates, and each arc
@@ -529,7 +527,7 @@ has one table for early and late. Against flat timing of both netlists
 with 5% derate, the views ask too little setup and hold at the inputs and
 give the clock to output too early (late) and too late (early) by up to
 these amounts, which the cluster must add as margin at the block's ports
-(handoff_run11, runs/handoff_views.rst):
+(handoff_run12, runs/handoff_views.rst):
 
 .. list-table::
    :header-rows: 1
@@ -539,20 +537,20 @@ these amounts, which the cluster must add as margin at the block's ports
      - clock to output, late (ps)
      - clock to output, early (ps)
    * - SS
-     - 48.9
-     - 44.3
-     - 65.1
+     - 47.7
+     - 46.4
+     - 65.6
    * - TT
-     - 36.9
-     - 36.1
-     - 46.8
+     - 36.6
+     - 37.7
+     - 49.0
    * - FF
      - 30.3
-     - 32.0
-     - 36.4
+     - 32.6
+     - 39.4
 
 These cover the functional ports. scan_en and scan_out need up to
-161.0 ps and 98.1 ps at SS, on paths that run at 100 MHz.
+144.8 ps and 93.2 ps at SS, on paths that run at 100 MHz.
 
 Paths to scan_en and from the tile chains' scan_out pins pass through
 the tiles' own Liberty views in the block's view, so they carry the same

@@ -327,3 +327,35 @@ through a tile. The arrival figures against the tile's port budgets read
 cmd_* 584.9 ps and core_busy 564.8 ps against 550, and result_* 243.5 ps
 against 170 after the tile's mean register clock, at func SS; these are
 reported, since path slack decides, and the paths themselves meet.
+
+flat_run12
+----------
+
+scripts/signoff_checks.sh ran ``make flat-timing`` on release 1.0 (top run
+12 after its Vt stage, the tile's hold stage of b867e8f) in 1,049 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func SS
+     - +27.9
+     - +19.7
+   * - shift SS
+     - +453.4
+     - +19.7
+   * - func FF
+     - +217.1
+     - +5.1
+   * - shift FF
+     - +668.4
+     - +5.1
+
+The factor broadcast has +276.9 ps of setup at SS and +169.6 ps of hold at
+FF, the result path +132.8 ps and +60.0 ps, and hold inside the tiles is at
+least +9.0 ps at FF (u_tile4). Every tile port arrives within its budget
+at func SS: cmd_* 447.6 ps and core_busy 468.3 ps against 550, and
+result_* 243.9 ps against 250 (u_tile5; 258.8 ps in flat_run11, before the
+tile's hold stage gave the result outputs' cells SLVT).

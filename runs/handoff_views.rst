@@ -260,3 +260,52 @@ these classes at SS:
 
 The late clock to output of out_data, out_valid and wit_ready agrees
 within 1.6 ps, and every functional input within 0.7 ps.
+
+handoff_run12
+-------------
+
+``make handoff`` (06:34 to 06:41, 6.5 minutes) and ``make handoff-check``
+(to 06:53) were run on top run 12 after its Vt stage with the tile's hold
+stage of b867e8f (build/handoff/skarn_mle-1.0, 204 MB). The LEF check
+passed on all 1,207 signal pins (181 west, 1,026 east), and the delivered
+SDCs agree with the sign-off SDCs within 0.001 ps on every port in both
+modes at SS, TT and FF.
+
+Against flat timing with the sign-off derates, 2,330, 2,330 and 2,329
+figures differ by more than 10 ps at SS, TT and FF, since the views carry
+no derate; the largest differences on the functional ports give the
+margins in doc/integration.rst. Without derates 1,079, 1,072 and 1,069
+figures differ, in these classes at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - Liberty less flat (ps)
+     - over 10 ps
+     - cause
+   * - out_data (1,024), out_valid, wit_ready
+     - early clock to output
+     - +23.0 to +27.3
+     - 1,026
+     - one table for early and late in each arc
+   * - ring_out (16)
+     - early, late clock to output
+     - +6.1 to +16.5, -12.5 to -2.7
+     - 11
+     - the early side as above; the late figures were not traced
+   * - scan_out (39)
+     - early, late clock to output
+     - -30.9 to +32.0, -46.8 to 0.0
+     - 42
+     - paths through the tiles' own views
+   * - every other port
+     - setup, hold, late clock to output
+     - -3.4 to +0.3
+     - 0
+     -
+
+scan_en setup, 25.2 ps apart in handoff_run11, is now within 0.8 ps. TT
+and FF were not read port by port.
+

@@ -104,3 +104,5 @@ top_run12,"top built again from synthesis by make signoff at b867e8f (tile views
 top_run12_vt,"top run 12's Vt stage: 55 cells slower, 153 to SLVT (setup), 132 to SLVT (tile budgets), 1 slew driver to SLVT; before it the stage read setup +1.2 ps and hold -4.8 ps",Vt stage,,,,0,0,
 top_signoff_12a,"first sign-off of top run 12's Vt result, stopped: electrical failed only on the stale pending row",stopped,,,,,,
 top_signoff_12,"sign-off of top run 12's Vt result with --record, signoff/pending empty",SIGNOFF PASS,16.0,,5.1,0,0,4111.3
+handoff_run12,"make handoff and handoff-check on top run 12's Vt result with the tile's hold stage of b867e8f",hand-off views,,,,,,
+flat_run12,"flat timing of release 1.0 (top run 12's Vt result, the tile's hold stage of b867e8f): every tile port within its budget (result_* 243.9 ps against 250)",flat timing pass,27.9,0,5.1,,,

@@ -12,19 +12,22 @@ and the configuration ring. The specification is in doc/plan.rst and
 doc/interface.rst, and the integration notes for release 1.0 in
 doc/integration.rst.
 
-![routed top (top run 11), tile rows above and below the SRAM band](runs/skarn_mle_routed.png)
+![routed top (top run 12), tile rows above and below the SRAM band](runs/skarn_mle_routed.png)
 
-`make signoff` at c4481b0 (runs/release_1.0.rst) gives SIGNOFF PASS at
-skarn_tile (tile_signoff_6) and SIGNOFF OPEN at skarn_mle (top_signoff_11):
-29 checks of the top pass and one is open, with its row in
-signoff/pending. Three pins of one placement buffer's long net see
-0.328 ns of slew at SS against 0.32 ns, which no driver of the same
-footprint brings under and the top's ECO stage cannot yet reroute. The
-top is therefore not signed off. Every project check passes, flat timing
-across the levels among them. The tile was kept from the build cache by
-its input hash, its hold stage and views were made, and the top was
-built again from synthesis (top run 11), so this was not a run from an
-empty build folder.
+Release 1.0 is signed off at both levels: SIGNOFF PASS at skarn_tile
+(tile_signoff_7e, 28 checks) and at skarn_mle (top_signoff_12, 29
+checks), with signoff/pending empty, on the build that `make signoff`
+made at b867e8f (runs/release_1.0.rst). That build kept the tile's base
+from the build cache by its input hash, made the tile's hold stage and
+views again, and built the top again from synthesis (top run 12) with its
+Vt stage. `make signoff` was then stopped, because the tile's sign-off
+had already run on the same database while the top was building: that
+run (tile_signoff_7e) stands as the tile's, and the top's sign-off (with
+--record, which wrote runs/signoff.csv) and scripts/signoff_checks.sh
+were run by hand with the Makefile's commands. So this was neither one
+uninterrupted `make signoff` nor a run from an empty build folder.
+Every project check passes (11 of 11), flat timing across the levels and
+the tiles' port budgets among them.
 
 ## Targets and results
 
@@ -36,31 +39,31 @@ are estimates.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| expansion, 2^19 entries | at most 65,536 cycles (bench_expand_cycles) | 65,536 | tile_signoff_6, top_signoff_11, c4481b0 |
-| evaluation, 2^22 bits | at most 65,600 cycles (bench_eval_cycles) | 65,554 | tile_signoff_6, top_signoff_11, c4481b0 |
-| testbench on RTL and netlists | every run passes | every run on RTL and gates at both levels (15 bench and 22 gate-simulation items at the top) | tile_signoff_6, top_signoff_11, c4481b0 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | tile_signoff_6, top_signoff_11, c4481b0 |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, 5 survivors; tile 29 and 20, 1 survivor | tile_signoff_6, top_signoff_11, c4481b0 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile_signoff_6, c4481b0 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, electrical open (signal slew below) | top_signoff_11, c4481b0 |
-| tile setup and hold at SS and FF, 5% OCV | at least 0 | +7.8 ps setup (cmd_op[1]), +0.9 ps hold at FF (factor_data[0]) | tile_signoff_6, c4481b0 |
-| top setup at SS, TT and FF | at least 0 | +12.3 ps at SS, +155.0 ps at TT, +221.9 ps at FF (out_ready to the output register; wit_valid at FF) | top_signoff_11, c4481b0 |
-| top hold at SS, TT and FF | at least 0 | +22.7 ps at SS, +12.7 ps at TT, +1.6 ps at FF (u_sram0 address, after the Vt stage) | top_signoff_11, c4481b0 |
-| top port-register skew | 50 ps at each corner | 34.5 ps SS, 29.9 ps TT, 25.9 ps FF (u_witness.remaining_q[0]), no port register over | top_signoff_11, c4481b0 |
-| clock-pin slew at TT | at most 60 ps | tile 21.9 ps; top 36.7 ps (u_table_load.low_q[57]) | tile_signoff_6, top_signoff_11, c4481b0 |
-| signal slew | at most 320 ps | tile 272 ps; top 3 pins at 328 ps at SS on net17060 (open), 306.6 ps at TT | tile_signoff_6, top_signoff_11, c4481b0 |
-| tile utilization | 54% | 53.94% | tile hold stage, scripts/check_utilization.tcl, c4481b0 |
-| SLVT share | at most 32% of cells | tile 25.2%, top 17.2% | tile hold stage and top run 11, scripts/check_vt_mix.tcl, c4481b0 |
-| register slices | 98% within two rows after routing | tile 100.0% (2,387), top 100.0% (3,776) | tile hold stage and top run 11, scripts/check_slices.tcl, c4481b0 |
-| scan shift, every chain | no bit lost or inverted | tile 5 of 5, full unit 39 of 39 | tile hold stage and top run 11, scripts/scan_shift.sh, c4481b0 |
-| routing and DRC | no overflow, no marker outside the stock classes | top: 0 overflow, 0 router violations; deck finds nothing outside the stock classes on 241 of 1,204 windows (101,754 stock markers in 17 rules) | top run 11, top_signoff_11, c4481b0 |
-| channels between tiles | at most 10 um | 8 um | top run 11, scripts/check_floorplan.tcl, c4481b0 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.33% VDD and 0.30% VSS; top 2.29% VDD and 2.18% VSS; sum 2.61% VDD and 2.48% VSS | tile_signoff_6, top_signoff_11 and make ir-sum, c4481b0 |
-| flat timing across the levels | met at SS and FF in both modes | setup +25.0 ps at SS; hold +23.0 ps at SS and +1.2 ps at FF in both modes, at least +7.3 ps inside the tiles at FF | flat_run11, scripts/flat_timing.tcl, c4481b0 |
-| tile port budgets seen flat | within the tile's budgets | every input within its budget (cmd_* 446.1 ps against 550); result_* 258.8 ps against 250 at SS (u_tile6), since the tile's hold stage made 110 result registers RVT; the result paths meet (+79.2 ps) | flat_run11, c4481b0 |
-| four-state reset | no unknown control output | pass | scripts/four_state_reset.sh, c4481b0 |
-| cell count | about 175,000 planned (20,000 tile, 15,000 top) | 201,022 (21,575 tile, 28,422 top) | tile hold stage and top run 11, scripts/cell_counts.tcl, c4481b0 |
-| die area | outline never grows | tile 88.02 x 72.36 um, top 420.336 x 271.08 um, as at RTL freeze | goals check of tile_signoff_6 and top_signoff_11, c4481b0 |
+| expansion, 2^19 entries | at most 65,536 cycles (bench_expand_cycles) | 65,536 | tile_signoff_7e, top_signoff_12, b867e8f |
+| evaluation, 2^22 bits | at most 65,600 cycles (bench_eval_cycles) | 65,554 | tile_signoff_7e, top_signoff_12, b867e8f |
+| testbench on RTL and netlists | every run passes | every run on RTL and gates at both levels (15 bench and 22 gate-simulation items at the top) | tile_signoff_7e, top_signoff_12, b867e8f |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | tile_signoff_7e, top_signoff_12, b867e8f |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, 5 survivors; tile 29 and 20, 1 survivor | tile_signoff_7e, top_signoff_12, b867e8f |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile_signoff_7e, b867e8f |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record not compared: the run wrote runs/signoff.csv) | top_signoff_12, b867e8f |
+| tile setup and hold at SS and FF, 5% OCV | at least 0 | +7.8 ps setup (cmd_op[1]), +0.9 ps hold at FF (factor_data[0]) | tile_signoff_7e, b867e8f |
+| top setup at SS, TT and FF | at least 0 | +16.0 ps at SS, +150.9 ps at TT, +222.0 ps at FF (out_ready to the output buffer) | top_signoff_12, b867e8f |
+| top hold at SS, TT and FF | at least 0 | +19.7 ps at SS, +12.7 ps at TT (u_output.advance, a shift path), +5.1 ps at FF (u_sram6 write data) | top_signoff_12, b867e8f |
+| top port-register skew | 50 ps at each corner | 38.1 ps SS, 34.3 ps TT, 30.7 ps FF (u_output.skid_valid_q[1]), no port register over | top_signoff_12, b867e8f |
+| clock-pin slew at TT | at most 60 ps | tile 21.9 ps; top 42.5 ps (u_table_load.low_q[57]) | tile_signoff_7e, top_signoff_12, b867e8f |
+| signal slew | at most 320 ps | tile 272 ps; top 310.5 ps at SS, 290.1 ps at TT (_26826_/A) | tile_signoff_7e, top_signoff_12, b867e8f |
+| tile utilization | 54% | 53.94% | tile hold stage, scripts/check_utilization.tcl, b867e8f |
+| SLVT share | at most 32% of cells | tile 26.4%, top 19.2% | tile hold stage and top run 12, scripts/check_vt_mix.tcl, b867e8f |
+| register slices | 98% within two rows after routing | tile 100.0% (2,387), top 100.0% (3,776) | tile hold stage and top run 12, scripts/check_slices.tcl, b867e8f |
+| scan shift, every chain | no bit lost or inverted | tile 5 of 5, full unit 39 of 39 | tile hold stage and top run 12, scripts/scan_shift.sh, b867e8f |
+| routing and DRC | no overflow, no marker outside the stock classes | top: 0 overflow, 0 router violations; deck finds nothing outside the stock classes on 241 of 1,204 windows (100,918 stock markers in 18 rules) | top run 12, top_signoff_12, b867e8f |
+| channels between tiles | at most 10 um | 7.9 to 8.3 um | top run 12, scripts/check_floorplan.tcl, b867e8f |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.33% VDD and 0.30% VSS; top 2.20% VDD and 2.08% VSS; sum 2.53% VDD and 2.38% VSS | tile_signoff_7e, top_signoff_12 and make ir-sum, b867e8f |
+| flat timing across the levels | met at SS and FF in both modes | setup +27.9 ps at SS; hold +19.7 ps at SS and +5.1 ps at FF in both modes, at least +9.0 ps inside the tiles at FF (u_tile4) | flat_run12, scripts/flat_timing.tcl, b867e8f |
+| tile port budgets seen flat | within the tile's budgets | every port within its budget: cmd_* 447.6 ps against 550, result_* 243.9 ps against 250 at SS (u_tile5) | flat_run12, b867e8f |
+| four-state reset | no unknown control output | pass | scripts/four_state_reset.sh, b867e8f |
+| cell count | about 175,000 planned (20,000 tile, 15,000 top) | 201,337 (21,575 tile, 28,737 top) | tile hold stage and top run 12, scripts/cell_counts.tcl, b867e8f |
+| die area | outline never grows | tile 88.02 x 72.36 um, top 420.336 x 271.08 um, as at RTL freeze | goals check of tile_signoff_7e and top_signoff_12, b867e8f |
 
 ## Building and testing
 
@@ -130,37 +133,33 @@ the flow is the only kit used.
 
 ## Open items
 
-- Signal slew at the top (signoff/pending): three loads of net17060, a
-  placement buffer's long net, see 0.328 ns against 0.32 ns at SS in top
-  run 11 after its Vt stage. The wire alone accounts for most of it, so
-  no driver of the same footprint brings it under, and a larger buffer
-  needs a routing change (runs/top_run11.rst). The flow repairs slew only
-  on global-route parasitics, which read these nets kinder.
-- Flat timing reads the tiles' result pins at 258.8 ps against the
-  tile's 250 ps budget at SS (u_tile6), because the tile's hold stage
-  moved 110 result registers to RVT. Its setup reserve is taken inside
-  the tile, where the 720 ps output delay leaves room, not against the
-  budget. The result paths meet flat (+79.2 ps at SS). The next tile
-  build should keep registers that drive output ports at their Vt.
 - The top's ECO stage with routing (`make top-eco`, runs/top_eco.rst)
   repairs hold on the routed top but its router stalls at 145 spacing
   markers on kept clock wiring, so it is not part of `make signoff`. The
   stages on the routed databases of both levels swap Vt only and keep
   every wire.
-- `make signoff` ran on this checkout's build cache. The tile's base
-  build was kept by its input hash (a rebuild of the tile from a fresh
-  clone gave byte-identical databases up to global route before it was
-  stopped for machine time), and the top was rebuilt from synthesis
-  (top run 11). A build from an empty build folder takes about six hours
-  on 8 threads and was not made.
+- Release 1.0 was built by `make signoff` on this checkout's build
+  cache, which was stopped after the top's Vt stage; the sign-off runs
+  and the project checks were run by hand (see the opening paragraph and
+  runs/release_1.0.rst). The tile's base build was kept by its input
+  hash (a rebuild of the tile from a fresh clone gave byte-identical
+  databases up to global route before it was stopped for machine time).
+  A build from an empty build folder takes about six hours on 8 threads
+  and was not made. A sign-off of the top without --record, which would
+  compare the recorded figures, was not run after top_signoff_12.
 - The full unit's Liberty views carry no OCV derate and one table per
   arc, so they differ from flat timing at the ports
   (runs/handoff_views.rst, doc/integration.rst gives the margins).
 - The top's ring_clk tree drives the eight tiles' clock pins from one
-  leaf buffer over long wires (309 ps of slew at u_tile4's pin at SS).
-  Flat timing credits none of that wire's derate to register pairs that
-  part at a tile's clock pin, which the tile's 18 ps hold margin covers
-  (runs/tile_hold.rst).
+  leaf buffer over long wires (309 ps of slew at u_tile4's pin at SS in
+  top run 11; not measured in run 12). Flat timing credits none of that
+  wire's derate to register pairs that part at a tile's clock pin, which
+  the tile's 18 ps hold margin covers (runs/tile_hold.rst). A buffer
+  beside each tile's clock pins would shorten the wire.
+- The top's repair after global route keeps 35% slew margin, which
+  closed the last slew misses (worst 310.5 ps at SS against 320) but
+  added 514 buffers on 361 nets and ten minutes to that step
+  (runs/top_run12.rst).
 - Mutant survivors: 4, 13 (no output changes) and 23, 94, 96 (seen only
   at a tile's ports, caught by the tile bench) at the top, 6 in the tile
   (runs/mutants.rst).
@@ -170,5 +169,6 @@ the flow is the only kit used.
   so it cannot happen there (doc/interface.rst). The interface sentence
   that wit_ready stays high from its first rise to the last word has no
   bench check of its own.
-- The tile's fast-corner hold is +0.9 ps (factor_data[0]), which a hold
-  buffer cannot widen within the 820 ps factor budget.
+- Thin hold margins at the fast corner: the tile's +0.9 ps
+  (factor_data[0]), which a hold buffer cannot widen within the 820 ps
+  factor budget, and the top's +5.1 ps (u_sram6 write data).
