@@ -159,5 +159,9 @@ corners, 6_final.spef, the flow's SDC) reads:
      - 19
      - 19
 
-The 15.1 ps won back would bring the flat arrival to about 243.7 ps; the
-flat timing of the next top build gives the figure.
+The 15.1 ps won back would bring the flat arrival to about 243.7 ps.
+Flat timing of release 1.0 (top run 12 with this stage, flat_run12) reads
+243.9 ps against the 250 ps budget at SS (u_tile5), and at least +9.0 ps
+of hold inside the tiles at FF. The tile's SLVT share rose from 25.2% to
+26.4%, and its sign-off (tile_signoff_7e) reads the same slack, hold and
+drop as tile_signoff_6.
