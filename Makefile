@@ -139,17 +139,32 @@ top-vt-level:
 	fi
 
 # full rebuild and sign-off of both levels, tile first
-# The top reads the views of the tile's ECO database. Every sign-off run and
-# check runs even after a failure, and the target fails at the end.
-# The top's levels check reads the tile's finished run, so the tile goes first.
-signoff: top-level
-	status=0; \
-	signoff run signoff/skarn_tile.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(call stage_time,tile sign-off); \
-	signoff run signoff/skarn_mle.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(call stage_time,top sign-off); \
-	scripts/signoff_checks.sh || status=1; \
-	$(call stage_time,checks); \
+# The tile's sign-off runs beside the top's build (TILE_SIGNOFF_CORES
+# threads beside the top flow's own), since the top's levels check reads the
+# tile's finished run. The checks that read only the final databases run
+# beside the top's sign-off (SIGNOFF_CORES threads), and the IR sum, which
+# reads both sign-off reports, after it. Every sign-off run and check runs
+# even after a failure, and the target fails at the end.
+TILE_SIGNOFF_CORES ?= 6
+signoff:
+	$(level_make) tile-level
+	status=0; rm -f build/signoff_tile.rc; \
+	( signoff run signoff/skarn_tile.toml -j $(TILE_SIGNOFF_CORES) > build/signoff_tile.log 2>&1; \
+	  echo $$? > build/signoff_tile.rc; $(call stage_time,tile sign-off) ) & \
+	topfail=0; $(level_make) top-level || { topfail=1; status=1; }; \
+	wait; \
+	tail -4 build/signoff_tile.log; \
+	[ "$$(cat build/signoff_tile.rc 2>/dev/null)" = 0 ] || status=1; \
+	if [ $$topfail = 0 ]; then \
+	  scripts/signoff_checks.sh databases > build/signoff_checks.log 2>&1 & \
+	  signoff run signoff/skarn_mle.toml -j $(SIGNOFF_CORES) || status=1; \
+	  $(call stage_time,top sign-off); \
+	  wait; cat build/signoff_checks.log; $(call stage_time,database checks); \
+	  scripts/signoff_checks.sh ir || status=1; \
+	  $(call stage_time,checks); \
+	else \
+	  echo "the top was not built: no top sign-off, no checks"; \
+	fi; \
 	exit $$status
 
 clean:

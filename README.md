@@ -86,13 +86,18 @@ that a run can resume from the build cache of an earlier one. It builds
 the tile with its ECO stages (`tile-eco`, `tile-eco-vt`), then the tile's
 hold stage (`tile-hold`) and views, then the top and the top's Vt stage
 (`top-eco-vt`). The two stages on routed databases have stamps of their
-own, so each is redone when it or its input changes. It then runs the sign-off
-command on the tile and then on the top, whose levels check reads the
-tile's finished run, and then scripts/signoff_checks.sh:
-the slice, utilization, Vt mix, floorplan and scan shift checks of both
-levels, flat timing, the IR sum and the four-state simulation. Each
+own, so each is redone when it or its input changes. The tile's sign-off
+run starts as soon as the tile's views are written and runs beside the
+top's build (TILE_SIGNOFF_CORES threads, 6 by default), since the top's
+levels check reads the tile's finished run. Once the top is built, the sign-off
+command runs on the top (SIGNOFF_CORES threads), and beside it the part of
+scripts/signoff_checks.sh that reads only the final databases: the slice,
+utilization, Vt mix, floorplan and scan shift checks of both levels, flat
+timing and the four-state simulation, with scan shift, flat timing and the
+four-state simulation side by side. The IR sum, which reads both sign-off
+reports, follows. Each
 stage's time goes to build/signoff_stages.log. From an empty build folder
-it takes about six hours on 8 threads, two for the tile and three for the
+it takes about six hours on 8 flow threads, two for the tile and three for the
 top, and about one hour and forty minutes on 14 sign-off threads when both levels are cached (runs/release_1.0.rst). Per-stage targets are `make tile-synth`,
 `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-final`,
 `tile-views` and the same for `top-`, with `top-grt` to stop at global
