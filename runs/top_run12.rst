@@ -172,3 +172,52 @@ The worst setup path at SS is out_ready to u_output.out_data[0]; the worst
 hold at SS and TT is the shift path from u_sequencer.cmd_op[2] to
 u_output.advance, and at FF the write data of u_sram6
 (u_table_load.write_data[102]).
+
+Tile clock pins
+---------------
+
+Run 11 had one ring_clk leaf buffer driving all eight tiles' ring_clk
+pins, 309 ps of slew at u_tile4 at SS. In run 12 the clock step drew two:
+clkbuf_1_0_0_ring_clk drives u_tile0, u_tile1, u_tile4 and u_tile5, and
+clkbuf_1_1_0_ring_clk the other four. scripts/tile_clock_pins.tcl on run
+12's Vt result (OpenSTA, SS libraries, the tile's slow Liberty, the routed
+SPEF, the database's func constraints, propagated clocks) reads at the
+tiles' clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - ring_clk slew, arrival (ps)
+     - core_clk slew, arrival (ps)
+   * - u_tile0
+     - 251.8, 235.1
+     - 112.9, 360.6
+   * - u_tile1
+     - 205.2, 215.2
+     - 83.6, 344.4
+   * - u_tile2
+     - 173.9, 202.9
+     - 50.6, 331.3
+   * - u_tile3
+     - 242.3, 236.3
+     - 167.1, 322.1
+   * - u_tile4
+     - 258.2, 237.7
+     - 60.1, 337.8
+   * - u_tile5
+     - 213.0, 218.6
+     - 79.4, 303.6
+   * - u_tile6
+     - 177.0, 204.6
+     - 127.9, 328.9
+   * - u_tile7
+     - 243.6, 236.9
+     - 53.0, 316.2
+
+Every pin is within the 0.32 ns slew limit, and the tiles' Liberty views
+take the input slew into their clock-path tables, so flat timing
+(flat_run12) and the top's sign-off count it. Each ring_clk buffer still
+drives four tiles over long wires; a buffer beside each tile's clock pins
+would bring the ring_clk slew to the core_clk figures and is left to the
+next top build.

@@ -155,12 +155,14 @@ the flow is the only kit used.
 - The full unit's Liberty views carry no OCV derate and one table per
   arc, so they differ from flat timing at the ports
   (runs/handoff_views.rst, doc/integration.rst gives the margins).
-- The top's ring_clk tree drives the eight tiles' clock pins from one
-  leaf buffer over long wires (309 ps of slew at u_tile4's pin at SS in
-  top run 11; not measured in run 12). Flat timing credits none of that
-  wire's derate to register pairs that part at a tile's clock pin, which
-  the tile's 18 ps hold margin covers (runs/tile_hold.rst). A buffer
-  beside each tile's clock pins would shorten the wire.
+- The top's ring_clk tree drives the tiles' clock pins over long wires:
+  in top run 12 two buffers drive four tiles each, 174 to 258 ps of slew
+  at SS (258.2 ps at u_tile4; run 11 had one buffer for all eight, 309
+  ps), against 50 to 167 ps on core_clk (runs/top_run12.rst, Tile clock
+  pins). Flat timing credits none of that wire's derate to register pairs
+  that part at a tile's clock pin, which the tile's 18 ps hold margin
+  covers (runs/tile_hold.rst). A buffer beside each tile's clock pins
+  would shorten the wire.
 - The top's repair after global route keeps 35% slew margin, which
   closed the last slew misses (worst 310.5 ps at SS against 320) but
   added 514 buffers on 361 nets and ten minutes to that step
