@@ -39,6 +39,11 @@ Results
      - 27 of 30
      - 18 of 20
      - 5
+   * - top
+     - mut_mle4, wit_ready check added
+     - 27 of 30
+     - 18 of 20
+     - 5
    * - tile
      - mut_tile2
      - 29 of 30
@@ -56,6 +61,26 @@ runs of the top bench take 16.7 s of simulation (mut_mle3), and those
 of the tile, with its own bench, 21.8 s (mut_tile3). mle_bench ran
 the bench of mut_mle2 on the RTL without the witness skid entries, and
 drew the same survivors.
+
+wit_ready check
+---------------
+
+The interface's rule that wit_ready stays high from its first rise until
+the last word of a load or an evaluation is taken had no bench check of
+its own. The top bench now flags a fall of wit_ready while words are
+still needed, outside a core reset. On a copy of the RTL whose witness
+buffer drops wit_ready for one cycle when 100 words remain, every one of
+the 11 runs failed on that message alone (119 errors; the workload run
+ends ``BENCH FAIL (13 errors in test workload)``). On the RTL every run
+passes (mut_mle4: ``signoff run --only lock,design,bench,mutants,coverage``,
+6 threads, 11 minutes)::
+
+   PASS  bench        15 of 15 items passed, 275 s
+   PASS  coverage     4 of 4 items passed, 324 s
+   PASS  mutants      2 of 2 items passed, 661 s
+
+The draw and its survivors (4, 13, 23, 94, 96) are those of mut_mle3,
+since the RTL is unchanged and the added check sees none of them.
 
 Survivors at the top
 --------------------

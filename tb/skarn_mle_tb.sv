@@ -103,6 +103,7 @@ module skarn_mle_tb;
   logic [63:0]   witness_queue [$];
   int            witness_percent;
   int            words_needed;
+  bit            ready_rose;
   longint        first_word_cycle;
   longint        last_word_cycle;
   expect_t       expect_mode;
@@ -262,7 +263,7 @@ module skarn_mle_tb;
   endtask
 
   // a monitor reports a condition once, when it first appears
-  bit [5:0] core_flags;
+  bit [6:0] core_flags;
   bit [1:0] ring_flags;
 
   task automatic flag_core(input int index, input bit condition, input string message);
@@ -295,6 +296,11 @@ module skarn_mle_tb;
                 "out_data changed while a beat waited");
       flag_core(4, out_valid && beats_remaining == 0 && low_before == 0, "output beat offered beyond those expected");
       flag_core(5, wit_ready && words_needed == 0, "wit_ready high while no witness word is needed");
+      flag_core(6, ready_rose && words_needed > 0 && low_before == 0 && core_rst_n && !wit_ready,
+                "wit_ready fell before the last witness word was taken");
+      if (wit_ready && words_needed > 0) begin
+        ready_rose = 1'b1;
+      end
       if (wit_ready && ready_time < 0.0) begin
         ready_time = $realtime;
       end
@@ -580,6 +586,7 @@ module skarn_mle_tb;
   task automatic need_words(input int count);
     @(negedge core_clk);
     words_needed = count;
+    ready_rose = 1'b0;
     first_word_cycle = -1;
   endtask
 
@@ -1682,6 +1689,7 @@ module skarn_mle_tb;
     ring_low_edges = 0;
     witness_percent = 100;
     words_needed = 0;
+    ready_rose = 1'b0;
     first_word_cycle = -1;
     last_word_cycle = -1;
     valid_time = 0.0;

@@ -173,9 +173,13 @@ the flow is the only kit used.
 - With core_busy held high past the end of a core reset, a tile takes
   coefficient writes at ring edges 3 and 4, because the reset clears its
   busy synchronizer. Inside the top core_busy falls with the tile's reset,
-  so it cannot happen there (doc/interface.rst). The interface sentence
-  that wit_ready stays high from its first rise to the last word has no
-  bench check of its own.
+  so it cannot happen there (doc/interface.rst).
+- The top bench checks that wit_ready stays high from its first rise
+  until the last word of a load or an evaluation is taken (runs/mutants.rst,
+  mut_mle4). It never resets the ring alone during a load or an
+  evaluation, so that case is unchecked, and the specification gives no
+  rise time for wit_ready in a load, where only the bench's time-out
+  would catch a late rise.
 - Thin hold margins at the fast corner: the tile's +0.9 ps
   (factor_data[0]), which a hold buffer cannot widen within the 820 ps
   factor budget, and the top's +5.1 ps (u_sram6 write data).
