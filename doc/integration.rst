@@ -8,10 +8,13 @@ faces its west edge and the sumcheck unit abuts its east edge. Port
 functions and protocols are specified in doc/interface.rst.
 
 This manual describes release 1.0, the tile after its hold stage and top
-run 12 after its Vt stage, built by ``make signoff`` at commit b867e8f,
-whose views ``make handoff`` wrote into build/handoff/skarn_mle-1.0
-(runs/release_1.0.rst). Both levels are signed off (tile_signoff_7e and
-top_signoff_12).
+run 12 after its Vt stage, built by one ``make signoff`` at commit 8566459
+from a fresh clone with an empty build folder, whose views ``make
+handoff`` wrote into build/handoff/skarn_mle-1.0 (runs/release_1.0.rst).
+Both levels are signed off (tile_signoff_8 and top_signoff_13). The
+netlists and routed layout are byte for byte those of the build at
+b867e8f, so the figures below that name top_signoff_12, tile_signoff_7e,
+flat_run12 and handoff_run12 hold for the release.
 
 Outline and layers
 ------------------
@@ -516,8 +519,8 @@ tile and 3,776 in top run 12.
 Known limits
 ------------
 
-Release 1.0 is signed off at both levels (tile_signoff_7e and
-top_signoff_12). Its hold margin at the fast corner is thin: +0.9 ps in
+Release 1.0 is signed off at both levels (tile_signoff_8 and
+top_signoff_13). Its hold margin at the fast corner is thin: +0.9 ps in
 the tile (factor_data[0]) and +5.1 ps in the top (u_sram6 write data).
 README.md lists every open item with its run.
 

@@ -106,3 +106,7 @@ top_signoff_12a,"first sign-off of top run 12's Vt result, stopped: electrical f
 top_signoff_12,"sign-off of top run 12's Vt result with --record, signoff/pending empty",SIGNOFF PASS,16.0,,5.1,0,0,4111.3
 handoff_run12,"make handoff and handoff-check on top run 12's Vt result with the tile's hold stage of b867e8f",hand-off views,,,,,,
 flat_run12,"flat timing of release 1.0 (top run 12's Vt result, the tile's hold stage of b867e8f): every tile port within its budget (result_* 243.9 ps against 250)",flat timing pass,27.9,0,5.1,,,
+tile_signoff_8,"release 1.0: tile sign-off in make signoff from a fresh clone of 8566459 with an empty build folder (beside the top's build, 6 threads; lock not applicable in the clone)",SIGNOFF PASS,7.8,,0.9,,0,3342.8
+top_signoff_13,"release 1.0: top sign-off in the same make signoff (11 threads), lock and record compared; databases byte for byte those of top run 12",SIGNOFF PASS,16.0,,5.1,0,0,4111.3
+flat_clean,"release 1.0: flat timing in the same make signoff, beside the top's sign-off",flat timing pass,27.9,0,5.1,,,
+mut_mle4,"top bench with the wit_ready check at aba8cae (bench, coverage, mutants; 6 threads)",bench pass,,,,,,

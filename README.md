@@ -14,20 +14,18 @@ doc/integration.rst.
 
 ![routed top (top run 12), tile rows above and below the SRAM band](runs/skarn_mle_routed.png)
 
-Release 1.0 is signed off at both levels: SIGNOFF PASS at skarn_tile
-(tile_signoff_7e, 28 checks) and at skarn_mle (top_signoff_12, 29
-checks), with signoff/pending empty, on the build that `make signoff`
-made at b867e8f (runs/release_1.0.rst). That build kept the tile's base
-from the build cache by its input hash, made the tile's hold stage and
-views again, and built the top again from synthesis (top run 12) with its
-Vt stage. `make signoff` was then stopped, because the tile's sign-off
-had already run on the same database while the top was building: that
-run (tile_signoff_7e) stands as the tile's, and the top's sign-off (with
---record, which wrote runs/signoff.csv) and scripts/signoff_checks.sh
-were run by hand with the Makefile's commands. So this was neither one
-uninterrupted `make signoff` nor a run from an empty build folder.
-Every project check passes (11 of 11), flat timing across the levels and
-the tiles' port budgets among them.
+Release 1.0 is signed off at both levels by one uninterrupted `make
+signoff` from a fresh clone of commit 8566459 with an empty build folder
+(runs/release_1.0.rst): SIGNOFF PASS at skarn_tile (tile_signoff_8) and
+at skarn_mle (top_signoff_13, 30 checks, with the lock and the recorded
+figures compared), signoff/pending empty, and every project check passes
+(11 of 11), flat timing across the levels and the tiles' port budgets
+among them. The run took 5 h 51 min on 8 flow threads, and `make
+handoff` and `make handoff-check` followed in the same clone. Its
+netlists, the tile's database and the top's routed DEF are byte for
+byte those of the build at b867e8f (top run 12), so the figures below repeat those of tile_signoff_7e, top_signoff_12 and
+flat_run12. Later commits change the top bench (a wit_ready check,
+mut_mle4), records and documents, and no input of the build.
 
 ## Targets and results
 
@@ -39,31 +37,31 @@ are estimates.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| expansion, 2^19 entries | at most 65,536 cycles (bench_expand_cycles) | 65,536 | tile_signoff_7e, top_signoff_12, b867e8f |
-| evaluation, 2^22 bits | at most 65,600 cycles (bench_eval_cycles) | 65,554 | tile_signoff_7e, top_signoff_12, b867e8f |
-| testbench on RTL and netlists | every run passes | every run on RTL and gates at both levels (15 bench and 22 gate-simulation items at the top) | tile_signoff_7e, top_signoff_12, b867e8f |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | tile_signoff_7e, top_signoff_12, b867e8f |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, 5 survivors; tile 29 and 20, 1 survivor | tile_signoff_7e, top_signoff_12, b867e8f |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile_signoff_7e, b867e8f |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record not compared: the run wrote runs/signoff.csv) | top_signoff_12, b867e8f |
-| tile setup and hold at SS and FF, 5% OCV | at least 0 | +7.8 ps setup (cmd_op[1]), +0.9 ps hold at FF (factor_data[0]) | tile_signoff_7e, b867e8f |
-| top setup at SS, TT and FF | at least 0 | +16.0 ps at SS, +150.9 ps at TT, +222.0 ps at FF (out_ready to the output buffer) | top_signoff_12, b867e8f |
-| top hold at SS, TT and FF | at least 0 | +19.7 ps at SS, +12.7 ps at TT (u_output.advance, a shift path), +5.1 ps at FF (u_sram6 write data) | top_signoff_12, b867e8f |
-| top port-register skew | 50 ps at each corner | 38.1 ps SS, 34.3 ps TT, 30.7 ps FF (u_output.skid_valid_q[1]), no port register over | top_signoff_12, b867e8f |
-| clock-pin slew at TT | at most 60 ps | tile 21.9 ps; top 42.5 ps (u_table_load.low_q[57]) | tile_signoff_7e, top_signoff_12, b867e8f |
-| signal slew | at most 320 ps | tile 272 ps; top 310.5 ps at SS, 290.1 ps at TT (_26826_/A) | tile_signoff_7e, top_signoff_12, b867e8f |
-| tile utilization | 54% | 53.94% | tile hold stage, scripts/check_utilization.tcl, b867e8f |
-| SLVT share | at most 32% of cells | tile 26.4%, top 19.2% | tile hold stage and top run 12, scripts/check_vt_mix.tcl, b867e8f |
-| register slices | 98% within two rows after routing | tile 100.0% (2,387), top 100.0% (3,776) | tile hold stage and top run 12, scripts/check_slices.tcl, b867e8f |
-| scan shift, every chain | no bit lost or inverted | tile 5 of 5, full unit 39 of 39 | tile hold stage and top run 12, scripts/scan_shift.sh, b867e8f |
-| routing and DRC | no overflow, no marker outside the stock classes | top: 0 overflow, 0 router violations; deck finds nothing outside the stock classes on 241 of 1,204 windows (100,918 stock markers in 18 rules) | top run 12, top_signoff_12, b867e8f |
-| channels between tiles | at most 10 um | 7.9 to 8.3 um | top run 12, scripts/check_floorplan.tcl, b867e8f |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.33% VDD and 0.30% VSS; top 2.20% VDD and 2.08% VSS; sum 2.53% VDD and 2.38% VSS | tile_signoff_7e, top_signoff_12 and make ir-sum, b867e8f |
-| flat timing across the levels | met at SS and FF in both modes | setup +27.9 ps at SS; hold +19.7 ps at SS and +5.1 ps at FF in both modes, at least +9.0 ps inside the tiles at FF (u_tile4) | flat_run12, scripts/flat_timing.tcl, b867e8f |
-| tile port budgets seen flat | within the tile's budgets | every port within its budget: cmd_* 447.6 ps against 550, result_* 243.9 ps against 250 at SS (u_tile5) | flat_run12, b867e8f |
-| four-state reset | no unknown control output | pass | scripts/four_state_reset.sh, b867e8f |
-| cell count | about 175,000 planned (20,000 tile, 15,000 top) | 201,337 (21,575 tile, 28,737 top) | tile hold stage and top run 12, scripts/cell_counts.tcl, b867e8f |
-| die area | outline never grows | tile 88.02 x 72.36 um, top 420.336 x 271.08 um, as at RTL freeze | goals check of tile_signoff_7e and top_signoff_12, b867e8f |
+| expansion, 2^19 entries | at most 65,536 cycles (bench_expand_cycles) | 65,536 | tile_signoff_8, top_signoff_13, 8566459 |
+| evaluation, 2^22 bits | at most 65,600 cycles (bench_eval_cycles) | 65,554 | tile_signoff_8, top_signoff_13, 8566459 |
+| testbench on RTL and netlists | every run passes | every run on RTL and gates at both levels (15 bench and 22 gate-simulation items at the top) | tile_signoff_8, top_signoff_13, 8566459 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | tile_signoff_8, top_signoff_13, 8566459 |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, 5 survivors; tile 29 and 20, 1 survivor | tile_signoff_8, top_signoff_13, 8566459 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clone, which has no lock beside it; the lock check passes on the same signoff/ files in this checkout) | tile_signoff_8, 8566459 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock and record compared | top_signoff_13, 8566459 |
+| tile setup and hold at SS and FF, 5% OCV | at least 0 | +7.8 ps setup (cmd_op[1]), +0.9 ps hold at FF (factor_data[0]) | tile_signoff_8, 8566459 |
+| top setup at SS, TT and FF | at least 0 | +16.0 ps at SS, +150.9 ps at TT, +222.0 ps at FF (out_ready to the output buffer) | top_signoff_13, 8566459 |
+| top hold at SS, TT and FF | at least 0 | +19.7 ps at SS, +12.7 ps at TT (u_output.advance, a shift path), +5.1 ps at FF (u_sram6 write data) | top_signoff_13, 8566459 |
+| top port-register skew | 50 ps at each corner | 38.1 ps SS, 34.3 ps TT, 30.7 ps FF (u_output.skid_valid_q[1]), no port register over | top_signoff_13, 8566459 |
+| clock-pin slew at TT | at most 60 ps | tile 21.9 ps; top 42.5 ps (u_table_load.low_q[57]) | tile_signoff_8, top_signoff_13, 8566459 |
+| signal slew | at most 320 ps | tile 272 ps; top 310.5 ps at SS, 290.1 ps at TT (_26826_/A) | tile_signoff_8, top_signoff_13, 8566459 |
+| tile utilization | 54% | 53.94% | tile hold stage, scripts/check_utilization.tcl, 8566459 |
+| SLVT share | at most 32% of cells | tile 26.4%, top 19.2% | tile hold stage and top run 12, scripts/check_vt_mix.tcl, 8566459 |
+| register slices | 98% within two rows after routing | tile 100.0% (2,387), top 100.0% (3,776) | tile hold stage and top run 12, scripts/check_slices.tcl, 8566459 |
+| scan shift, every chain | no bit lost or inverted | tile 5 of 5, full unit 39 of 39 | tile hold stage and top run 12, scripts/scan_shift.sh, 8566459 |
+| routing and DRC | no overflow, no marker outside the stock classes | top: 0 overflow, 0 router violations; deck finds nothing outside the stock classes on 241 of 1,204 windows (100,918 stock markers in 18 rules) | top run 12, top_signoff_13, 8566459 |
+| channels between tiles | at most 10 um | 7.9 to 8.3 um | top run 12, scripts/check_floorplan.tcl, 8566459 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.33% VDD and 0.30% VSS; top 2.20% VDD and 2.08% VSS; sum 2.53% VDD and 2.38% VSS | tile_signoff_8, top_signoff_13 and make ir-sum, 8566459 |
+| flat timing across the levels | met at SS and FF in both modes | setup +27.9 ps at SS; hold +19.7 ps at SS and +5.1 ps at FF in both modes, at least +9.0 ps inside the tiles at FF (u_tile4) | flat_clean, scripts/flat_timing.tcl, 8566459 |
+| tile port budgets seen flat | within the tile's budgets | every port within its budget: cmd_* 447.6 ps against 550, result_* 243.9 ps against 250 at SS (u_tile5) | flat_clean, 8566459 |
+| four-state reset | no unknown control output | pass | scripts/four_state_reset.sh, 8566459 |
+| cell count | about 175,000 planned (20,000 tile, 15,000 top) | 201,337 (21,575 tile, 28,737 top) | tile hold stage and top run 12, scripts/cell_counts.tcl, 8566459 |
+| die area | outline never grows | tile 88.02 x 72.36 um, top 420.336 x 271.08 um, as at RTL freeze | goals check of tile_signoff_8 and top_signoff_13, 8566459 |
 
 ## Building and testing
 
@@ -97,8 +95,9 @@ timing and the four-state simulation, with scan shift, flat timing and the
 four-state simulation side by side. The IR sum, which reads both sign-off
 reports, follows. Each
 stage's time goes to build/signoff_stages.log. From an empty build folder
-it takes about six hours on 8 flow threads, two for the tile and three for the
-top, and about one hour and forty minutes on 14 sign-off threads when both levels are cached (runs/release_1.0.rst). Per-stage targets are `make tile-synth`,
+it took 5 h 51 min on 8 flow threads (1 h 44 min for the tile, 3 h 13 min
+for the top, 54 min for the top's Vt stage, sign-off and checks; runs/release_1.0.rst).
+With both levels cached, these stage times give about 70 minutes (the tile's sign-off, 24 minutes, then the top's with the checks beside it, 45 minutes), which was not timed at this commit. Per-stage targets are `make tile-synth`,
 `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-final`,
 `tile-views` and the same for `top-`, with `top-grt` to stop at global
 route. `make top-eco` runs the top's ECO stage with routing on its own;
@@ -143,15 +142,11 @@ the flow is the only kit used.
   markers on kept clock wiring, so it is not part of `make signoff`. The
   stages on the routed databases of both levels swap Vt only and keep
   every wire.
-- Release 1.0 was built by `make signoff` on this checkout's build
-  cache, which was stopped after the top's Vt stage; the sign-off runs
-  and the project checks were run by hand (see the opening paragraph and
-  runs/release_1.0.rst). The tile's base build was kept by its input
-  hash (a rebuild of the tile from a fresh clone gave byte-identical
-  databases up to global route before it was stopped for machine time).
-  A build from an empty build folder takes about six hours on 8 threads
-  and was not made. A sign-off of the top without --record, which would
-  compare the recorded figures, was not run after top_signoff_12.
+- The clean run's clone had no lock folder beside it when the tile's
+  sign-off ran, so tile_signoff_8 reports lock as not applicable. The
+  lock was linked beside the clone before the top's sign-off, which
+  compared it (top_signoff_13), and the lock check passes on the same
+  signoff/ files in this checkout at both levels.
 - The full unit's Liberty views carry no OCV derate and one table per
   arc, so they differ from flat timing at the ports
   (runs/handoff_views.rst, doc/integration.rst gives the margins).
