@@ -128,7 +128,46 @@ Every tile port is within its budget in flat timing at SS: cmd_* at
 Hand-off
 --------
 
-HANDOFF_PLACEHOLDER
+``make handoff`` wrote build/handoff/skarn_mle-1.0 (204 MB) in the same
+clone after ``make signoff``, in 7 minutes (13:41:20 to 13:48:29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+   * - skarn_mle.gds
+     - 85,172,274
+   * - skarn_tile.gds
+     - 29,215,652
+   * - skarn_mle.lef
+     - 194,456
+   * - skarn_mle_slow.lib, skarn_mle_typical.lib, skarn_mle_fast.lib
+     - 1,247,927, 1,244,906 and 1,243,583
+   * - skarn_mle.v, skarn_tile.v
+     - 3,571,250 and 2,472,556
+   * - skarn_mle.spef, skarn_tile.spef
+     - 52,288,538 and 34,719,970
+   * - skarn_mle_func_slow.sdc and the five others
+     - 321,560 to 324,550 each
+
+The LEF, the typical Liberty and the six SDCs are byte for byte those of
+handoff_run12. The slow and fast Liberty files hold the same lines in
+another order (the timing groups under some pins come in another
+sequence), so sorted line by line they match.
+
+``make handoff-check`` (12 minutes, to 14:00:04, rc 0) passed the LEF pin
+check and found the delivered SDCs within 0.001 ps of the sign-off SDCs
+on every port in both modes at every corner::
+
+   LEF PINS PASS: 1207 signal pins on the west (181) and east (1026) edges match the RTL and the pin table
+   SDC AGREE: func_slow, 1207 ports, largest difference 0.001 ps
+   VIEWS slow against flat_slow_underated: 1205 ports, 1079 figures differ by more than 10 ps
+   VIEWS typical against flat_typical_underated: 1205 ports, 1072 figures differ by more than 10 ps
+   VIEWS fast against flat_fast_underated: 1205 ports, 1069 figures differ by more than 10 ps
+
+The Liberty views' differences from flat timing are the counts of
+handoff_run12, whose classes runs/handoff_views.rst gives.
 
 CI
 --

@@ -110,3 +110,4 @@ tile_signoff_8,"release 1.0: tile sign-off in make signoff from a fresh clone of
 top_signoff_13,"release 1.0: top sign-off in the same make signoff (11 threads), lock and record compared; databases byte for byte those of top run 12",SIGNOFF PASS,16.0,,5.1,0,0,4111.3
 flat_clean,"release 1.0: flat timing in the same make signoff, beside the top's sign-off",flat timing pass,27.9,0,5.1,,,
 mut_mle4,"top bench with the wit_ready check at aba8cae (bench, coverage, mutants; 6 threads)",bench pass,,,,,,
+handoff_clean,"release 1.0: make handoff and handoff-check in the clean clone of 8566459 after make signoff (LEF pins pass, SDCs agree within 0.001 ps)",hand-off views,,,,,,
