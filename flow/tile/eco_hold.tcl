@@ -105,12 +105,20 @@ for {set round 1} {$round <= 6} {incr round} {
     dict set swaps $name $target
   }
 
-  # paths are read in full before any other timing query, which invalidates them
+  # Paths are read in full before any other timing query, which invalidates
+  # them. replace_cell keeps the timing graph in step with the database, and
+  # the parasitics are read again after each round, since timing queried
+  # between swaps read a setup slack of -3,108 ps that no fresh session gives.
   dict for {name master} $swaps {
     puts "eco hold: $name [[[$block findInst $name] getMaster] getName] -> [$master getName]"
-    [$block findInst $name] swapMaster $master
+    replace_cell $name [$master getName]
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $source/6_final.spef
   }
   puts "eco hold: round $round, [dict size $swaps] cells to a slower Vt"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
   if {[dict size $swaps] == 0} {
     break
   }
@@ -156,8 +164,11 @@ foreach cell $result_cells {
 }
 foreach {inst target} $result_swaps {
   puts "eco hold: result output [$inst getName] [[$inst getMaster] getName] -> [$target getName]"
-  $inst swapMaster $target
+  replace_cell [$inst getName] [$target getName]
   incr faster
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $source/6_final.spef
 }
 puts "eco hold: [llength $result_cells] cells in the fan-in of result_*, $faster to the fastest Vt"
 

@@ -16,6 +16,13 @@ foreach corner {slow fast} {
   read_spef -corner $corner $source/6_final.spef
 }
 
+proc read_parasitics_again {} {
+  global source
+  foreach corner {slow fast} {
+    read_spef -corner $corner $source/6_final.spef
+  }
+}
+
 set block [ord::get_db_block]
 set hold_margin 5.0
 set setup_reserve 20.0
@@ -55,10 +62,14 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
 
-  # paths are read in full before any other timing query, which invalidates them
+  # Paths are read in full before any other timing query, which invalidates
+  # them. replace_cell keeps the timing graph in step with the database, and
+  # the parasitics are read again after each group of swaps, so that the
+  # next round reads what a fresh session would.
   dict for {name master} $swaps {
-    [$block findInst $name] swapMaster $master
+    replace_cell $name [$master getName]
   }
+  read_parasitics_again
   puts "eco vt: round $round, [dict size $swaps] cells to a slower Vt"
   if {[dict size $swaps] == 0} {
     break
@@ -96,8 +107,9 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   dict for {name master} $swaps {
-    [$block findInst $name] swapMaster $master
+    replace_cell $name [$master getName]
   }
+  read_parasitics_again
   puts "eco vt: setup round $round, [dict size $swaps] cells to SLVT"
   if {[dict size $swaps] == 0} {
     break
@@ -158,8 +170,9 @@ foreach out [lsort -unique $outs] {
   dict set swaps [$inst getName] $target
 }
 dict for {name master} $swaps {
-  [$block findInst $name] swapMaster $master
+  replace_cell $name [$master getName]
 }
+read_parasitics_again
 puts "eco vt: [llength $budget_pins] budget pins of the tiles, [dict size $swaps] cells to SLVT, $kept kept for hold"
 
 # An SRAM whose inputs still miss hold gets its own clock buffer in a faster
@@ -194,8 +207,9 @@ foreach sram [lsort -unique $srams] {
   }
 }
 dict for {name master} $swaps {
-  [$block findInst $name] swapMaster $master
+  replace_cell $name [$master getName]
 }
+read_parasitics_again
 puts "eco vt: [dict size $swaps] SRAM clock buffers to a faster Vt"
 
 # Pins over the slew limit less a margin get their driver in SLVT of the
@@ -240,8 +254,9 @@ foreach driver [lsort -unique $drivers] {
 }
 dict for {name master} $swaps {
   puts "eco vt: slew, $name [[[$block findInst $name] getMaster] getName] to [$master getName]"
-  [$block findInst $name] swapMaster $master
+  replace_cell $name [$master getName]
 }
+read_parasitics_again
 puts "eco vt: [llength [lsort -unique $drivers]] drivers of pins over [expr {$slew_limit - $slew_margin}] ps, [dict size $swaps] to SLVT, $kept kept"
 
 puts "eco vt: after"
