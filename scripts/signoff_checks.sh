@@ -16,7 +16,7 @@ case $phase in all|databases|ir) ;; *) echo "unknown phase $phase" >&2; exit 2;;
 out=build/signoff_checks
 mkdir -p $out
 
-checks="tile_slices tile_utilization tile_vt_mix tile_scan top_slices top_floorplan top_vt_mix top_scan flat_timing four_state ir_sum"
+checks="tile_slices tile_utilization tile_vt_mix tile_scan top_slices top_floorplan top_vt_mix top_scan tile_clock_pins flat_timing four_state ir_sum"
 
 check() {
   local name=$1
@@ -31,7 +31,7 @@ check() {
 }
 
 tile_final=${TILE_FINAL:-build/skarn_tile/results/asap7/skarn_tile/hold}
-top_final=${TOP_FINAL:-build/skarn_mle/results/asap7/skarn_mle/vt}
+top_final=${TOP_FINAL:-build/skarn_mle/results/asap7/skarn_mle/clock}
 
 if [ $phase != ir ]; then
   rm -f $out/*.status
@@ -49,6 +49,7 @@ if [ $phase != ir ]; then
   check top_slices env DB=$top_final/6_final.odb TABLE=flow/top/slices.tcl openroad -exit -no_splash -no_init scripts/check_slices.tcl
   check top_floorplan env ODB=$top_final/6_final.odb TILE_ODB=$tile_final/6_final.odb openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
   check top_vt_mix env ODB=$top_final/6_final.odb openroad -exit -no_splash -no_init scripts/check_vt_mix.tcl
+  check tile_clock_pins env TOP_FINAL=$top_final scripts/tile_clock_pins.sh
   wait
 fi
 
@@ -65,7 +66,7 @@ fi
 
 # across the levels, from both sign-off runs
 rm -f $out/ir_sum.status
-check ir_sum make ir-sum TILE_REPORT=${TILE_REPORT:-build/signoff/skarn_tile/report.json} TOP_REPORT=${TOP_REPORT:-build/signoff/skarn_mle/report.json}
+check ir_sum make ir-sum TILE_REPORT=${TILE_REPORT:-build/signoff/skarn_tile/report.json} TOP_REPORT=${TOP_REPORT:-build/signoff/skarn_mle-eco/report.json}
 
 passed=0
 failed=0
