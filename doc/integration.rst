@@ -355,7 +355,7 @@ are unused.
      - flops in each
    * - 0 to 3
      - core_clk
-     - 1,128 or 1,129
+     - 1,095 or 1,096
    * - 4
      - ring_clk
      - 133
@@ -366,8 +366,33 @@ are unused.
      - ring_clk
      - 1,096
 
-The lengths are those of top run 8 and tile_eco2. A full load of the
-longest chain takes 1,129 shift cycles, 11.3 us at 100 MHz.
+The lengths are those of the delivered netlists, 27,964 flops in all, as
+``python3 scripts/handoff_chains.py check`` reports them from the chain
+file (see Scan chain file). A full load of the longest chain takes 1,096
+shift cycles, 11.0 us at 100 MHz.
+
+Scan chain file
+~~~~~~~~~~~~~~~
+
+skarn_mle_scan_chains.txt gives the order of every chain in the
+delivered netlists. Each chain starts with a line such as::
+
+   chain 37 scan_in[37] scan_out[37] clock ring_clk length 1096 inversion 0 through u_tile0 chain 4, u_tile1 chain 4, u_tile2 chain 4, u_tile3 chain 4
+
+followed by one line for each flop from scan_in to scan_out, with its
+position, its instance path and whether its SI pin sees the scan_in value
+inverted (1) or not (0)::
+
+   0 u_tile0/ring.coefficient_assembly_q[3]$_DFF_P_ 0
+
+The inversion on the chain line is that of scan_out against scan_in.
+Flops inside a tile are named by the tile instance and the tile's own
+instance name. ``make handoff`` traces every chain in the delivered
+netlists from scan_out back to scan_in, through buffers, inverters, the
+flops' SI pins and the tiles' scan pins, finds each flop's clock port
+through the clock tree, and fails unless the order and inversions agree
+with the stitch lists that the scan steps of both levels wrote (the top's
+scan_chains.txt and the tile's).
 
 Configuration ring
 ------------------
@@ -468,36 +493,210 @@ or the level targets that it calls, must run first.
      - the tile alone
    * - skarn_mle.lef
      - abstract of the full unit
-   * - skarn_mle_slow.lib, skarn_mle_typical.lib, skarn_mle_fast.lib
-     - timing views at SS, TT and FF
+   * - skarn_mle_slow_late.lib, skarn_mle_slow_early.lib and the same for
+       typical and fast
+     - timing views at SS, TT and FF, late and early (see Timing views)
    * - skarn_mle.v, skarn_tile.v
      - netlists, the top with the tiles and SRAMs as macros
    * - skarn_mle.spef, skarn_tile.spef
      - parasitics of each level
    * - skarn_mle_func_slow.sdc and the like
      - constraints by mode (func, shift) and corner (slow, typical, fast)
+   * - skarn_mle_scan_chains.txt
+     - the order of every scan chain (see Scan chain file)
 
-Each Liberty view is written by ``write_timing_model`` in a session with
-only its own corner loaded, so that no corner takes another's clock
-arrival, and from the flow's SDC without set_driving_cell, so that the
-clock port's driver is not counted into the arcs. The flow's SDC leaves
-scan_en free and adds the scan multicycle paths, so the views carry the
-arcs of both modes. The abstract LEF is written by
-``write_abstract_lef`` and then scripts/handoff_lef.py checks that every
-bump site lies on a strap of its own rail and limits the obstructions to
-M1 to M8.
+The abstract LEF is written by ``write_abstract_lef`` and then
+scripts/handoff_lef.py checks that every bump site lies on a strap of its
+own rail and limits the obstructions to M1 to M8.
 
-``make handoff-check`` checks the folder. It fails if the LEF's pins
-differ from this document's pin table or from the RTL in name, edge,
-layer, order, position or pitch, if a delivered SDC gives any port a
-setup or hold slack more than 0.005 ps from the sign-off SDC's on the
-same database, or if a port is timed in the Liberty view and not in the
-netlists or the other way round. It also compares each port's setup,
-hold and clock to output in the Liberty views with flat timing of both
-netlists and reports every figure more than 10 ps apart
-(runs/handoff_ports.rst). The sessions' logs and port tables are
-written to build/handoff/ports. The make variables TOP_FINAL, TILE_FINAL,
-TILE_VIEWS and HANDOFF point both targets at other databases.
+Timing views
+~~~~~~~~~~~~
+
+Each corner has a late and an early view of the same cell, and the
+cluster reads both into the scene of that corner::
+
+   read_liberty -max skarn_mle_slow_late.lib
+   read_liberty -min skarn_mle_slow_early.lib
+
+It times them with its own SDC and the same 5% derate on cell delays
+(0.95 early, 1.05 late) as on its own cells, and adds no margin at the
+block's ports. The derate scales the views' clock-to-output arcs and
+leaves their setup and hold checks as written. Both files carry the same
+checks and differ only in the clock-to-output tables, which the late view
+gives for setup analysis and the early view for hold analysis. Timed
+this way, the views give every port figure of flat timing of the
+delivered netlists and SPEF files with the sign-off derates (5% on cells
+and nets, 10% on the SRAM), within 0.002 ps in handoff_dev_1
+(runs/handoff_views.rst). ``make handoff-check`` fails when a view is
+kinder than flat timing by more than 1 ps.
+
+``write_timing_model`` cannot give such views by itself. It builds its
+arcs from delays without the SDC's derates, and each arc has one table
+for early and late. With one table T, the derated view gives 1.05 T late
+and 0.95 T early, so T would have to lie between (L - 1) / 1.05 and
+(E + 1) / 0.95 for flat figures L and E. No output of the block allows
+that. At SS, for example, out_valid has a late clock to output of 925.3
+ps and an early one of 800.9 ps flat, which needs T of at least 880.2 ps
+and at most 844.2 ps. The early clock to output therefore has a view of
+its own, and each port's arcs are set from flat timing:
+
+#. ``write_timing_model`` writes a raw model of each corner in a session
+   with only that corner loaded, from the flow's SDC without
+   set_driving_cell (the clock port's driver would be counted into every
+   arc) and without the setup exception from scan_in (the model then has
+   the scan_in setup arcs of shift mode). The flow's SDC leaves scan_en
+   free and adds the scan multicycle paths, so the model carries the arcs
+   of both modes.
+#. scripts/port_timing.tcl times every port at that corner twice: flat,
+   on both netlists with each level's SPEF and the sign-off derates, and
+   on the raw model placed as one cell in a wrapper, derated as above.
+   Port delays are 0 from the clock ports and there is no uncertainty, so
+   the slacks give each input's setup and hold and each output's late and
+   early clock to output. The functional ports are timed with scan_en
+   free and the scan ports in shift mode, with scan_en at 1 on the scan
+   flops. The resets and scan_en are timed against each clock apart.
+#. scripts/handoff_views.py moves each port's arcs by flat less raw. A
+   setup or hold check moves by that difference, since the derate leaves
+   checks unscaled. A late clock-to-output table moves by the difference
+   divided by 1.05 and an early one by the difference divided by 0.95, so
+   that the derated arc gives the flat figure. Each table moves as a whole,
+   so its slope over the load is still that of the port's driving cell.
+
+In handoff_dev_1 (release 1.0's databases, runs/handoff_views.rst) the
+port figures moved by these amounts, flat less raw, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS
+     - TT
+     - FF
+   * - wit_valid, wit_data, out_ready
+     - setup
+     - +32.4 to +47.8
+     - +24.0 to +36.6
+     - +19.3 to +30.4
+   * - wit_valid, wit_data, out_ready
+     - hold
+     - +32.4 to +39.2
+     - +24.0 to +29.6
+     - +19.2 to +24.7
+   * - ring_in
+     - setup
+     - +23.1 to +30.9
+     - +16.9 to +22.3
+     - +13.5 to +17.8
+   * - ring_in
+     - hold
+     - +23.5 to +30.6
+     - +17.3 to +22.5
+     - +13.8 to +18.0
+   * - core_rst_n, ring_rst_n, each clock
+     - setup
+     - +23.7 to +35.1
+     - +18.2 to +26.7
+     - +15.1 to +22.2
+   * - scan_en, each clock
+     - setup
+     - +103.4, +144.7
+     - +82.6, +107.7
+     - +69.3, +86.8
+   * - scan_en, each clock
+     - hold
+     - +24.5, +33.9
+     - +18.2, +25.6
+     - +14.7, +21.2
+   * - wit_ready, out_valid, out_data
+     - late clock to output
+     - -0.2 to +3.5
+     - -0.2 to +3.5
+     - -0.1 to +3.4
+   * - wit_ready, out_valid, out_data
+     - early clock to output
+     - -25.9 to -21.9
+     - -18.3 to -15.4
+     - -13.4 to -11.4
+   * - ring_out
+     - late clock to output
+     - +2.8 to +13.2
+     - +3.2 to +13.5
+     - +3.5 to +13.7
+   * - ring_out
+     - early clock to output
+     - -15.6 to -5.8
+     - -10.3 to 0.0
+     - -6.8 to +3.2
+   * - scan_in, shift mode
+     - setup
+     - +7.9 to +73.8
+     - +6.8 to +59.2
+     - +7.5 to +46.1
+   * - scan_in, shift mode
+     - hold
+     - +11.6 to +70.7
+     - +6.9 to +51.7
+     - +12.1 to +39.3
+   * - scan_out, shift mode
+     - late clock to output
+     - 0.0 to +49.0
+     - 0.0 to +38.7
+     - +0.1 to +32.9
+   * - scan_out, shift mode
+     - early clock to output
+     - -30.4 to +29.4
+     - -21.7 to +22.5
+     - -16.9 to +18.4
+
+The checks move by the derate on the clock and data paths inside the
+block, about 5% of each. The early clock to output moves earlier because
+the raw model's one table is the late one. The late clock to output of a
+top register's port needs little, since the derate on the arc already
+covers it. scan_en, scan_in and the scan_out pins of chains 5 to 38 have
+paths through the tiles, which the raw model takes from the tiles' own
+Liberty views with the same two simplifications, so they move most. The
+amounts hold for this database only. ``make handoff`` derives them again
+for each database that it is given and leaves each port's figures in
+build/handoff/models/padding_CORNER.tsv.
+
+The views hold at the conditions of that timing: an ideal slew at every
+input and clock port and the loads of the pin table (10 fF on wit_ready,
+4 fF on every other output). The checks are scalar, as
+``write_timing_model`` writes them, so a slower input transition is not
+seen in them. Each clock-to-output table takes its load slope from the
+port's driving cell and leaves out the wire between that cell and the
+pin. Away from those conditions the views can be kinder than flat timing.
+With BUFx4_ASAP7_75t_R driving every data input and 20 fF on every output
+at SS (handoff_dev_1_load, runs/handoff_views.rst) they were kinder by up
+to 9.3 ps in input setup (wit_data), 4.4 ps in the late clock to output
+of out_data, 53.1 ps in that of ring_out and 39.9 ps in that of scan_out,
+whose port wires are long. The cluster must keep the outputs at the pin
+table's loads or time those ports against the delivered netlists and
+SPEF files. The min_clock_tree_path and max_clock_tree_path arcs of the
+clock pins are the raw model's, without derate, and give the earliest
+and latest register clock arrival.
+
+Checks
+~~~~~~
+
+``make handoff-check`` checks the folder. It fails if a file of the table
+above is missing or empty, if the LEF's pins differ from this document's
+pin table or from the RTL in name, edge, layer, order, position or pitch,
+if the chain file differs from the chains traced in the delivered
+netlists or this document's chain table from the chain file, or if a
+delivered SDC gives any port a setup or hold slack more than 0.005 ps
+from the sign-off SDC's on the same database. It times the views as the
+cluster reads them (see Timing views) and the delivered netlists and
+SPEF files flat, at each corner, the functional ports in func mode and
+the scan ports in shift mode, and fails if any port's setup or hold in
+the views is less than flat's by more than 1 ps, its late clock to output
+less than flat's by more than 1 ps or its early clock to output more than
+flat's by more than 1 ps, or if a figure is timed on one side only. The
+sessions' logs and port tables are written to build/handoff/ports, and
+those of ``make handoff`` to build/handoff/models. The make variables
+TOP_FINAL, TILE_FINAL, TILE_VIEWS and HANDOFF point both targets at other
+databases.
 
 Slice placement
 ---------------
@@ -524,40 +723,9 @@ top_signoff_13). Its hold margin at the fast corner is thin: +0.9 ps in
 the tile (factor_data[0]) and +5.1 ps in the top (u_sram6 write data).
 README.md lists every open item with its run.
 
-The Liberty views carry no OCV derate, because ``write_timing_model``
-builds its tables from the delays without the SDC's derates, and each arc
-has one table for early and late. Against flat timing of both netlists
-with 5% derate, the views ask too little setup and hold at the inputs and
-give the clock to output too early (late) and too late (early) by up to
-these amounts, which the cluster must add as margin at the block's ports
-(handoff_run12, runs/handoff_views.rst):
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - input setup and hold (ps)
-     - clock to output, late (ps)
-     - clock to output, early (ps)
-   * - SS
-     - 47.7
-     - 46.4
-     - 65.6
-   * - TT
-     - 36.6
-     - 37.7
-     - 49.0
-   * - FF
-     - 30.3
-     - 32.6
-     - 39.4
-
-These cover the functional ports. scan_en and scan_out need up to
-144.8 ps and 93.2 ps at SS, on paths that run at 100 MHz.
-
-Paths to scan_en and from the tile chains' scan_out pins pass through
-the tiles' own Liberty views in the block's view, so they carry the same
-simplification twice.
+The timing views hold at an ideal input slew and the pin table's loads.
+With slower inputs or heavier loads they can be kinder than flat timing,
+most of all at ring_out and scan_out (see Timing views).
 
 The SRAM layout is missing from the GDS, and the SRAM timing and power
 are estimates (see SRAM views).

@@ -201,3 +201,25 @@ Not checked: the views' input slew and load tables away from the ideal
 input slew and the func.sdc loads, the shift mode (the views carry one
 set of arcs for both modes), and hold at the fast corner with the
 cluster's own clock tree.
+
+Views timed as the cluster reads them
+-------------------------------------
+
+From handoff_dev_1 on (runs/handoff_views.rst) the comparison times the
+views the way the cluster will. The wrapper session reads a late and an
+early view (``read_liberty -max`` and ``-min``), or one file for both,
+and takes the same 5% derate on cells and nets as the flat session, which
+scales the view's clock-to-output arcs as those of any cell and leaves
+its setup and hold checks as written. Each session times two passes.
+The functional pass is the one above, without the scan ports. The shift
+pass gives both clocks a 10 ns period, holds scan_en at 1 (on the scan
+flops' SE pins in the flat session, since OpenSTA stops the clock at an
+ICG whose SE is constant) and times scan_in and scan_out only. The resets
+and scan_en reach registers of both clocks and are timed against each
+clock apart, with a row for each. Figures are written to 0.001 ps, and
+the tables without derates are no longer written.
+
+scripts/compare_ports.py now fails when a view is kinder than flat timing
+by more than 1 ps: a setup, hold or late clock to output below flat's, or
+an early clock to output above it. On release 1.0's views it fails at
+every corner, as the record of handoff_views_1.0_check shows.

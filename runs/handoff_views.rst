@@ -309,3 +309,262 @@ figures differ, in these classes at SS:
 scan_en setup, 25.2 ps apart in handoff_run11, is now within 0.8 ps. TT
 and FF were not read port by port.
 
+
+Views timed as the cluster reads them
+-------------------------------------
+
+Release 1.0's Liberty views are written by ``write_timing_model``, which
+sets the SDC's derates aside while it builds the arcs and gives each arc
+one table for early and late. The cluster times the view as one cell
+with the same 5% derate on cell delays as its own cells, so the derate
+scales the clock-to-output arcs and leaves the setup and hold checks as
+written. The view check compared the views without that derate, with a
+10 ps tolerance, and only reported. The release therefore told the
+cluster to add margins from a table in doc/integration.rst.
+
+The views are now made in two files a corner, late and early, from a raw
+model whose arcs are moved port by port to the figures of derated flat
+timing (doc/integration.rst, Timing views). One table per arc cannot
+serve both sides: at SS out_valid has a flat late clock to output of
+925.3 ps and an early one of 800.9 ps, which would need a table of at
+least 880.2 ps and at most 844.2 ps. scripts/port_timing.tcl times the
+view derated as a cell, the functional ports in func mode and the scan
+ports in shift mode, and scripts/compare_ports.py fails when a view is
+kinder than flat timing by more than 1 ps. Both runs below used release
+1.0's final databases: the top after its Vt stage
+(build/skarn_mle/results/asap7/skarn_mle/vt), the tile after its hold
+stage (build/skarn_tile/results/asap7/skarn_tile/hold) and the tile views
+(build/skarn_tile/views), with HANDOFF_THREADS=3.
+
+handoff_views_1.0_check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check HANDOFF=build/handoff_dev/release_1.0`` checked
+release 1.0's folder (build/handoff/skarn_mle-1.0), linked file by file
+into build/handoff_dev/release_1.0/skarn_mle-1.0, with each corner's one
+view linked as both its late and its early file, and with the sign-off
+port tables of release 1.0 copied beside it. It took 12 minutes
+(18:05 to 18:17) and failed (make exit 2)::
+
+   HANDOFF FAIL: missing .../release_1.0/skarn_mle-1.0/skarn_mle_scan_chains.txt
+   LEF PINS PASS: 1207 signal pins on the west (181) and east (1026) edges match the RTL and the pin table
+   SCAN CHAINS FAIL: cannot read .../release_1.0/skarn_mle-1.0/skarn_mle_scan_chains.txt: [Errno 2] No such file or directory
+   SDC AGREE: func_slow, 1207 ports, largest difference 0.001 ps
+   VIEWS FAIL slow func: 1235 of 2256 figures kinder than flat timing by more than 1.0 ps (largest 144.7 ps, scan_en setup), 0 timed on one side only
+   VIEWS FAIL slow shift: 86 of 117 figures kinder than flat timing by more than 1.0 ps (largest 70.7 ps, scan_in[37] hold), 39 timed on one side only
+   VIEWS FAIL typical func: 1231 of 2256 figures kinder than flat timing by more than 1.0 ps (largest 107.7 ps, scan_en setup), 0 timed on one side only
+   VIEWS FAIL typical shift: 90 of 117 figures kinder than flat timing by more than 1.0 ps (largest 51.7 ps, scan_in[37] hold), 39 timed on one side only
+   VIEWS FAIL fast func: 1224 of 2256 figures kinder than flat timing by more than 1.0 ps (largest 86.8 ps, scan_en setup), 0 timed on one side only
+   VIEWS FAIL fast shift: 89 of 117 figures kinder than flat timing by more than 1.0 ps (largest 39.3 ps, scan_in[37] hold), 39 timed on one side only
+
+The 39 figures on one side only are the setup of scan_in in shift mode,
+which release 1.0's views do not carry because the flow's SDC has no
+setup check from scan_in. Every SDC agreed within 0.001 ps, as in
+handoff_run12. The class table of slow func reads, in part::
+
+     ports        clock     figure count kinder      min      max  kindest
+     out_data     core_clk  early   1024   1024     22.4     25.9     25.9
+     out_data     core_clk  late    1024      3     -1.1      0.2      1.1
+     out_ready    core_clk  setup      1      1    -47.8    -47.8     47.8
+     ring_out     ring_clk  late      16     16    -13.2     -2.8     13.2
+     wit_data     core_clk  hold      64     64    -39.2    -32.4     39.2
+
+Derated as a cell, the late clock to output of the top's register ports
+agrees within 3.5 ps and the early one is 25.9 ps off at SS, where
+handoff_run12 found 46.4 and 65.6 ps against the view without derate.
+The checks, which the derate leaves as written, stay as far off as in
+handoff_run12 (47.8 ps at out_ready).
+
+handoff_dev_1
+~~~~~~~~~~~~~
+
+``make handoff HANDOFF=build/handoff_dev`` wrote
+build/handoff_dev/skarn_mle-1.0 (HANDOFF_RELEASE at its default) in 14
+minutes (17:50 to 18:04, make exit 0): 3 raw models, 3 flat sessions of
+2.5 minutes each, the 6 SDC sessions and the copies. The padding step
+reports, at SS::
+
+   late view: 1331 arcs padded, .../skarn_mle-1.0/skarn_mle_slow_late.lib
+   early view: 1331 arcs padded, .../skarn_mle-1.0/skarn_mle_slow_early.lib
+
+and the chain file::
+
+   stitch lists: 39 chains match .../vt/scan_chains.txt and .../hold/scan_chains.txt
+   39 chains, 27,964 flops, longest 1,096
+   SCAN CHAINS WRITTEN: 39 chains, .../skarn_mle-1.0/skarn_mle_scan_chains.txt
+
+``make handoff-check HANDOFF=build/handoff_dev`` then passed in 12
+minutes (18:17 to 18:30, make exit 0)::
+
+   LEF PINS PASS: 1207 signal pins on the west (181) and east (1026) edges match the RTL and the pin table
+   chain table of doc/integration.rst matches the delivered netlist (4 rows)
+   SCAN CHAINS PASS: 39 chains of .../skarn_mle-1.0/skarn_mle_scan_chains.txt match the delivered netlists and the chain table
+   SDC AGREE: func_slow, 1207 ports, largest difference 0.001 ps
+   VIEWS PASS slow func: 2256 figures, none kinder than flat timing by more than 1.0 ps (largest 0.0 ps, out_data[49] late)
+   VIEWS PASS slow shift: 156 figures, none kinder than flat timing by more than 1.0 ps (largest 0.0 ps, scan_out[38] late)
+   VIEWS PASS typical func: 2256 figures, none kinder than flat timing by more than 1.0 ps (largest 0.0 ps, out_data[406] late)
+   VIEWS PASS typical shift: 156 figures, none kinder than flat timing by more than 1.0 ps (largest 0.0 ps, scan_in[0] setup)
+   VIEWS PASS fast func: 2256 figures, none kinder than flat timing by more than 1.0 ps (largest 0.0 ps, wit_data[30] hold)
+   VIEWS PASS fast shift: 156 figures, none kinder than flat timing by more than 1.0 ps (largest 0.0 ps, scan_out[22] late)
+
+Read from the port tables, every figure of the views lies within 0.002
+ps of flat timing, on either side, at every corner and in both modes.
+The largest amount by which a view is kinder than flat timing, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - 1.0 SS
+     - 1.0 TT
+     - 1.0 FF
+     - dev_1 SS, TT, FF
+   * - wit_valid, wit_data, out_ready
+     - setup
+     - 47.8
+     - 36.6
+     - 30.4
+     - 0.0
+   * - wit_valid, wit_data, out_ready
+     - hold
+     - 39.2
+     - 29.6
+     - 24.7
+     - 0.0
+   * - ring_in
+     - setup, hold
+     - 30.9
+     - 22.5
+     - 18.0
+     - 0.0
+   * - core_rst_n, ring_rst_n
+     - setup
+     - 35.1
+     - 26.7
+     - 22.2
+     - 0.0
+   * - scan_en
+     - setup, hold
+     - 144.7
+     - 107.7
+     - 86.8
+     - 0.0
+   * - wit_ready, out_valid, out_data
+     - late clock to output
+     - 3.5
+     - 3.5
+     - 3.4
+     - 0.0
+   * - wit_ready, out_valid, out_data
+     - early clock to output
+     - 25.9
+     - 18.3
+     - 13.4
+     - 0.0
+   * - ring_out
+     - late, early clock to output
+     - 15.6
+     - 13.5
+     - 13.7
+     - 0.0
+   * - scan_in, shift mode
+     - hold (setup not in the view)
+     - 70.7
+     - 51.7
+     - 39.3
+     - 0.0
+   * - scan_out, shift mode
+     - late, early clock to output
+     - 49.0
+     - 38.7
+     - 32.9
+     - 0.0
+
+The views agree this closely because ``make handoff`` sets them from the
+same sessions that the check repeats, on the same netlists. The check
+therefore guards the delivered files themselves (a view of another
+database, a corner or side swapped, a port that the raw model leaves
+out), and it was seen to fail on release 1.0's views above.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - release 1.0's views (handoff_views_1.0_check)
+     - ``VIEWS FAIL`` at every corner and mode, as above, make exit 2
+   * - doc/integration.rst with the chain table of top run 8 (1,128 or
+       1,129 flops in chains 0 to 3), checked against the chain file of
+       handoff_dev_1
+     - ``row 1: the delivered netlist gives ['0 to 3', 'core_clk',
+       '1,095 or 1,096'], doc/integration.rst gives ['0 to 3', 'core_clk',
+       '1,128 or 1,129']``, ``SCAN CHAINS FAIL: doc/integration.rst: the
+       chain table differs from the delivered netlist in 1 rows``, exit 1
+   * - the chain file with the names of flops 1 and 2 of chain 0 swapped
+     - ``SCAN CHAINS FAIL: chain 0: chains_swapped.txt gives another flop
+       order or inversion than the delivered netlist``, exit 1
+   * - handoff_views.py given release 1.0's SS view as the raw model
+     - ``scan_in[0] against core_clk, setup: timed in flat timing only``
+       and the like, ``HANDOFF VIEWS FAIL: 39 port figures are timed on
+       one side only``, exit 1
+   * - handoff_views.py given constraints/skarn_mle/func.sdc as the
+       flow's SDC
+     - ``HANDOFF VIEWS FAIL: constraints/skarn_mle/func.sdc has 0 setup
+       exceptions from scan_in, not one``, exit 1
+
+handoff_dev_1_load
+~~~~~~~~~~~~~~~~~~
+
+The views of handoff_dev_1 were timed once more at SS against flat timing
+of the delivered files, away from the conditions they are set at: with
+set_driving_cell BUFx4_ASAP7_75t_R on every data input (the driver of the
+sign-off constraints) and set_load 20 on every output, in a copy of
+scripts/port_timing.tcl in the build folder that also reads the cell
+library for the driver in the wrapper session. The comparison fails::
+
+   VIEWS FAIL load slow func: 492 of 2256 figures kinder than flat timing by more than 1.0 ps (largest 53.1 ps, ring_out[6] late), 0 timed on one side only
+   VIEWS FAIL load slow shift: 73 of 156 figures kinder than flat timing by more than 1.0 ps (largest 39.9 ps, scan_out[33] late), 0 timed on one side only
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - kindest (ps)
+     - cause
+   * - wit_valid, wit_data, out_ready, ring_in, resets, scan_en, scan_in
+     - setup
+     - up to 9.3 (wit_data)
+     - the driver's slew slows the first stages flat, and the checks are
+       scalar
+   * - the same
+     - hold
+     - 3.9 at four scan_in ports, every other hold pessimistic
+     - as for setup
+   * - out_data, out_valid, wit_ready
+     - late clock to output
+     - up to 4.4
+     - the table's slope is the driving cell's alone
+   * - ring_out, scan_out
+     - late clock to output
+     - 11.7 to 53.1, up to 39.9
+     - the same, on long port wires: ring_out[6] grows by 60.8 ps flat
+       from 4 to 20 fF and by 7.7 ps in the view
+   * - every output
+     - early clock to output
+     - none (the views are earlier)
+     -
+
+Not checked
+~~~~~~~~~~~
+
+Apart from handoff_dev_1_load at SS, the views were timed only at the
+conditions that they are set at. The views were read by OpenSTA only, and no other timer's reading of the
+separate early and late files was tried. The clock-tree-path arcs of the
+clock pins are left as the raw model writes them. The run was not made on
+the ECO database of the top (results/asap7/skarn_mle/clock), and the
+release 1.1 folder was not written.

@@ -6,7 +6,7 @@ from pathlib import Path
 
 # the delivered SDC writes its delays to 0.0001 ps, and slack is read to 0.001 ps
 SDC_TOLERANCE = 0.005
-VIEW_TOLERANCE = 10.0
+VIEW_TOLERANCE = 1.0
 
 
 def fail(message):
@@ -22,7 +22,13 @@ def read(path):
         fail(f"cannot read {path}: {error}")
     if not rows:
         fail(f"{path} has no ports")
-    return {row["port"]: row for row in rows}
+    table = {}
+    for row in rows:
+        key = (row["port"], row["clock"]) if "clock" in row else row["port"]
+        if key in table:
+            fail(f"{path} lists {key} twice")
+        table[key] = row
+    return table
 
 
 def value(text):
@@ -64,47 +70,57 @@ def compare_sdc(signoff_path, delivered_path):
 def compare_views(liberty_path, flat_path):
     liberty, flat = read(liberty_path), read(flat_path)
     if set(liberty) != set(flat):
-        fail(f"{liberty_path} and {flat_path} list different ports")
-    corner = Path(liberty_path).stem.replace("liberty_", "")
-    groups = {}
-    over = []
-    for port in liberty:
+        fail(f"{liberty_path} and {flat_path} list different rows")
+    name = Path(liberty_path).stem.replace("liberty_", "").replace("_", " ")
+    classes = {}
+    kinder = []
+    one_sided = []
+    figures = 0
+    largest = None
+    for key in liberty:
+        port, clock = key
         for figure in ("setup", "hold", "late", "early"):
-            a, b = value(liberty[port][figure]), value(flat[port][figure])
-            entry = groups.setdefault((group(port), liberty[port]["direction"], figure), [0, 0, 0.0, 0.0, 0])
+            a, b = value(liberty[key][figure]), value(flat[key][figure])
             if a is None and b is None:
                 continue
             if (a is None) != (b is None):
-                entry[4] += 1
-                over.append((port, figure, liberty[port][figure], flat[port][figure], None))
+                one_sided.append(f"{port} against {clock}, {figure}: Liberty {liberty[key][figure]}, flat {flat[key][figure]}")
                 continue
+            figures += 1
             difference = a - b
+            # how much kinder the view is than flat timing
+            kindness = difference if figure == "early" else -difference
+            entry = classes.setdefault((group(port), clock, figure), [0, 0, difference, difference, kindness])
             entry[0] += 1
-            entry[1] += abs(difference) > VIEW_TOLERANCE
-            entry[2] = min(entry[2], difference) if entry[0] > 1 else difference
-            entry[3] = max(entry[3], difference) if entry[0] > 1 else difference
-            if abs(difference) > VIEW_TOLERANCE:
-                over.append((port, figure, a, b, difference))
-    print(f"{corner}: Liberty view against flat timing, liberty minus flat (ps)")
-    print(f"  {'ports':<12} {'dir':<6} {'figure':<6} {'count':>5} {'over':>5} {'min':>8} {'max':>8} {'one-sided':>9}")
-    for (name, direction, figure), (count, count_over, low, high, one_sided) in sorted(groups.items()):
-        if count or one_sided:
-            print(f"  {name:<12} {direction:<6} {figure:<6} {count:>5} {count_over:>5} {low:>8.1f} {high:>8.1f} {one_sided:>9}")
-    for port, figure, a, b, difference in over:
-        if difference is None:
-            print(f"  over: {port} {figure} timed on one side only (Liberty {a}, flat {b})")
-        else:
-            print(f"  over: {port} {figure} Liberty {a:.1f} flat {b:.1f} difference {difference:+.1f}")
-    one_sided = sum(1 for entry in over if entry[4] is None)
-    name = f"{corner} against {Path(flat_path).stem}"
-    if one_sided:
-        fail(f"{name}: {one_sided} port figures are timed on one side only")
-    print(f"VIEWS {name}: {len(liberty)} ports, {len(over)} figures differ by more than {VIEW_TOLERANCE:.0f} ps")
+            entry[1] += kindness > VIEW_TOLERANCE
+            entry[2] = min(entry[2], difference)
+            entry[3] = max(entry[3], difference)
+            entry[4] = max(entry[4], kindness)
+            if kindness > VIEW_TOLERANCE:
+                kinder.append((kindness, port, clock, figure, a, b))
+            if largest is None or kindness > largest[0]:
+                largest = (kindness, port, figure)
+    print(f"{name}: Liberty views against flat timing, Liberty less flat (ps); kinder is by how much the view is kinder")
+    print(f"  {'ports':<12} {'clock':<9} {'figure':<6} {'count':>5} {'kinder':>6} {'min':>8} {'max':>8} {'kindest':>8}")
+    for (port, clock, figure), (count, count_kinder, low, high, kindest) in sorted(classes.items()):
+        print(f"  {port:<12} {clock:<9} {figure:<6} {count:>5} {count_kinder:>6} {low:>8.1f} {high:>8.1f} {kindest:>8.1f}")
+    for kindness, port, clock, figure, a, b in sorted(kinder, reverse=True)[:10]:
+        print(f"  kinder: {port} against {clock}, {figure}: Liberty {a:.1f}, flat {b:.1f}, {kindness:.1f} ps kinder")
+    for line in one_sided[:10]:
+        print(f"  one side only: {line}")
+    if not figures:
+        fail(f"{name}: no figure is timed on both sides")
+    if one_sided or kinder:
+        print(f"VIEWS FAIL {name}: {len(kinder)} of {figures} figures kinder than flat timing by more than "
+              f"{VIEW_TOLERANCE:.1f} ps (largest {largest[0]:.1f} ps, {largest[1]} {largest[2]}), {len(one_sided)} timed on one side only")
+        sys.exit(1)
+    print(f"VIEWS PASS {name}: {figures} figures, none kinder than flat timing by more than {VIEW_TOLERANCE:.1f} ps "
+          f"(largest {largest[0]:.1f} ps, {largest[1]} {largest[2]})")
 
 
 def main():
     if len(sys.argv) != 4 or sys.argv[1] not in ("sdc", "views"):
-        fail("usage: compare_ports.py sdc SIGNOFF.tsv DELIVERED.tsv | views LIBERTY.tsv FLAT.tsv")
+        fail("usage: compare_ports.py sdc SIGNOFF.tsv DELIVERED.tsv | views LIBERTY_MODE.tsv FLAT_MODE.tsv")
     if sys.argv[1] == "sdc":
         compare_sdc(sys.argv[2], sys.argv[3])
     else:

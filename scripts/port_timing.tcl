@@ -13,7 +13,7 @@ set corner $::env(CORNER)
 if {$view eq "flat"} {
   set inputs {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF LIBS}
 } elseif {$view eq "liberty"} {
-  set inputs {UNIT_LIB}
+  set inputs {UNIT_LIB_LATE UNIT_LIB_EARLY}
 } else {
   fail "VIEW must be flat or liberty, not $view"
 }
@@ -74,23 +74,32 @@ if {$view eq "flat"} {
     }
   }
 } else {
-  # The Liberty view is placed once in a wrapper with the same ports, so
-  # that both sessions take the same constraints by port name.
-  read_liberty $::env(UNIT_LIB)
-  if {[llength [get_lib_cells -quiet */skarn_mle]] != 1} {
-    fail "$::env(UNIT_LIB) has no skarn_mle cell"
+  # The late view serves setup and the late clock to output, the early view
+  # hold and the early clock to output, as the cluster reads them. One file
+  # given for both is read once and serves both.
+  set late $::env(UNIT_LIB_LATE)
+  set early $::env(UNIT_LIB_EARLY)
+  if {$late eq $early} {
+    read_liberty $late
+  } else {
+    read_liberty -max $late
+    read_liberty -min $early
   }
+  if {[llength [get_lib_cells -quiet */skarn_mle]] < 1} {
+    fail "$late has no skarn_mle cell"
+  }
+
+  # The view is placed once in a wrapper with the same ports, so that both
+  # sessions take the same constraints by port name.
   set wrapper [file rootname $::env(OUT)]_wrapper.v
   set declarations {}
   set connections {}
+  set names {}
   foreach port $ports {
     lassign $port direction range name
     lappend declarations "  $direction $range $name;"
     lappend connections ".$name\($name\)"
-  }
-  set names {}
-  foreach port $ports {
-    lappend names [lindex $port 2]
+    lappend names $name
   }
   set stream [open $wrapper w]
   puts $stream "module skarn_mle_wrapper ([join $names {, }]);"
@@ -104,79 +113,96 @@ if {$view eq "flat"} {
   }
 }
 
-# constraints of the Liberty views
-# The views are written from the flow's SDC, so scan_en stays free and the
-# scan inputs are false. Port delays are 0 from the clock ports, with no
-# uncertainty, so that slack gives the port's own setup, hold and clock to
-# output. The derates are part of the view, so only the flat netlist gets them.
+# clocks and derates of func.sdc
+# Port delays are 0 from the clock ports, with no uncertainty, so that slack
+# gives the port's own setup, hold and clock to output. Both sessions take the
+# 5% derate on cells and nets. In the wrapper the view is one cell, so the
+# derate scales its clock-to-output arcs and leaves its setup and hold checks
+# as written, as in the cluster's own timing.
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group core_clk -group ring_clk
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
 if {$view eq "flat"} {
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 }
 set_load 10 [get_ports wit_ready]
 set_load 4 [get_ports {out_valid out_data[*] ring_out[*] scan_out[*]}]
 
-set port_clock {}
+# clock of each port bit
+set bits {}
 foreach port $ports {
   lassign $port direction range name
   if {$name in {core_clk ring_clk}} {
     continue
   }
-  set bits [list $name]
+  set names [list $name]
   if {$range ne ""} {
     regexp {\[(\d+):(\d+)\]} $range -> high low
-    set bits {}
+    set names {}
     for {set bit $low} {$bit <= $high} {incr bit} {
-      lappend bits "$name\[$bit\]"
+      lappend names "$name\[$bit\]"
     }
   }
-  foreach bit $bits {
+  foreach bit $names {
     set clock core_clk
     if {[string match ring_* $name] || $bit in {{scan_in[4]} {scan_in[37]} {scan_in[38]} {scan_out[4]} {scan_out[37]} {scan_out[38]}}} {
       set clock ring_clk
     }
-    dict set port_clock $bit [list $direction $clock]
-    if {$direction eq "input"} {
-      set_input_delay 0 -clock $clock [get_ports $bit]
-    } else {
-      set_output_delay 0 -clock $clock [get_ports $bit]
-    }
+    lappend bits [list $bit $direction $clock]
   }
 }
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# The resets and scan_en reach registers of both clocks, so they are timed
+# against each clock apart.
+set both_clocks {core_rst_n ring_rst_n scan_en}
+
+proc clock_slack {port clock side} {
+  set slack INF
+  foreach path_end [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $side] {
+    set value [sta::time_sta_ui [$path_end slack]]
+    if {$slack eq "INF" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
 
 # setup and hold of each input, clock to output of each output
-proc write_table {path} {
+proc write_table {path mode rows} {
   set stream [open $path w]
   puts $stream "port\tdirection\tclock\tsetup\thold\tlate\tearly"
   set timed 0
-  dict for {name fields} $::port_clock {
-    lassign $fields direction clock
+  foreach entry $rows {
+    lassign $entry name direction clock
     set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
-    set port [get_ports $name]
-    set setup_slack [get_property $port slack_max]
-    set hold_slack [get_property $port slack_min]
+    if {$name in $::both_clocks} {
+      set setup_slack [clock_slack $name $clock max]
+      set hold_slack [clock_slack $name $clock min]
+    } else {
+      set port [get_ports $name]
+      set setup_slack [get_property $port slack_max]
+      set hold_slack [get_property $port slack_min]
+    }
     set row [list $name $direction $clock - - - -]
     if {$direction eq "input"} {
       if {$setup_slack ne "INF"} {
-        lset row 3 [format %.1f [expr {$period - $setup_slack}]]
+        lset row 3 [format %.3f [expr {$period - $setup_slack}]]
       }
       if {$hold_slack ne "INF"} {
-        lset row 4 [format %.1f [expr {-$hold_slack}]]
+        lset row 4 [format %.3f [expr {-$hold_slack}]]
       }
     } else {
       if {$setup_slack ne "INF"} {
-        lset row 5 [format %.1f [expr {$period - $setup_slack}]]
+        lset row 5 [format %.3f [expr {$period - $setup_slack}]]
       }
       if {$hold_slack ne "INF"} {
-        lset row 6 [format %.1f $hold_slack]
+        lset row 6 [format %.3f $hold_slack]
       }
     }
     if {[lrange $row 3 end] ne {- - - -}} {
@@ -185,17 +211,67 @@ proc write_table {path} {
     puts $stream [join $row \t]
   }
   close $stream
-  puts "PORT TIMING: $::view $::corner, [dict size $::port_clock] ports, $timed timed, [file tail $path]"
+  puts "PORT TIMING: $::view $::corner $mode, [llength $rows] rows, $timed timed, [file tail $path]"
   if {!$timed} {
-    fail "no port is timed"
+    fail "no port is timed in $mode mode"
   }
 }
 
-write_table $::env(OUT)
-
-# The same figures without derates show how much of a difference to the
-# Liberty view is the derate alone.
-if {$view eq "flat"} {
-  unset_timing_derate
-  write_table [file rootname $::env(OUT)]_underated.tsv
+# functional mode
+# scan_en stays free, as in the flow's SDC that the views are written from,
+# and scan_in and scan_out have no port delay. The resets have no hold check.
+set rows {}
+foreach entry $bits {
+  lassign $entry bit direction clock
+  if {[string match scan_in* $bit] || [string match scan_out* $bit]} {
+    continue
+  }
+  if {$direction eq "input"} {
+    set_input_delay 0 -clock $clock [get_ports $bit]
+  } else {
+    set_output_delay 0 -clock $clock [get_ports $bit]
+  }
+  lappend rows $entry
+  if {$bit in $both_clocks} {
+    set other [expr {$clock eq "core_clk" ? "ring_clk" : "core_clk"}]
+    set_input_delay 0 -clock $other -add_delay [get_ports $bit]
+    lappend rows [list $bit $direction $other]
+  }
 }
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+write_table $::env(OUT)_func.tsv func $rows
+
+# shift mode, scan ports only
+# In the flat netlist the constant on scan_en is set on the scan flops' SE
+# pins and not on the clock gates, because OpenSTA passes no clock edge
+# through an ICG whose SE is held at 1. The Liberty view has no arc that
+# depends on scan_en.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+if {$view eq "flat"} {
+  set scan_enables {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells]] {
+    if {[get_name $pin] eq "SE"} {
+      lappend scan_enables $pin
+    }
+  }
+  if {![llength $scan_enables]} {
+    fail "no scan flop has an SE pin"
+  }
+  set_case_analysis 1 $scan_enables
+  puts "scan_en: held at 1 on [llength $scan_enables] scan flops"
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
+set rows {}
+foreach entry $bits {
+  lassign $entry bit direction clock
+  if {[string match scan_in* $bit]} {
+    set_input_delay 0 -clock $clock [get_ports $bit]
+    lappend rows $entry
+  } elseif {[string match scan_out* $bit]} {
+    set_output_delay 0 -clock $clock [get_ports $bit]
+    lappend rows $entry
+  }
+}
+write_table $::env(OUT)_shift.tsv shift $rows
