@@ -7,6 +7,8 @@ include flow/tile_hold.mk
 include flow/top.mk
 include flow/top_eco.mk
 include flow/handoff.mk
+include eco/tile_clock.mk
+include flow/images.mk
 
 SIGNOFF_CORES ?= 8
 
@@ -29,11 +31,13 @@ four-state:
 witness-proof:
 	tests/formal/witness_skid/run.sh
 
-# both levels are run, so that the tile's result is shown when the top fails
+# both levels are run, so that the tile's result is shown when the top fails;
+# the ECO's configuration shares the top's design and bench
 bench:
 	status=0; \
 	signoff run signoff/skarn_mle.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/checks/bench || status=1; \
 	signoff run signoff/skarn_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/checks/tile_bench || status=1; \
+	signoff run signoff/skarn_mle_eco.toml -j $(SIGNOFF_CORES) --only lock,design --out build/checks/eco_lock || status=1; \
 	exit $$status
 
 tile-early: tile-place
@@ -91,7 +95,7 @@ top_sources = $(shell $(TOP_FLOW) -s --no-print-directory print-VERILOG_FILES 2>
 level_make = $(MAKE)
 stage_time = echo "$$(date -u '+%F %T') $(1)" >> $(SIGNOFF_LOG)
 
-.PHONY: tile-level tile-hold-level top-level top-vt-level
+.PHONY: tile-level tile-hold-level top-level top-vt-level top-eco-clock-level
 tile-level:
 	mkdir -p build
 	hash=$$(cat $(tile_sources) | sha256sum | cut -c1-16); \
@@ -131,14 +135,26 @@ top-level: tile-level
 # when the top, the stage or the tile's GDS changes
 top-vt-level:
 	hash=$$(cat $(TOP_WORK)/inputs.hash flow/top_eco.mk flow/top/eco_vt.tcl $(tile_views)/skarn_tile.gds | sha256sum | cut -c1-16); \
-	if [ -s $(TOP_WORK)/vt.hash ] && [ "$$(cat $(TOP_WORK)/vt.hash)" = "$$hash" ] && [ -s $(TOP_FINAL)/6_final.gds ]; then \
+	if [ -s $(TOP_WORK)/vt.hash ] && [ "$$(cat $(TOP_WORK)/vt.hash)" = "$$hash" ] && [ -s $(top_vt_results)/6_final.gds ]; then \
 	  echo "top Vt stage: inputs unchanged ($$hash), cached result kept"; $(call stage_time,top vt kept $$hash); \
 	else \
 	  rm -f $(TOP_WORK)/vt.hash && $(level_make) top-eco-vt && echo $$hash > $(TOP_WORK)/vt.hash && \
 	  $(call stage_time,top vt $$hash); \
 	fi
 
-# full rebuild and sign-off of both levels, tile first
+# the ECO of release 1.1 on the Vt stage's result, redone when release 1.0's
+# top or the ECO's own files change
+top-eco-clock-level: top-level
+	hash=$$(cat $(TOP_WORK)/vt.hash $(sort $(wildcard eco/*)) | sha256sum | cut -c1-16); \
+	if [ -s $(TOP_WORK)/clock.hash ] && [ "$$(cat $(TOP_WORK)/clock.hash)" = "$$hash" ] && [ -s $(top_clock)/6_final.gds ]; then \
+	  echo "top ECO stage: inputs unchanged ($$hash), cached result kept"; $(call stage_time,top eco clock kept $$hash); \
+	else \
+	  rm -f $(TOP_WORK)/clock.hash && $(level_make) top-eco-clock && echo $$hash > $(TOP_WORK)/clock.hash && \
+	  $(call stage_time,top eco clock $$hash); \
+	fi
+
+# full rebuild of both levels and the ECO, and sign-off of the tile and of
+# the ECO's configuration of the top, tile first
 # The tile's sign-off runs beside the top's build (TILE_SIGNOFF_CORES
 # threads beside the top flow's own), since the top's levels check reads the
 # tile's finished run. The checks that read only the final databases run
@@ -151,13 +167,13 @@ signoff:
 	status=0; rm -f build/signoff_tile.rc; \
 	( signoff run signoff/skarn_tile.toml -j $(TILE_SIGNOFF_CORES) > build/signoff_tile.log 2>&1; \
 	  echo $$? > build/signoff_tile.rc; $(call stage_time,tile sign-off) ) & \
-	topfail=0; $(level_make) top-level || { topfail=1; status=1; }; \
+	topfail=0; $(level_make) top-eco-clock-level || { topfail=1; status=1; }; \
 	wait; \
 	tail -4 build/signoff_tile.log; \
 	[ "$$(cat build/signoff_tile.rc 2>/dev/null)" = 0 ] || status=1; \
 	if [ $$topfail = 0 ]; then \
 	  scripts/signoff_checks.sh databases > build/signoff_checks.log 2>&1 & \
-	  signoff run signoff/skarn_mle.toml -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run signoff/skarn_mle_eco.toml -j $(SIGNOFF_CORES) || status=1; \
 	  $(call stage_time,top sign-off); \
 	  wait; cat build/signoff_checks.log; $(call stage_time,database checks); \
 	  scripts/signoff_checks.sh ir || status=1; \
