@@ -16,6 +16,23 @@ skarn_mle,setup_slack_ns,0.015987
 skarn_mle,synth_cells,21239
 skarn_mle,timed_endpoints,27800
 skarn_mle,wire_length_um,822387
+skarn_mle-eco,bench_eval_cycles,65554
+skarn_mle-eco,bench_expand_cycles,65536
+skarn_mle-eco,bench_power_from_ns,2773
+skarn_mle-eco,bench_power_to_ns,68309
+skarn_mle-eco,cell_area_um2,4113.15
+skarn_mle-eco,core_area_um2,112908
+skarn_mle-eco,die_area_um2,113945
+skarn_mle-eco,excepted_endpoints,482
+skarn_mle-eco,exceptions,16
+skarn_mle-eco,hold_slack_ns,0.003807
+skarn_mle-eco,max_delays_ns,1
+skarn_mle-eco,period_ns,1
+skarn_mle-eco,power_mw,190.418
+skarn_mle-eco,setup_slack_ns,0.016576
+skarn_mle-eco,synth_cells,21239
+skarn_mle-eco,timed_endpoints,27800
+skarn_mle-eco,wire_length_um,822327
 skarn_tile,bench_eval_cycles,65554
 skarn_tile,bench_expand_cycles,65536
 skarn_tile,bench_power_from_ns,2773
