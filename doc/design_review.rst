@@ -1,11 +1,16 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it, and who worked concrete cases through it. Rows R14 to R18 were found
-later, while the interface and the specification were written, R19
-after the top's first global route, and R20 when the coverage
-exclusions were reviewed.
+Before design work the plan was read against concrete cases, one kind of
+failure at a time: area and pin counts against the floorplan, timing
+budgets across the boundaries and corners, the clock and power plans, and
+the design's own hazards. Each fault that a case could show became a row
+below with its fix. Rows R14 to R18 were found later, while the interface
+and the specification were written, R19 after the top's first global
+route, and R20 when the coverage exclusions were read again. Rows H1 to
+H6 come from reading release 1.0 as a block that a cluster integrates
+sixteen times, against its constraints, clock, grid, hand-off views and
+run records.
 
 .. list-table::
    :header-rows: 1
@@ -211,5 +216,72 @@ exclusions were reviewed.
        (tests/formal/witness_skid, make witness-proof). With head valid
        gated by ready in the new buffer the equivalence is not proved
        and the script fails.
-     - every top bench run and coverage (mle_bench, mut_mle3). Gate
-       simulation has not yet run on the changed RTL.
+     - every top bench run and coverage (mle_bench, mut_mle3), and the
+       sign-off's gate simulation of all eleven bench runs on the
+       synthesized and the final netlists of release 1.0 (top_signoff_13)
+   * - H1
+     - The Liberty views of release 1.0 carry no OCV derate and one
+       table per arc. Against derated flat timing they ask up to 47.7 ps
+       too little input setup and hold at SS and give clock to output up
+       to 65.6 ps off, and the cluster had to add margins from a table.
+     - serious
+     - Late and early views at each corner, each port's arcs set from
+       derated flat timing of the delivered netlists and parasitics, so
+       that the cluster's own SDC with its 5% derate needs no margin.
+       make handoff-check fails on a view kinder than flat timing by more
+       than 1 ps, and fails on release 1.0's views.
+     - make handoff-check (handoff_views_1.0_check, handoff_dev_1 and the
+       hand-off of release 1.1), runs/handoff_views.rst
+   * - H2
+     - The tiles' clock pins have no driver of their own. Two ring_clk
+       buffers drive four tiles each, 174 to 258 ps of slew at SS, and
+       core_clk reaches 167 ps. The clock steps skip macro pins and no
+       check sees them, and the wire's uncredited derate is what the
+       tile's 18 ps hold margin pays for.
+     - serious
+     - A buffer beside each of the 16 tile clock pins, by ECO on the
+       routed top, each in the Vt that keeps its tile's arrival near
+       release 1.0's. The project check tile_clock_pins holds every pin
+       to 60 ps at TT.
+     - tile_clock_pins, flat timing and the ECO's sign-off
+       (runs/top_eco_clock.rst, runs/tile_clock_pins.rst)
+   * - H3
+     - The routed ECO stage stalls at 145 spacing markers on kept clock
+       wiring, and the Vt stages choose swaps from timing that the same
+       session misreads after swapMaster.
+     - serious
+     - The markers come from the tree builder's non-default rule on kept
+       root nets, which the stage now takes off while the router runs.
+       The ECO stage (make top-eco-clock) routes only the nets it
+       changes and has its own configuration (signoff/skarn_mle_eco.toml)
+       with a [frozen] table. The Vt rounds swap by replace_cell and read
+       the parasitics again, and write release 1.0's databases unchanged.
+     - the ECO's run record and sign-off (cells_added, nets_rerouted),
+       runs/top_eco_clock.rst
+   * - H4
+     - core_clk insertion is 562.7 ps at SS (339.9 ps at FF): tile trees
+       of 239 ps, and the top's registers delayed to match them. The
+       cluster must clock each copy early by that much, with about 28 ps
+       of OCV on it.
+     - moderate
+     - A shorter clock in the next build: a spine along the band with
+       matched taps, and tile trees aimed at low insertion, under 350 ps
+       at SS.
+     - waits for the next build, since the tile trees and the top's tree
+       cannot change by ECO
+   * - H5
+     - The top's drop (2.20%) passes under its 2.5% share, but the
+       denser grid over the tile rows that the first sign-off record
+       proposed was never built, and the sum is 2.53%.
+     - moderate
+     - Denser M7 and M8 straps over the tile rows in the next build.
+     - waits for the next build, since the grid cannot change without
+       rerouting the top
+   * - H6
+     - The scan chain table in the integration notes gives top run 8's
+       lengths, before the witness skid flops were removed, and the
+       hand-off has no chain description.
+     - minor
+     - A chain file traced from the delivered netlists in the hand-off,
+       and the chain table brought to it.
+     - make handoff and make handoff-check (scripts/handoff_chains.py)

@@ -9,8 +9,8 @@ holds a pipelined tower multiplier with its operand registers and two
 holds ten 256x128 SRAMs (fakeram_256x128), the table lookup, the buses
 to the tiles, the output buffer and the ring node with the configuration
 registers. The unit is planned at about 175,000 cells, 20,000 in each
-tile and 15,000 in the top, and the routed unit has 200,785 (see Cell
-counts).
+tile and 15,000 in the top, and the routed unit of release 1.1 has
+201,353 (see Cell counts).
 
 Ports, command codes, the ring format, the register map and the
 behaviour under reset are specified in doc/interface.rst and are not
@@ -750,6 +750,17 @@ trunk net nor a chain wire is loaded with a long branch. On top run 10's
 placement this left every register within 19.9 ps of the mean on the
 flow's estimates, with clock-pin slew at most 52.5 ps.
 
+Each tile clock pin has a buffer of its own (tileclk_u_tileN_core_clk
+and tileclk_u_tileN_ring_clk, BUFx4f), added to release 1.0's routed top
+by ECO in release 1.1. It stands within 13 um of its pin, on a free site
+of the band where no M1 or M2 wiring crosses its pins, and drives the
+pin alone, so the tree's long wires end at a buffer input instead of a
+tile pin. Its Vt (RVT, LVT or SLVT) is the one that keeps its tile's
+arrival closest to release 1.0's. In release 1.1 the tile clock pins see
+at most 30.1 ps of slew at TT, against up to 242.4 ps before, and each
+arrives 3.8 to 43.1 ps later than in release 1.0 at SS
+(runs/top_eco_clock.rst).
+
 The top's input registers are the witness input register for wit_data
 and the first register of each scan chain. Their hold is met with hold
 buffers placed before routing. The flow repairs them as if the input
@@ -977,7 +988,8 @@ The counts below are standard cells in the final databases, without
 fill, decap and tap cells and without the SRAM and tile macros, counted
 by scripts/cell_counts.tcl. Clock tree, repair and hold buffers are
 included. The tile is counted after its hold stage (the same as in
-tile_eco3) and the top in top run 12 after its Vt stage, and the full unit is the top and eight tiles.
+tile_eco3) and the top after the ECO of release 1.1 (top_eco_clock_4),
+and the full unit is the top and eight tiles.
 
 .. list-table::
    :header-rows: 1
@@ -996,15 +1008,15 @@ tile_eco3) and the top in top run 12 after its Vt stage, and the full unit is th
      - 927
    * - top
      - 15,000
-     - 28,737
+     - 28,753
      - 4,527
-     - 11,567
+     - 11,583
      - 8,778
    * - full unit
      - about 175,000
-     - 201,337
+     - 201,353
      - 28,023
-     - 42,767
+     - 42,783
      - 16,194
 
 The tile is 8% over its plan, and about 1,050 cells above the depth-6
