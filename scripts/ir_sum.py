@@ -20,8 +20,10 @@ def drops(path, level):
         report = json.loads(Path(path).read_text())
     except (OSError, ValueError) as error:
         raise Missing(f"cannot read {path}: {error}")
-    if report.get("name") != level:
-        raise Missing(f"{path} is the report of {report.get('name')!r}, not {level}")
+    # a variant of the level's configuration (skarn_mle-eco) is that level
+    name = report.get("name", "")
+    if name != level and not name.startswith(level + "-"):
+        raise Missing(f"{path} is the report of {name!r}, not {level}")
     ir = report.get("checks", {}).get("ir")
     if not ir:
         raise Missing(f"{path} has no ir check; it needs a full sign-off run")
