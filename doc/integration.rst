@@ -7,14 +7,16 @@ macros and ten fakeram_256x128 SRAMs inside it. The witness source
 faces its west edge and the sumcheck unit abuts its east edge. Port
 functions and protocols are specified in doc/interface.rst.
 
-This manual describes release 1.0, the tile after its hold stage and top
-run 12 after its Vt stage, built by one ``make signoff`` at commit 8566459
-from a fresh clone with an empty build folder, whose views ``make
-handoff`` wrote into build/handoff/skarn_mle-1.0 (runs/release_1.0.rst).
-Both levels are signed off (tile_signoff_8 and top_signoff_13). The
-netlists and routed layout are byte for byte those of the build at
-b867e8f, so the figures below that name top_signoff_12, tile_signoff_7e,
-flat_run12 and handoff_run12 hold for the release.
+This manual describes release 1.1. It is release 1.0 (the tile after its
+hold stage and top run 12 after its Vt stage) with a clock buffer beside
+each of the 16 tile clock pins, added by ECO on release 1.0's routed top
+(runs/top_eco_clock.rst). No port, pin, outline, logic function or
+placed cell of release 1.0 changed. Release 1.1 was built by ``make
+signoff`` in a fresh clone of the release commit, with the build stages
+of release 1.0 kept from the build cache by content hash, and ``make
+handoff`` wrote its views into build/handoff/skarn_mle-1.1
+(runs/release_1.1.rst). Both levels are signed off (tile_signoff_9 at
+skarn_tile and eco_signoff_2 at the ECO's configuration skarn_mle-eco).
 
 Outline and layers
 ------------------
@@ -233,8 +235,8 @@ registers, not from the clock pins. The cluster tree must therefore clock
 core_clk and ring_clk early by the block's insertion delay, so that the
 block's registers are clocked with the cluster's. The insertion delay is
 the mean over the top's registers of the clock arrival, midway between
-early and late, with 5% OCV derate, as the sign-off run of release 1.0
-measured it (top_signoff_12), one corner at a time.
+early and late, with 5% OCV derate, as the sign-off run of release 1.1
+measured it (eco_signoff_2), one corner at a time.
 
 .. list-table::
    :header-rows: 1
@@ -244,19 +246,20 @@ measured it (top_signoff_12), one corner at a time.
      - TT (ps)
      - FF (ps)
    * - core_clk, both modes
-     - 562.7
-     - 419.9
-     - 339.9
+     - 556.1
+     - 416.5
+     - 338.0
    * - ring_clk, both modes
-     - 397.7
-     - 299.3
-     - 243.7
+     - 397.9
+     - 299.4
+     - 243.8
 
 Inside the block the same rule holds for the tiles. The top tree clocks
-each tile's clock pin early by the tile's own insertion delay, so that a
-tile's registers are clocked close to the top's. Timed flat
-(flat_run12), the tiles' registers are clocked 512.5 to 571.3 ps after
-the core_clk port at SS, against 562.7 ps for the top's registers.
+each tile's clock pin, through a buffer of its own beside the pin, early
+by the tile's own insertion delay, so that a tile's registers are
+clocked close to the top's. Timed flat in release 1.1's ``make signoff`` (flat_rel11),
+the tiles' registers are clocked 518.5 to 569.6 ps after the core_clk
+port at SS, against 556.1 ps for the top's registers.
 
 .. list-table::
    :header-rows: 1
@@ -292,13 +295,13 @@ takes the late arrival and a minimum delay the early one, because OpenSTA
 times a delay with a reference pin from the arrival at that pin on the
 same side. The arrival is added to an input delay and subtracted from an
 output delay. For example, wit_data has a maximum input delay of
-450 + 600.3 = 1,050.3 ps from the core_clk port at SS.
+450 + 593.5 = 1,043.5 ps from the core_clk port at SS.
 
 The resulting delays count from the clock ports, so the files hold only
 with propagated clocks on the delivered netlist and SPEF of the same run.
 Each corner has its own file because the arrivals differ, and the
-reference register is chosen again at each corner. Its arrivals in
-handoff_run12 are:
+reference register is chosen again at each corner. Its arrivals in the
+hand-off of release 1.1 are:
 
 .. list-table::
    :header-rows: 1
@@ -308,21 +311,21 @@ handoff_run12 are:
      - TT late, early (ps)
      - FF late, early (ps)
    * - func, core_clk
-     - 600.3, 525.0
-     - 447.1, 392.6
-     - 361.1, 318.7
+     - 593.5, 518.7
+     - 443.0, 390.1
+     - 359.9, 316.1
    * - func, ring_clk
-     - 425.3, 377.0
-     - 319.4, 283.6
-     - 259.6, 230.7
+     - 426.0, 377.7
+     - 320.1, 284.2
+     - 260.2, 231.3
    * - shift, core_clk
-     - 621.8, 549.9
-     - 470.0, 416.2
-     - 383.1, 339.6
+     - 617.3, 545.6
+     - 464.4, 411.1
+     - 378.7, 335.6
    * - shift, ring_clk
-     - 425.3, 377.0
-     - 319.4, 283.6
-     - 259.6, 230.7
+     - 426.0, 377.7
+     - 320.1, 284.2
+     - 260.2, 231.3
 
 Timed with the sign-off SDC and with the delivered SDC in separate
 sessions on the same database, every port's setup and hold slack agrees
@@ -454,8 +457,9 @@ Each SRAM is assumed to draw 3 mW (30 mW in all).
      - 2.08
      - 2.38
 
-The tile figures are from tile_signoff_7e and the top figures from
-top_signoff_12 (make ir-sum). The drop around the SRAMs is an estimate.
+The tile figures are from tile_signoff_9 and the top figures from
+eco_signoff_2 (make ir-sum in release 1.1's make signoff). The drop
+around the SRAMs is an estimate.
 
 SRAM views
 ----------
@@ -476,8 +480,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes one folder for each release,
-build/handoff/skarn_mle-1.0, from the final databases of the top
-(build/skarn_mle/results/asap7/skarn_mle/vt, after the Vt stage) and the
+build/handoff/skarn_mle-1.1, from the final databases of the top
+(build/skarn_mle/results/asap7/skarn_mle/clock, after the ECO) and the
 tile (build/skarn_tile/results/asap7/skarn_tile/hold, after its hold
 stage). ``make signoff``,
 or the level targets that it calls, must run first.
@@ -526,7 +530,7 @@ checks and differ only in the clock-to-output tables, which the late view
 gives for setup analysis and the early view for hold analysis. Timed
 this way, the views give every port figure of flat timing of the
 delivered netlists and SPEF files with the sign-off derates (5% on cells
-and nets, 10% on the SRAM), within 0.002 ps in handoff_dev_1
+and nets, 10% on the SRAM), within 0.002 ps in handoff_dev_1 and 0.0 ps in handoff_1.1
 (runs/handoff_views.rst). ``make handoff-check`` fails when a view is
 kinder than flat timing by more than 1 ps.
 
@@ -707,7 +711,7 @@ scripts/check_slices.tcl reads a database and a slice table and reports,
 for each register and in all, the share of bits whose origin lies within
 two rows of its slot, along and across the rows. It fails below 98%::
 
-   DB=build/skarn_mle/results/asap7/skarn_mle/vt/6_final.odb TABLE=flow/top/slices.tcl \
+   DB=build/skarn_mle/results/asap7/skarn_mle/clock/6_final.odb TABLE=flow/top/slices.tcl \
      openroad -exit -no_splash -no_init scripts/check_slices.tcl
 
 Without TABLE it reads the tile's table. ``make tile-slices`` and
@@ -718,9 +722,9 @@ tile and 3,776 in top run 12.
 Known limits
 ------------
 
-Release 1.0 is signed off at both levels (tile_signoff_8 and
-top_signoff_13). Its hold margin at the fast corner is thin: +0.9 ps in
-the tile (factor_data[0]) and +5.1 ps in the top (u_sram6 write data).
+Release 1.1 is signed off at both levels (tile_signoff_9 and
+eco_signoff_2). Its hold margin at the fast corner is thin: +0.9 ps in
+the tile (factor_data[0]) and +3.8 ps in the top (u_sram6 address).
 README.md lists every open item with its run.
 
 The timing views hold at an ideal input slew and the pin table's loads.

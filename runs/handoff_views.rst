@@ -568,3 +568,13 @@ separate early and late files was tried. The clock-tree-path arcs of the
 clock pins are left as the raw model writes them. The run was not made on
 the ECO database of the top (results/asap7/skarn_mle/clock), and the
 release 1.1 folder was not written.
+
+handoff_1.1
+-----------
+
+``make handoff`` and ``make handoff-check`` ran on release 1.1, the ECO's
+database, in the clone of runs/release_1.1.rst. The late and early views
+were made as in handoff_dev_1 and pass the check at SS, TT and FF in both
+modes, with no figure kinder than flat timing (largest difference 0.0 ps
+over 2,256 func and 156 shift figures a corner). The LEF pins, the
+delivered SDCs (within 0.001 ps) and the 39 scan chains pass as well.

@@ -111,3 +111,13 @@ top_signoff_13,"release 1.0: top sign-off in the same make signoff (11 threads),
 flat_clean,"release 1.0: flat timing in the same make signoff, beside the top's sign-off",flat timing pass,27.9,0,5.1,,,
 mut_mle4,"top bench with the wit_ready check at aba8cae (bench, coverage, mutants; 6 threads)",bench pass,,,,,,
 handoff_clean,"release 1.0: make handoff and handoff-check in the clean clone of 8566459 after make signoff (LEF pins pass, SDCs agree within 0.001 ps)",hand-off views,,,,,,
+router_rule_probe,"release 1.0's routed top: one signal net routed again in a 24 x 18 um window, routed nets' guides cleared; 14 spacing markers with the tree's non-default rules kept, 0 with them set aside (scripts/router_rule_probe.tcl)",detailed route probe,,,,,14,
+top_eco_clock_1,"ECO of release 1.1 on a copy of release 1.0's cached top: 16 tile clock buffers in the first row outside the halo, legalized, 24 nets routed in a window, non-default rules set aside",detailed route (60 iterations),,,,,1,
+top_eco_clock_2,"as top_eco_clock_1, first router pass of 4 iterations, then the marker nets routed again in a second pass",detailed route killed (signal 9),,,,,2,
+top_eco_clock_3,"as top_eco_clock_1, 56 nets with M1 or M2 wiring over the buffers released",stopped (window grew to the whole die),,,,,,
+top_eco_clock_4,"ECO of release 1.1: buffers on free sites with no M1 or M2 wiring over their pins, one router pass (33.3 min, 8 threads), Vt round by replace_cell",routed (0 violations),16.6,0,3.8,0,0,4113.1
+eco_signoff_1,"sign-off of skarn_mle-eco on top_eco_clock_4 (5 threads, --record): frozen 16 cells added, 94 nets routed again",SIGNOFF PASS,16.6,,3.8,0,0,4113.1
+tile_signoff_9,"release 1.1: tile sign-off in make signoff at 68f0984 (3 threads, lock compared)",SIGNOFF PASS,7.8,,0.9,,0,3342.8
+eco_signoff_2,"release 1.1: sign-off of skarn_mle-eco in the same make signoff (8 threads), lock, frozen and record compared; ECO database byte for byte that of top_eco_clock_4",SIGNOFF PASS,16.6,,3.8,0,0,4113.1
+flat_rel11,"release 1.1: flat timing in the same make signoff: tiles' registers 518.5 to 569.6 ps on core_clk at SS, +12.3 ps hold inside the tiles at FF",flat timing pass,16.7,0,3.8,,,
+handoff_1.1,"release 1.1: make handoff and handoff-check in the clone at 00a8e08 from the ECO's database; views no kinder than flat timing (largest 0.0 ps), LEF pins, SDCs and 39 scan chains pass",hand-off views,,,,,,

@@ -322,3 +322,84 @@ arrival of the rising edge:
      - 26.5, 210.5
      - 212.6, 168.6
      - 22.2, 182.6
+
+Sign-off and flat timing
+------------------------
+
+The configuration skarn_mle-eco includes the locked limits of skarn_mle
+and adds a [frozen] table (start: release 1.0's Vt result; keep logic,
+pins, pin order, outline and placement) and two goals of its own,
+cells_added at most 16 and nets_rerouted at most 100. Its first full run,
+on top_eco_clock_4 (eco_signoff_1, 5 threads, with --record), ended::
+
+   PASS  frozen       5 of 5 items passed, 156 s
+   PASS  slack        42 of 42 items passed, 222 s
+   PASS  clocks       16 of 16 items passed, 523 s
+   PASS  drc          3 of 3 items passed, 4984 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS skarn_mle-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Flat timing (scripts/flat_timing.tcl, both netlists and SPEF files) on
+the same database passes at SS and FF in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (top_signoff_13, flat_clean)
+     - release 1.1 (eco_signoff_1, flat_rel11)
+   * - setup at SS, sign-off
+     - +16.0 ps
+     - +16.6 ps
+   * - hold at FF, sign-off
+     - +5.1 ps (u_sram6 write data)
+     - +3.8 ps (u_lookup.sram_address[55] to u_sram6 address)
+   * - port-register skew, SS / TT / FF
+     - 38.1 / 34.3 / 30.7 ps
+     - 40.3 / 35.0 / 31.0 ps
+   * - core_clk insertion at the top's registers, SS
+     - 562.7 ps
+     - 556.1 ps
+   * - static drop VDD / VSS
+     - 2.20% / 2.08%
+     - 2.20% / 2.08%
+   * - power on the workload
+     - 190.38 mW
+     - 190.42 mW
+   * - tile clock pins, worst slew at TT
+     - 242.4 ps
+     - 30.1 ps
+   * - tiles' registers on core_clk, flat at SS
+     - 512.5 to 571.3 ps
+     - 518.5 to 569.6 ps
+   * - tiles' registers on ring_clk, flat at SS
+     - 379.5 to 419.4 ps
+     - 373.7 to 412.5 ps
+   * - hold inside the tiles, flat at FF
+     - +9.0 ps
+     - +12.3 ps
+   * - flat setup at SS, hold at FF
+     - +27.9 ps, +5.1 ps
+     - +16.7 ps, +3.8 ps
+   * - result_* and cmd_* seen flat at SS
+     - 243.9 and 447.6 ps
+     - 244.4 and 429.2 ps
+
+The leaf nets that fed the core_clk pins also clock a few top registers
+and SRAM clock buffers, and with the tile pins' load gone those now clock
+a little earlier, which moved the worst hold at FF to SRAM 6's address
+(+3.8 ps). The tiles clock later at their pins, but with sharp edges their
+own trees are faster (u_tile0: +17.0 ps at the pin, -1.7 ps at its
+registers), so seen flat their registers stay within release
+1.0's spread. Hold inside them gained 3.3 ps, most likely because less of the top's
+wire to each tile is left without common-path credit.
+
+Not checked
+-----------
+
+The ring_out to ring_in paths between neighbouring tiles are among the
+paths that flat timing passes at SS and FF in both modes; their own
+slack was not reported apart. The tile clock-pin figures at FF are late
+arrivals; the Vt round balanced the early arrival at FF. The router's
+markers of the stopped runs were read, but the memory of the killed run
+was not.
