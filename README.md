@@ -24,15 +24,18 @@ databases byte for byte, so `make signoff` still rebuilds release 1.0's
 databases, and the ECO is a scripted stage on them with its own sign-off
 configuration (signoff/skarn_mle_eco.toml, named skarn_mle-eco, with a
 [frozen] table against release 1.0's routed top). One `make signoff` in a
-fresh clone of the release commit, with the lock beside it and release
-1.0's build stages kept from the build cache by content hash, gave SIGNOFF
+fresh clone of 68f0984, with the lock beside it and release 1.0's build
+stages kept from the build cache by content hash, gave SIGNOFF
 PASS at skarn_tile (tile_signoff_9) and at skarn_mle-eco (eco_signoff_2),
 and every project check passes (12 of 12), the tile clock pins among
 them, after a fix to the IR sum script, which had refused the ECO
 configuration's report by its name and was run again on the same
 reports; `make handoff` and `make handoff-check` ran in the same clone
-(runs/release_1.1.rst). signoff/pending is empty. Release 1.0 stays
-signed off as runs/release_1.0.rst records it.
+(runs/release_1.1.rst). Later commits change no build input: they add
+the ECO configuration's goal on rerouted nets and its recorded figures
+(pulled into the clone before those checks ran), the IR sum fix and the
+records. signoff/pending is empty. Release 1.0 stays signed off as
+runs/release_1.0.rst records it.
 
 ## Targets and results
 
