@@ -528,11 +528,31 @@ block's ports. The derate scales the views' clock-to-output arcs and
 leaves their setup and hold checks as written. Both files carry the same
 checks and differ only in the clock-to-output tables, which the late view
 gives for setup analysis and the early view for hold analysis. Timed
-this way, the views give every port figure of flat timing of the
-delivered netlists and SPEF files with the sign-off derates (5% on cells
-and nets, 10% on the SRAM), within 0.002 ps in handoff_dev_1 and 0.0 ps in handoff_1.1
-(runs/handoff_views.rst). ``make handoff-check`` fails when a view is
-kinder than flat timing by more than 1 ps.
+this way, the views are no kinder than flat timing of the delivered
+netlists and SPEF files with the sign-off derates (5% on cells and nets,
+10% on the SRAM) at three conditions at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - data inputs
+     - outputs
+   * - table
+     - ideal slew
+     - the pin table's loads: 10 fF on wit_ready, 4 fF on every other
+       output
+   * - load
+     - driven by BUFx4_ASAP7_75t_R, the driver of the sign-off
+       constraints
+     - 16 fF more than the pin table's
+   * - heavy
+     - driven by BUFx4_ASAP7_75t_R
+     - 40 fF more than the pin table's
+
+The clock ports are at an ideal slew in all three. ``make handoff-check``
+fails when a view is kinder than flat timing by more than 1 ps at any
+port, corner and condition (runs/handoff_views.rst).
 
 ``write_timing_model`` cannot give such views by itself. It builds its
 arcs from delays without the SDC's derates, and each arc has one table
@@ -551,23 +571,38 @@ its own, and each port's arcs are set from flat timing:
    the scan_in setup arcs of shift mode). The flow's SDC leaves scan_en
    free and adds the scan multicycle paths, so the model carries the arcs
    of both modes.
-#. scripts/port_timing.tcl times every port at that corner twice: flat,
-   on both netlists with each level's SPEF and the sign-off derates, and
-   on the raw model placed as one cell in a wrapper, derated as above.
+#. scripts/port_timing.tcl times every port at that corner and condition
+   twice: flat, on both netlists with each level's SPEF and the sign-off
+   derates, and on the raw model placed as one cell in a wrapper, derated
+   as above. Each condition has sessions of its own: a driving cell
+   cannot be taken off a port again, and a load set on a port after
+   timing has been read drops that port net's parasitics from the flat
+   delay calculation (the net then reads as the load alone, 92 ps early
+   at ring_out[6] in a trial).
    Port delays are 0 from the clock ports and there is no uncertainty, so
    the slacks give each input's setup and hold and each output's late and
    early clock to output. The functional ports are timed with scan_en
    free and the scan ports in shift mode, with scan_en at 1 on the scan
    flops. The resets and scan_en are timed against each clock apart.
-#. scripts/handoff_views.py moves each port's arcs by flat less raw. A
-   setup or hold check moves by that difference, since the derate leaves
-   checks unscaled. A late clock-to-output table moves by the difference
-   divided by 1.05 and an early one by the difference divided by 0.95, so
-   that the derated arc gives the flat figure. Each table moves as a whole,
-   so its slope over the load is still that of the port's driving cell.
+#. scripts/handoff_views.py moves each port's arcs by flat less raw,
+   taken in the worst mode. A setup or hold check is a scalar in the
+   view, and the derate leaves it unscaled, so it moves by the largest
+   difference of the three conditions: exact at one of them and
+   pessimistic at the others. A clock-to-output table is indexed by the
+   total capacitance at the pin, the view's pin capacitance and the
+   external load together, and moves by a line in that capacitance. The
+   line runs through the differences of the table and heavy conditions
+   and is then raised (late) or lowered (early) until the load
+   condition's difference does not lie beyond it. A late table moves by
+   that line divided by 1.05 and an early one by the line divided by
+   0.95, so that the derated arc gives the flat figure. The raw model's
+   slope over the load is that of the port's driving cell alone; the
+   line adds the port wire's share, up to 3.3 ps/fF late at ring_out
+   (handoff_dev_2).
 
 In handoff_dev_1 (release 1.0's databases, runs/handoff_views.rst) the
-port figures moved by these amounts, flat less raw, in ps:
+port figures moved by these amounts at the table condition, flat less
+raw, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -664,22 +699,27 @@ amounts hold for this database only. ``make handoff`` derives them again
 for each database that it is given and leaves each port's figures in
 build/handoff/models/padding_CORNER.tsv.
 
-The views hold at the conditions of that timing: an ideal slew at every
-input and clock port and the loads of the pin table (10 fF on wit_ready,
-4 fF on every other output). The checks are scalar, as
-``write_timing_model`` writes them, so a slower input transition is not
-seen in them. Each clock-to-output table takes its load slope from the
-port's driving cell and leaves out the wire between that cell and the
-pin. Away from those conditions the views can be kinder than flat timing.
-With BUFx4_ASAP7_75t_R driving every data input and 20 fF on every output
-at SS (handoff_dev_1_load, runs/handoff_views.rst) they were kinder by up
-to 9.3 ps in input setup (wit_data), 4.4 ps in the late clock to output
-of out_data, 53.1 ps in that of ring_out and 39.9 ps in that of scan_out,
-whose port wires are long. The cluster must keep the outputs at the pin
-table's loads or time those ports against the delivered netlists and
-SPEF files. The min_clock_tree_path and max_clock_tree_path arcs of the
-clock pins are the raw model's, without derate, and give the earliest
-and latest register clock arrival.
+Views set at the table condition alone (handoff_dev_1, handoff_1.1)
+were kinder than flat timing away from it: with BUFx4_ASAP7_75t_R on
+every data input and 20 fF on every output at SS by up to 9.3 ps in
+input setup (wit_data), 4.4 ps in the late clock to output of out_data,
+53.1 ps in that of ring_out and 39.9 ps in that of scan_out, whose port
+wires are long, and at 44 fF by up to 132.5 ps (handoff_dev_1_load,
+handoff_dev_2). Set from all three conditions, the views are exact at one
+condition and pessimistic at the others: by up to 9.3 ps in input setup
+at an ideal slew, 7.2 ps in input hold with the BUFx4 driver and 1.1 ps
+in the clock to output (handoff_dev_2, SS). Outside the three conditions
+they still rest on two assumptions. The checks are scalar, so an input
+driven more slowly than by a BUFx4 (30.2 ps of transition at wit_data[0]
+at SS) can see the view's setup kinder than flat timing. Beyond 40 fF
+more than the pin table's load the line is extrapolated, and the flat
+figures are not quite straight in the load: a line through the table and
+load conditions passed up to 2.6 ps below the late figure at the heavy
+one. The cluster
+times such ports against the delivered netlists and SPEF files. The output
+transition tables, and the min_clock_tree_path and max_clock_tree_path
+arcs of the clock pins, are the raw model's, without derate; the latter
+give the earliest and latest register clock arrival.
 
 Checks
 ~~~~~~
@@ -696,7 +736,8 @@ SPEF files flat, at each corner, the functional ports in func mode and
 the scan ports in shift mode, and fails if any port's setup or hold in
 the views is less than flat's by more than 1 ps, its late clock to output
 less than flat's by more than 1 ps or its early clock to output more than
-flat's by more than 1 ps, or if a figure is timed on one side only. The
+flat's by more than 1 ps, at any of the three conditions, or if a
+figure is timed on one side only. The
 sessions' logs and port tables are written to build/handoff/ports, and
 those of ``make handoff`` to build/handoff/models. The make variables
 TOP_FINAL, TILE_FINAL, TILE_VIEWS and HANDOFF point both targets at other
@@ -727,9 +768,10 @@ eco_signoff_2). Its hold margin at the fast corner is thin: +0.9 ps in
 the tile (factor_data[0]) and +3.8 ps in the top (u_sram6 address).
 README.md lists every open item with its run.
 
-The timing views hold at an ideal input slew and the pin table's loads.
-With slower inputs or heavier loads they can be kinder than flat timing,
-most of all at ring_out and scan_out (see Timing views).
+The timing views are checked at three conditions: an ideal input slew
+with the pin table's loads, and the BUFx4 driver with 16 and 40 fF more.
+With inputs slower than a BUFx4's or loads beyond those, they can be
+kinder than flat timing (see Timing views).
 
 The SRAM layout is missing from the GDS, and the SRAM timing and power
 are estimates (see SRAM views).

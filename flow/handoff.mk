@@ -3,6 +3,9 @@ HANDOFF_RELEASE ?= 1.1
 TOP_VIEW_STAGE ?= 6_final
 TILE_VIEWS ?= $(CURDIR)/build/skarn_tile/views
 HANDOFF_THREADS ?= 2
+# conditions that the ports are timed at (scripts/port_timing.tcl), each in
+# a session of its own, side by side
+HANDOFF_CONDITIONS = table load heavy
 
 handoff_dir = $(HANDOFF)/skarn_mle-$(HANDOFF_RELEASE)
 handoff_work = $(HANDOFF)/work
@@ -39,27 +42,43 @@ top-views:
 	done
 	python3 scripts/handoff_lef.py $(handoff_results)/skarn_mle.lef signoff/skarn_mle.toml $(handoff_dir)/skarn_mle.lef
 
+# Port timing of one corner in every condition, flat and in a view, side by
+# side: $(call port_sessions,CORNER,FOLDER,FLAT_TOP,FLAT_TILE,LIBERTY_NAME,LATE,EARLY).
+# The flat sessions read netlist.v and netlist.spef of FLAT_TOP and FLAT_TILE.
+# Each session's table is FOLDER/flat_CORNER_CONDITION_MODE.tsv or
+# FOLDER/LIBERTY_NAME_CORNER_CONDITION_MODE.tsv, and its log beside it.
+define port_sessions
+jobs=""; \
+for condition in $(HANDOFF_CONDITIONS); do \
+  VIEW=flat RTL=rtl/skarn_mle.sv CORNER=$(1) LIBS="$$libs" CONDITION=$$condition \
+  TOP_NETLIST=$(3).v TOP_SPEF=$(3).spef TILE_NETLIST=$(4).v TILE_SPEF=$(4).spef \
+  OUT=$(2)/flat_$(1) sta -threads $(HANDOFF_THREADS) -no_splash -exit scripts/port_timing.tcl \
+    > $(2)/flat_$(1)_$$condition.log 2>&1 & jobs="$$jobs $$!:$(2)/flat_$(1)_$$condition.log"; \
+  VIEW=liberty RTL=rtl/skarn_mle.sv CORNER=$(1) LIBS="$$libs" CONDITION=$$condition \
+  UNIT_LIB_LATE=$(6) UNIT_LIB_EARLY=$(7) \
+  OUT=$(2)/$(5)_$(1) sta -no_splash -exit scripts/port_timing.tcl \
+    > $(2)/$(5)_$(1)_$$condition.log 2>&1 & jobs="$$jobs $$!:$(2)/$(5)_$(1)_$$condition.log"; \
+done; \
+sessions=0; \
+for job in $$jobs; do \
+  wait $${job%%:*} || { echo "PORT TIMING: session failed, $${job#*:}:"; tail -3 $${job#*:}; sessions=1; }; \
+done
+endef
+
 # Early and late views of each corner. write_timing_model leaves out the
 # derates and gives each arc one table for early and late, so each port's
 # arcs in the raw model are shifted until the model, derated as one cell,
-# gives the port figures of derated flat timing (doc/integration.rst).
+# gives the port figures of derated flat timing at each condition
+# (doc/integration.rst).
 handoff-views:
 	test -s $(handoff_models)/raw_slow.lib
 	test -f $(TOP_FINAL)/6_final.v
 	for corner in slow typical fast; do \
 	  case $$corner in slow) libs="$(cells_slow)";; typical) libs="$(cells_typical)";; fast) libs="$(cells_fast)";; esac; \
-	  VIEW=flat RTL=rtl/skarn_mle.sv CORNER=$$corner LIBS="$$libs" \
-	  TOP_NETLIST=$(TOP_FINAL)/6_final.v TOP_SPEF=$(TOP_FINAL)/6_final.spef \
-	  TILE_NETLIST=$(TILE_FINAL)/6_final.v TILE_SPEF=$(TILE_FINAL)/6_final.spef \
-	  OUT=$(handoff_models)/flat_$$corner sta -threads $(HANDOFF_THREADS) -no_splash -exit scripts/port_timing.tcl \
-	    > $(handoff_models)/flat_$$corner.log 2>&1 || { tail -3 $(handoff_models)/flat_$$corner.log; exit 1; }; \
-	  VIEW=liberty RTL=rtl/skarn_mle.sv CORNER=$$corner \
-	  UNIT_LIB_LATE=$(handoff_models)/raw_$$corner.lib UNIT_LIB_EARLY=$(handoff_models)/raw_$$corner.lib \
-	  OUT=$(handoff_models)/raw_$$corner sta -no_splash -exit scripts/port_timing.tcl \
-	    > $(handoff_models)/raw_$$corner.log 2>&1 || { tail -3 $(handoff_models)/raw_$$corner.log; exit 1; }; \
+	  $(call port_sessions,$${corner},$(handoff_models),$(TOP_FINAL)/6_final,$(TILE_FINAL)/6_final,raw,$(handoff_models)/raw_$$corner.lib,$(handoff_models)/raw_$$corner.lib); \
+	  [ $$sessions = 0 ] || exit 1; \
 	  python3 scripts/handoff_views.py pad $$corner $(handoff_models)/raw_$$corner.lib \
-	    $(handoff_models)/raw_$${corner}_func.tsv $(handoff_models)/raw_$${corner}_shift.tsv \
-	    $(handoff_models)/flat_$${corner}_func.tsv $(handoff_models)/flat_$${corner}_shift.tsv \
+	    $(handoff_models)/raw_$$corner $(handoff_models)/flat_$$corner \
 	    $(handoff_dir)/skarn_mle_$${corner}_late.lib $(handoff_dir)/skarn_mle_$${corner}_early.lib \
 	    $(handoff_models)/padding_$$corner.tsv > $(handoff_models)/padding_$$corner.txt \
 	    || { cat $(handoff_models)/padding_$$corner.txt; exit 1; }; \
@@ -118,7 +137,8 @@ handoff-check:
 	mkdir -p $(handoff_ports); \
 	for corner in slow typical fast; do \
 	  case $$corner in slow) libs="$(cells_slow)";; typical) libs="$(cells_typical)";; fast) libs="$(cells_fast)";; esac; \
-	  rm -f $(handoff_ports)/*_$${corner}_delivered.tsv $(handoff_ports)/liberty_$${corner}_*.tsv $(handoff_ports)/flat_$${corner}_*.tsv; \
+	  rm -f $(handoff_ports)/*_$${corner}_delivered.tsv $(handoff_ports)/liberty_$${corner}_*.tsv $(handoff_ports)/flat_$${corner}_*.tsv \
+	    $(handoff_ports)/views_$${corner}_*.txt; \
 	  for mode in func shift; do \
 	    ODB=$(TOP_FINAL)/6_final.odb SPEF=$(TOP_FINAL)/6_final.spef LIBS="$$libs $(TILE_VIEWS)/skarn_tile_$$corner.lib" \
 	    SDC=$(handoff_dir)/skarn_mle_$${mode}_$$corner.sdc MODE=$$mode CORNER=$$corner \
@@ -128,19 +148,15 @@ handoff-check:
 	    python3 scripts/compare_ports.py sdc $(handoff_ports)/$${mode}_$${corner}_signoff.tsv \
 	      $(handoff_ports)/$${mode}_$${corner}_delivered.tsv || status=1; \
 	  done; \
-	  VIEW=liberty RTL=rtl/skarn_mle.sv CORNER=$$corner \
-	  UNIT_LIB_LATE=$(handoff_dir)/skarn_mle_$${corner}_late.lib UNIT_LIB_EARLY=$(handoff_dir)/skarn_mle_$${corner}_early.lib \
-	  OUT=$(handoff_ports)/liberty_$$corner sta -no_splash -exit scripts/port_timing.tcl \
-	    > $(handoff_ports)/liberty_$$corner.log 2>&1 || { tail -3 $(handoff_ports)/liberty_$$corner.log; status=1; }; \
-	  VIEW=flat RTL=rtl/skarn_mle.sv CORNER=$$corner LIBS="$$libs" \
-	  TOP_NETLIST=$(handoff_dir)/skarn_mle.v TOP_SPEF=$(handoff_dir)/skarn_mle.spef \
-	  TILE_NETLIST=$(handoff_dir)/skarn_tile.v TILE_SPEF=$(handoff_dir)/skarn_tile.spef \
-	  OUT=$(handoff_ports)/flat_$$corner sta -threads $(HANDOFF_THREADS) -no_splash -exit scripts/port_timing.tcl \
-	    > $(handoff_ports)/flat_$$corner.log 2>&1 || { tail -3 $(handoff_ports)/flat_$$corner.log; status=1; }; \
-	  for mode in func shift; do \
-	    python3 scripts/compare_ports.py views $(handoff_ports)/liberty_$${corner}_$$mode.tsv $(handoff_ports)/flat_$${corner}_$$mode.tsv \
-	      > $(handoff_ports)/views_$${corner}_$$mode.txt || status=1; \
-	    grep -E '^(VIEWS|PORT COMPARE)' $(handoff_ports)/views_$${corner}_$$mode.txt || { echo "HANDOFF FAIL: no verdict in $(handoff_ports)/views_$${corner}_$$mode.txt"; status=1; }; \
+	  $(call port_sessions,$${corner},$(handoff_ports),$(handoff_dir)/skarn_mle,$(handoff_dir)/skarn_tile,liberty,$(handoff_dir)/skarn_mle_$${corner}_late.lib,$(handoff_dir)/skarn_mle_$${corner}_early.lib); \
+	  [ $$sessions = 0 ] || status=1; \
+	  for condition in $(HANDOFF_CONDITIONS); do \
+	    for mode in func shift; do \
+	      name=$${corner}_$${condition}_$$mode; \
+	      python3 scripts/compare_ports.py views $(handoff_ports)/liberty_$$name.tsv $(handoff_ports)/flat_$$name.tsv \
+	        > $(handoff_ports)/views_$$name.txt || status=1; \
+	      grep -E '^(VIEWS|PORT COMPARE)' $(handoff_ports)/views_$$name.txt || { echo "HANDOFF FAIL: no verdict in $(handoff_ports)/views_$$name.txt"; status=1; }; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status

@@ -578,3 +578,115 @@ were made as in handoff_dev_1 and pass the check at SS, TT and FF in both
 modes, with no figure kinder than flat timing (largest difference 0.0 ps
 over 2,256 func and 156 shift figures a corner). The LEF pins, the
 delivered SDCs (within 0.001 ps) and the 39 scan chains pass as well.
+
+handoff_dev_2
+-------------
+
+The views of handoff_1.1 are set at one condition: an ideal slew at the
+data inputs and the pin table's loads (the table condition). The port
+timing gained two more, each timed flat and on the view in sessions of
+their own (scripts/port_timing.tcl, CONDITION): load, with
+BUFx4_ASAP7_75t_R on every data input and 16 fF more on every output,
+and heavy, with the same driver and 40 fF more. The sessions ran on
+release 1.1's databases (the clone of runs/release_1.1.rst, top
+results/asap7/skarn_mle/clock, tile results/asap7/skarn_tile/hold) with
+the raw models of handoff_1.1, at SS first by hand and then for all
+three corners with ``make handoff-views`` (11 min 20 s, three flat and
+three view sessions a corner side by side, two threads for each flat
+session). The table condition's port tables equal handoff_1.1's to
+0.000 ps.
+
+A first version timed load and heavy one after the other in one flat
+session. Its heavy figures were far too early (ring_out[6] late 594.5 ps
+at 44 fF against 686.7 ps at 20 fF): the report showed the port net as
+the 44 fF load alone, with no wire delay, where the load condition had
+39.1 fF and 110.1 ps of wire. A load set on a port after timing has been
+read drops that net's parasitics from the delay calculation, so every
+condition now has a session of its own; the tables above come from
+those.
+
+Flat less raw at SS, worst mode, in ps (table / load / heavy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - table
+     - load
+     - heavy
+   * - wit_data
+     - setup
+     - +31.7 to +38.3
+     - +39.3 to +44.6
+     - +39.3 to +44.6
+   * - wit_data
+     - hold
+     - +32.5 to +39.2
+     - +25.6 to +34.8
+     - +25.6 to +34.8
+   * - out_data
+     - late clock to output
+     - +0.1 to +1.5
+     - +0.6 to +5.8
+     - +1.5 to +11.4
+   * - ring_out
+     - late clock to output
+     - +2.8 to +13.2
+     - +14.5 to +65.9
+     - +33.2 to +145.3
+   * - scan_out
+     - late clock to output
+     - +0.3 to +21.9
+     - +1.0 to +61.6
+     - +2.2 to +121.3
+
+The inputs change only with the driver, so load and heavy agree there.
+The outputs grow nearly in line with the load: a line through the table
+and load figures passes within 2.9 ps of the heavy figure (out_data;
+ring_out 2.0 ps, scan_out 1.9 ps), and up to 2.6 ps below it for the late
+clock to output.
+
+scripts/handoff_views.py now takes the six port tables of a corner. A
+setup or hold check moves by the largest change of the three conditions;
+a clock-to-output table moves by a line in the total pin capacitance
+through the table and heavy figures, raised (late) or lowered (early)
+until the load figure lies on its side. The first run of the new script
+failed the check at ring_out[0] and scan_out[0] by 23.9 and 31.9 ps: the
+capacitance line of the next bus (0.0000) had been read as the last pin's,
+which put the line's origin 13.5 fF off; the parser now starts afresh at
+each bus. Slopes of the lines at SS, in ps/fF: out_data 0.03 to 0.25 late,
+ring_out 0.76 to 3.31, scan_out 0.05 to 2.49.
+
+Timed as the cluster reads them, at SS, against the flat tables
+(scripts/compare_ports.py views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - table
+     - load
+     - heavy
+   * - handoff_1.1 (set at table)
+     - pass, 0.0 ps
+     - fail: 492 of 2,256 func figures kinder, largest 53.1 ps
+       (ring_out[6] late); shift 74 of 156, 39.9 ps (scan_out[33])
+     - fail: 1,130 of 2,256, largest 132.5 ps (ring_out[6] late); shift
+       78 of 156, 99.6 ps (scan_out[33])
+   * - set from all three conditions
+     - pass, 0.0 ps
+     - pass, 0.0 ps
+     - pass, 0.0 ps
+
+The handoff_1.1 views at the load condition repeat handoff_dev_1_load's
+53.1 ps, so the check now fails on the views that it passed before. The
+new views are pessimistic by up to 9.3 ps in input setup at the table
+condition (wit_data, where the BUFx4 driver sets the check), 7.2 ps in
+input hold at load and heavy, 7.4 ps in the resets' setup and 1.1 ps in
+the clock to output.
+
+Not checked here: the new views at TT and FF (written by the run, timed
+only in the release's ``make handoff-check``), input drivers slower than
+the BUFx4, loads beyond 40 fF more than the pin table's, the output
+transition tables, and any timer other than OpenSTA.

@@ -8,6 +8,12 @@ from pathlib import Path
 LATE_DERATE = 1.05
 EARLY_DERATE = 0.95
 
+# Conditions that the ports are timed at (scripts/port_timing.tcl): the pin
+# table's loads at an ideal input slew, and the sign-off's input driver with
+# 16 and 40 fF more on every output.
+CONDITIONS = ("table", "load", "heavy")
+MODES = ("func", "shift")
+
 
 def fail(message):
     print(f"HANDOFF VIEWS FAIL: {message}")
@@ -54,7 +60,7 @@ def read_table(path):
             rows = list(csv.DictReader(stream, delimiter="\t"))
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    if not rows or set(rows[0]) != {"port", "direction", "clock", "setup", "hold", "late", "early"}:
+    if not rows or set(rows[0]) != {"port", "direction", "clock", "setup", "hold", "late", "early", "load"}:
         fail(f"{path} is not a port table")
     table = {}
     for row in rows:
@@ -70,6 +76,11 @@ def read_table(path):
                 figures[figure] = float(text)
             except ValueError:
                 fail(f"{path}: cannot read {text!r} for {key[0]} {figure}")
+        if row["direction"] == "output":
+            try:
+                figures["load"] = float(row["load"])
+            except ValueError:
+                fail(f"{path}: cannot read the load {row['load']!r} of {key[0]}")
         table[key] = figures
     return table
 
@@ -78,27 +89,60 @@ def group(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-# flat less raw for each port, clock and figure
-def paddings(raw_paths, flat_paths):
-    raw, flat = {}, {}
-    for paths, tables in ((raw_paths, raw), (flat_paths, flat)):
-        for path in paths:
-            for key, figures in read_table(path).items():
-                for figure, value in figures.items():
-                    tables.setdefault((*key, figure), []).append(value)
-    one_sided = sorted(set(raw) ^ set(flat))
-    for port, clock, figure in one_sided[:20]:
-        side = "the view" if (port, clock, figure) in raw else "flat timing"
-        print(f"  {port} against {clock}, {figure}: timed in {side} only")
-    if one_sided:
-        fail(f"{len(one_sided)} port figures are timed on one side only")
+# Flat less raw for each port, clock and figure, in each condition. The
+# worst mode binds: largest setup, hold and late, smallest early.
+def changes(raw_prefix, flat_prefix):
+    result = {}
+    loads = {}
+    for condition in CONDITIONS:
+        raw, flat = {}, {}
+        for prefix, tables in ((raw_prefix, raw), (flat_prefix, flat)):
+            for mode in MODES:
+                for key, figures in read_table(f"{prefix}_{condition}_{mode}.tsv").items():
+                    for figure, value in figures.items():
+                        if figure == "load":
+                            if loads.setdefault((*key, condition), value) != value:
+                                fail(f"{key[0]} is timed at two loads in condition {condition}")
+                            continue
+                        tables.setdefault((*key, figure), []).append(value)
+        one_sided = sorted(set(raw) ^ set(flat))
+        for port, clock, figure in one_sided[:20]:
+            side = "the view" if (port, clock, figure) in raw else "flat timing"
+            print(f"  {port} against {clock}, {figure}: timed in {side} only ({condition})")
+        if one_sided:
+            fail(f"{len(one_sided)} port figures are timed on one side only in condition {condition}")
+        for key in raw:
+            if len(raw[key]) != len(flat[key]):
+                fail(f"{key[0]} {key[2]} is timed in {len(raw[key])} modes in the view and {len(flat[key])} flat")
+            differences = [f - r for r, f in zip(raw[key], flat[key])]
+            worst = min(differences) if key[2] == "early" else max(differences)
+            result.setdefault(key, {})[condition] = worst
+    for key, by_condition in result.items():
+        if set(by_condition) != set(CONDITIONS):
+            fail(f"{key[0]} {key[2]} is not timed in every condition")
+    return result, loads
+
+
+# A setup or hold check is scalar in the view, so it takes the largest change
+# of the conditions. A clock-to-output table moves by a line in the load: its
+# slope runs from the table condition to the heavy one, and it is raised (late)
+# or lowered (early) until no condition's change lies beyond it, so that the
+# view is no kinder than flat timing at any of the three loads.
+def paddings(change, loads):
     padding = {}
-    for key in raw:
-        if len(raw[key]) != len(flat[key]):
-            fail(f"{key[0]} {key[2]} is timed in {len(raw[key])} modes in the view and {len(flat[key])} flat")
-        changes = [f - r for r, f in zip(raw[key], flat[key])]
-        # the worst mode binds: largest setup, hold and late, smallest early
-        padding[key] = min(changes) if key[2] == "early" else max(changes)
+    for (port, clock, figure), by_condition in change.items():
+        if figure in ("setup", "hold"):
+            padding[(port, clock, figure)] = (max(by_condition.values()), 0.0, None)
+            continue
+        load = {condition: loads.get((port, clock, condition)) for condition in CONDITIONS}
+        if None in load.values():
+            fail(f"{port} has a clock to output but no load")
+        if load["heavy"] <= load["table"]:
+            fail(f"{port}: the heavy load is not above the table load")
+        slope = (by_condition["heavy"] - by_condition["table"]) / (load["heavy"] - load["table"])
+        beyond = [by_condition[c] - (by_condition["table"] + slope * (load[c] - load["table"])) for c in CONDITIONS]
+        lift = max(beyond) if figure == "late" else min(beyond)
+        padding[(port, clock, figure)] = (by_condition["table"] + lift, slope, load["table"])
     return padding
 
 
@@ -107,16 +151,33 @@ def pad(raw_lib, corner, padding, late_lib, early_lib):
         lines = Path(raw_lib).read_text().split("\n")
     except OSError as error:
         fail(f"cannot read {raw_lib}: {error}")
-    # table shift of each arc in the late and the early view
+    # output pin capacitance of the view: a clock-to-output table is indexed
+    # by the pin's capacitance and the external load together
+    capacitance = {}
+    pin = None
+    for line in lines:
+        match = re.match(r'^\s*pin\("([^"]+)"\) \{$', line)
+        if match:
+            pin = match[1]
+        # a bus has a capacitance line of its own before its pins
+        if re.match(r'^\s*bus\("([^"]+)"\) \{$', line):
+            pin = None
+        match = re.match(r"^\s*capacitance : ([0-9.eE+-]+);$", line)
+        if match and pin is not None:
+            capacitance[pin] = float(match[1])
+    # table shift of each arc in the late and the early view, as a function
+    # of the table's index (total output capacitance)
     shift = {"late": {}, "early": {}}
-    for (port, clock, figure), change in padding.items():
+    for (port, clock, figure), (change, slope, load) in padding.items():
         if figure in ("setup", "hold"):
             for side in shift:
-                shift[side][(port, clock, figure)] = change
-        elif figure == "late":
-            shift["late"][(port, clock, "delay")] = change / LATE_DERATE
-        else:
-            shift["early"][(port, clock, "delay")] = change / EARLY_DERATE
+                shift[side][(port, clock, figure)] = (change, 0.0, 0.0)
+            continue
+        if port not in capacitance:
+            fail(f"{raw_lib} gives no capacitance of the output {port}")
+        derate = LATE_DERATE if figure == "late" else EARLY_DERATE
+        side = "late" if figure == "late" else "early"
+        shift[side][(port, clock, "delay")] = (change / derate, slope / derate, capacitance[port] + load)
 
     for side, path in (("late", late_lib), ("early", early_lib)):
         output = []
@@ -141,6 +202,7 @@ def pad(raw_lib, corner, padding, late_lib, early_lib):
             if re.match(r"^\s*timing\(\) \{$", line):
                 related, arc = None, None
             match = re.match(r'^(\s*values\(")([^"]*)("\);)$', line)
+            index = re.match(r'^\s*index_1\("([^"]*)"\);$', output[-1]) if output else None
             previous = output[-1] if output else ""
             table = re.match(r"^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(", previous) or (
                 re.match(r"^\s*index_1\(", previous)
@@ -150,10 +212,20 @@ def pad(raw_lib, corner, padding, late_lib, early_lib):
                 key = (pin, related, arc)
                 if key not in shift[side]:
                     fail(f"{raw_lib}:{number}: no flat figure for the {arc} arc of {pin} from {related}")
+                change, slope, origin = shift[side][key]
                 try:
-                    values = [float(value) + shift[side][key] for value in match[2].split(",")]
+                    values = [float(value) for value in match[2].split(",")]
+                    if arc == "delay":
+                        if not index:
+                            fail(f"{raw_lib}:{number}: a clock-to-output table of {pin} without its index")
+                        points = [float(value) for value in index[1].split(",")]
+                        if len(points) != len(values):
+                            fail(f"{raw_lib}:{number}: {len(values)} values for {len(points)} loads")
+                    else:
+                        points = [origin] * len(values)
                 except ValueError:
                     fail(f"{raw_lib}:{number}: cannot read {match[2]!r}")
+                values = [value + change + slope * (point - origin) for value, point in zip(values, points)]
                 output.append(match[1] + ",".join(f"{value:.5f}" for value in values) + match[3])
                 used.add(key)
                 continue
@@ -171,28 +243,35 @@ def pad(raw_lib, corner, padding, late_lib, early_lib):
 
 def summary(corner, padding):
     classes = {}
-    for (port, clock, figure), change in padding.items():
-        classes.setdefault((group(port), figure), []).append(change)
-    print(f"{corner}: padding of the port figures over the raw view, flat less raw (ps)")
-    print(f"  {'ports':<12} {'figure':<6} {'count':>5} {'min':>8} {'max':>8}")
-    for (name, figure), changes in sorted(classes.items()):
-        print(f"  {name:<12} {figure:<6} {len(changes):>5} {min(changes):>8.1f} {max(changes):>8.1f}")
+    for (port, clock, figure), (change, slope, load) in padding.items():
+        classes.setdefault((group(port), figure), []).append((change, slope))
+    print(f"{corner}: padding of the port figures over the raw view at the pin table's loads, "
+          f"flat less raw (ps), and its slope over the load (ps/fF)")
+    print(f"  {'ports':<12} {'figure':<6} {'count':>5} {'min':>8} {'max':>8} {'slope min':>9} {'slope max':>9}")
+    for (name, figure), entries in sorted(classes.items()):
+        changes = [entry[0] for entry in entries]
+        slopes = [entry[1] for entry in entries]
+        print(f"  {name:<12} {figure:<6} {len(changes):>5} {min(changes):>8.1f} {max(changes):>8.1f} "
+              f"{min(slopes):>9.3f} {max(slopes):>9.3f}")
 
 
 def main():
     if len(sys.argv) == 4 and sys.argv[1] == "sdc":
         model_sdc(sys.argv[2], sys.argv[3])
-    elif len(sys.argv) == 11 and sys.argv[1] == "pad":
-        corner, raw_lib, raw_func, raw_shift, flat_func, flat_shift, late_lib, early_lib = sys.argv[2:10]
-        padding = paddings([raw_func, raw_shift], [flat_func, flat_shift])
+    elif len(sys.argv) == 9 and sys.argv[1] == "pad":
+        corner, raw_lib, raw_prefix, flat_prefix, late_lib, early_lib, padding_path = sys.argv[2:9]
+        change, loads = changes(raw_prefix, flat_prefix)
+        padding = paddings(change, loads)
         summary(corner, padding)
         pad(raw_lib, corner, padding, late_lib, early_lib)
-        Path(sys.argv[10]).write_text(
-            "port\tclock\tfigure\tpadding\n"
-            + "".join(f"{port}\t{clock}\t{figure}\t{change:.3f}\n" for (port, clock, figure), change in sorted(padding.items())))
+        Path(padding_path).write_text(
+            "port\tclock\tfigure\tpadding\tslope\n"
+            + "".join(f"{port}\t{clock}\t{figure}\t{change:.3f}\t{slope:.4f}\n"
+                      for (port, clock, figure), (change, slope, load) in sorted(padding.items())))
     else:
         fail("usage: handoff_views.py sdc FLOW.sdc MODEL.sdc | "
-             "pad CORNER RAW.lib RAW_FUNC.tsv RAW_SHIFT.tsv FLAT_FUNC.tsv FLAT_SHIFT.tsv LATE.lib EARLY.lib PADDING.tsv")
+             "pad CORNER RAW.lib RAW_PREFIX FLAT_PREFIX LATE.lib EARLY.lib PADDING.tsv "
+             "(port tables PREFIX_CONDITION_MODE.tsv, conditions table, load and heavy, modes func and shift)")
 
 
 if __name__ == "__main__":

@@ -3,17 +3,38 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {VIEW RTL CORNER OUT} {
+foreach name {VIEW RTL CORNER OUT CONDITION} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
 set view $::env(VIEW)
 set corner $::env(CORNER)
+
+# Condition at the ports:
+#   table: an ideal slew at every data input and the pin table's loads
+#          (10 fF on wit_ready, 4 fF on every other output);
+#   load:  the sign-off constraints' driver, BUFx4_ASAP7_75t_R, on every data
+#          input and 16 fF more on every output;
+#   heavy: the same driver and 40 fF more on every output.
+# The clock ports stay at an ideal slew. Each condition is timed in a session
+# of its own: a driving cell cannot be taken off a port again, and a load set
+# on a port after timing has been read drops the port net's parasitics from
+# the flat netlist's delay calculation (the net then reads as the load alone).
+array set condition_driver {table none load BUFx4_ASAP7_75t_R heavy BUFx4_ASAP7_75t_R}
+array set condition_extra {table 0 load 16 heavy 40}
+set condition $::env(CONDITION)
+if {![info exists condition_driver($condition)]} {
+  fail "unknown condition $condition (table, load or heavy)"
+}
+set driver $condition_driver($condition)
 if {$view eq "flat"} {
   set inputs {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF LIBS}
 } elseif {$view eq "liberty"} {
   set inputs {UNIT_LIB_LATE UNIT_LIB_EARLY}
+  if {$driver ne "none"} {
+    lappend inputs LIBS
+  }
 } else {
   fail "VIEW must be flat or liberty, not $view"
 }
@@ -79,6 +100,12 @@ if {$view eq "flat"} {
   # given for both is read once and serves both.
   set late $::env(UNIT_LIB_LATE)
   set early $::env(UNIT_LIB_EARLY)
+  # the cell library of the input driver
+  if {$driver ne "none"} {
+    foreach lib $::env(LIBS) {
+      read_liberty $lib
+    }
+  }
   if {$late eq $early} {
     read_liberty $late
   } else {
@@ -131,8 +158,28 @@ if {$view eq "flat"} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 }
-set_load 10 [get_ports wit_ready]
-set_load 4 [get_ports {out_valid out_data[*] ring_out[*] scan_out[*]}]
+if {$driver ne "none"} {
+  if {![llength [get_lib_cells -quiet */$driver]]} {
+    fail "the input driver $driver is not in the libraries read"
+  }
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {core_clk ring_clk}} {
+      lappend data_inputs $port
+    }
+  }
+  set_driving_cell -lib_cell $driver -pin Y $data_inputs
+  puts "input driver: $driver on [llength $data_inputs] data inputs"
+}
+
+# external load of each output in a condition, in fF
+proc port_load {port condition} {
+  set base [expr {$port eq "wit_ready" ? 10 : 4}]
+  return [expr {$base + $::condition_extra($condition)}]
+}
+foreach port [all_outputs] {
+  set_load [port_load [get_name $port] $condition] $port
+}
 
 # clock of each port bit
 set bits {}
@@ -174,9 +221,9 @@ proc clock_slack {port clock side} {
 }
 
 # setup and hold of each input, clock to output of each output
-proc write_table {path mode rows} {
+proc write_table {path mode condition rows} {
   set stream [open $path w]
-  puts $stream "port\tdirection\tclock\tsetup\thold\tlate\tearly"
+  puts $stream "port\tdirection\tclock\tsetup\thold\tlate\tearly\tload"
   set timed 0
   foreach entry $rows {
     lassign $entry name direction clock
@@ -189,7 +236,11 @@ proc write_table {path mode rows} {
       set setup_slack [get_property $port slack_max]
       set hold_slack [get_property $port slack_min]
     }
-    set row [list $name $direction $clock - - - -]
+    set load -
+    if {$direction eq "output"} {
+      set load [port_load [regsub {\[\d+\]$} $name ""] $condition]
+    }
+    set row [list $name $direction $clock - - - - $load]
     if {$direction eq "input"} {
       if {$setup_slack ne "INF"} {
         lset row 3 [format %.3f [expr {$period - $setup_slack}]]
@@ -205,13 +256,13 @@ proc write_table {path mode rows} {
         lset row 6 [format %.3f $hold_slack]
       }
     }
-    if {[lrange $row 3 end] ne {- - - -}} {
+    if {[lrange $row 3 6] ne {- - - -}} {
       incr timed
     }
     puts $stream [join $row \t]
   }
   close $stream
-  puts "PORT TIMING: $::view $::corner $mode, [llength $rows] rows, $timed timed, [file tail $path]"
+  puts "PORT TIMING: $::view $::corner $mode $condition, [llength $rows] rows, $timed timed, [file tail $path]"
   if {!$timed} {
     fail "no port is timed in $mode mode"
   }
@@ -239,7 +290,7 @@ foreach entry $bits {
   }
 }
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
-write_table $::env(OUT)_func.tsv func $rows
+write_table $::env(OUT)_${condition}_func.tsv func $condition $rows
 
 # shift mode, scan ports only
 # In the flat netlist the constant on scan_en is set on the scan flops' SE
@@ -274,4 +325,4 @@ foreach entry $bits {
     lappend rows $entry
   }
 }
-write_table $::env(OUT)_shift.tsv shift $rows
+write_table $::env(OUT)_${condition}_shift.tsv shift $condition $rows
