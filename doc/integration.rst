@@ -530,29 +530,36 @@ checks and differ only in the clock-to-output tables, which the late view
 gives for setup analysis and the early view for hold analysis. Timed
 this way, the views are no kinder than flat timing of the delivered
 netlists and SPEF files with the sign-off derates (5% on cells and nets,
-10% on the SRAM) at three conditions at the ports:
+10% on the SRAM) at four conditions at the ports:
 
 .. list-table::
    :header-rows: 1
 
    * - condition
+     - clock ports
      - data inputs
      - outputs
    * - table
      - ideal slew
+     - ideal slew
      - the pin table's loads: 10 fF on wit_ready, 4 fF on every other
        output
    * - load
+     - ideal slew
      - driven by BUFx4_ASAP7_75t_R, the driver of the sign-off
        constraints
      - 16 fF more than the pin table's
    * - heavy
+     - ideal slew
      - driven by BUFx4_ASAP7_75t_R
      - 40 fF more than the pin table's
+   * - clock
+     - 60 ps of transition, the limit on register clock pins
+     - ideal slew
+     - the pin table's loads
 
-The clock ports are at an ideal slew in all three. ``make handoff-check``
-fails when a view is kinder than flat timing by more than 1 ps at any
-port, corner and condition (runs/handoff_views.rst).
+``make handoff-check`` fails when a view is kinder than flat timing by
+more than 1 ps at any port, corner and condition (runs/handoff_views.rst).
 
 ``write_timing_model`` cannot give such views by itself. It builds its
 arcs from delays without the SDC's derates, and each arc has one table
@@ -587,13 +594,13 @@ its own, and each port's arcs are set from flat timing:
 #. scripts/handoff_views.py moves each port's arcs by flat less raw,
    taken in the worst mode. A setup or hold check is a scalar in the
    view, and the derate leaves it unscaled, so it moves by the largest
-   difference of the three conditions: exact at one of them and
+   difference of the four conditions: exact at one of them and
    pessimistic at the others. A clock-to-output table is indexed by the
    total capacitance at the pin, the view's pin capacitance and the
    external load together, and moves by a line in that capacitance. The
    line runs through the differences of the table and heavy conditions
-   and is then raised (late) or lowered (early) until the load
-   condition's difference does not lie beyond it. A late table moves by
+   and is then raised (late) or lowered (early) until neither the load
+   nor the clock condition's difference lies beyond it. A late table moves by
    that line divided by 1.05 and an early one by the line divided by
    0.95, so that the derated arc gives the flat figure. The raw model's
    slope over the load is that of the port's driving cell alone; the
@@ -705,11 +712,14 @@ every data input and 20 fF on every output at SS by up to 9.3 ps in
 input setup (wit_data), 4.4 ps in the late clock to output of out_data,
 53.1 ps in that of ring_out and 39.9 ps in that of scan_out, whose port
 wires are long, and at 44 fF by up to 132.5 ps (handoff_dev_1_load,
-handoff_dev_2). Set from all three conditions, the views are exact at one
-condition and pessimistic at the others: by up to 9.3 ps in input setup
-at an ideal slew, 7.2 ps in input hold with the BUFx4 driver and 1.1 ps
-in the clock to output (handoff_dev_2, SS). Outside the three conditions
-they still rest on two assumptions. The checks are scalar, so an input
+handoff_dev_2). A 60 ps transition at the clock ports delays the clock
+tree's root, so flat timing then needs up to 9.6 ps more input hold and
+gives up to 9.6 ps more late clock to output than views set without it.
+Set from all four conditions, the views are exact at one condition and
+pessimistic at the others: by up to 9.3 ps in input setup at an ideal
+slew, 9.6 ps in input hold and in the late clock to output at an ideal
+clock, and 1.1 ps in the early clock to output (handoff_dev_2, SS).
+Outside the four conditions they still rest on two assumptions. The checks are scalar, so an input
 driven more slowly than by a BUFx4 (30.2 ps of transition at wit_data[0]
 at SS) can see the view's setup kinder than flat timing. Beyond 40 fF
 more than the pin table's load the line is extrapolated, and the flat
@@ -768,10 +778,11 @@ eco_signoff_2). Its hold margin at the fast corner is thin: +0.9 ps in
 the tile (factor_data[0]) and +3.8 ps in the top (u_sram6 address).
 README.md lists every open item with its run.
 
-The timing views are checked at three conditions: an ideal input slew
-with the pin table's loads, and the BUFx4 driver with 16 and 40 fF more.
-With inputs slower than a BUFx4's or loads beyond those, they can be
-kinder than flat timing (see Timing views).
+The timing views are checked at four conditions: an ideal input slew
+with the pin table's loads, the BUFx4 driver with 16 and 40 fF more, and
+a 60 ps clock transition. With inputs slower than a BUFx4's, loads beyond
+those or a slower clock, they can be kinder than flat timing (see Timing
+views).
 
 The SRAM layout is missing from the GDS, and the SRAM timing and power
 are estimates (see SRAM views).

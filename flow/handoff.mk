@@ -5,7 +5,7 @@ TILE_VIEWS ?= $(CURDIR)/build/skarn_tile/views
 HANDOFF_THREADS ?= 2
 # conditions that the ports are timed at (scripts/port_timing.tcl), each in
 # a session of its own, side by side
-HANDOFF_CONDITIONS = table load heavy
+HANDOFF_CONDITIONS = table load heavy clock
 
 handoff_dir = $(HANDOFF)/skarn_mle-$(HANDOFF_RELEASE)
 handoff_work = $(HANDOFF)/work

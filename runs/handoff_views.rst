@@ -591,9 +591,9 @@ and heavy, with the same driver and 40 fF more. The sessions ran on
 release 1.1's databases (the clone of runs/release_1.1.rst, top
 results/asap7/skarn_mle/clock, tile results/asap7/skarn_tile/hold) with
 the raw models of handoff_1.1, at SS first by hand and then for all
-three corners with ``make handoff-views`` (11 min 20 s, three flat and
-three view sessions a corner side by side, two threads for each flat
-session). The table condition's port tables equal handoff_1.1's to
+three corners with ``make handoff-views`` (11 min 20 s with three
+conditions, three flat and three view sessions a corner side by side,
+two threads for each flat session). The table condition's port tables equal handoff_1.1's to
 0.000 ps.
 
 A first version timed load and heavy one after the other in one flat
@@ -659,7 +659,7 @@ each bus. Slopes of the lines at SS, in ps/fF: out_data 0.03 to 0.25 late,
 ring_out 0.76 to 3.31, scan_out 0.05 to 2.49.
 
 Timed as the cluster reads them, at SS, against the flat tables
-(scripts/compare_ports.py views):
+(scripts/compare_ports.py views), first at the three conditions:
 
 .. list-table::
    :header-rows: 1
@@ -680,13 +680,42 @@ Timed as the cluster reads them, at SS, against the flat tables
      - pass, 0.0 ps
 
 The handoff_1.1 views at the load condition repeat handoff_dev_1_load's
-53.1 ps, so the check now fails on the views that it passed before. The
-new views are pessimistic by up to 9.3 ps in input setup at the table
-condition (wit_data, where the BUFx4 driver sets the check), 7.2 ps in
-input hold at load and heavy, 7.4 ps in the resets' setup and 1.1 ps in
-the clock to output.
+53.1 ps, so the check now fails on the views that it passed before.
 
-Not checked here: the new views at TT and FF (written by the run, timed
-only in the release's ``make handoff-check``), input drivers slower than
-the BUFx4, loads beyond 40 fF more than the pin table's, the output
-transition tables, and any timer other than OpenSTA.
+The clock ports were still at an ideal slew in all three. Timed with a
+60 ps transition at core_clk and ring_clk (the limit on register clock
+pins; a copy of scripts/port_timing.tcl with set_input_transition on the
+clock ports, table loads, ideal data inputs), the three-condition views
+failed: 1,126 of 2,256 func figures kinder, by 8.6 to 9.6 ps, in every
+input hold and every late clock to output (largest ring_out[5] late and
+ring_in hold, 9.6 ps), and 78 of 156 in shift (9.6 ps, scan_out[38]).
+The slower edge delays the clock tree's root, which the views' scalar
+checks and load-only tables cannot follow. A fourth condition, clock,
+now times the ports so, and the views take its figures too. Set from all
+four, the SS views pass every condition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - table
+     - load
+     - heavy
+     - clock
+   * - set from four conditions, SS
+     - pass, 0.0 ps (2,256 func, 156 shift)
+     - pass, 0.0 ps
+     - pass, 0.0 ps
+     - pass, 0.0 ps
+
+They are pessimistic where the conditions differ: at the table
+condition by 9.0 to 9.6 ps in every input hold and late clock to output,
+up to 9.3 ps in input setup (wit_data, where the BUFx4 driver sets the
+check) and 7.4 ps in the resets' setup; by up to 1.1 ps in the early
+clock to output.
+
+Not checked here: the views at TT and FF (timed in the release's ``make
+handoff-check``), input drivers slower than the BUFx4, a clock
+transition above 60 ps, loads beyond 40 fF more than the pin table's,
+two conditions at once, the output transition tables, and any timer
+other than OpenSTA.

@@ -121,3 +121,4 @@ tile_signoff_9,"release 1.1: tile sign-off in make signoff at 68f0984 (3 threads
 eco_signoff_2,"release 1.1: sign-off of skarn_mle-eco in the same make signoff (8 threads), lock, frozen and record compared; ECO database byte for byte that of top_eco_clock_4",SIGNOFF PASS,16.6,,3.8,0,0,4113.1
 flat_rel11,"release 1.1: flat timing in the same make signoff: tiles' registers 518.5 to 569.6 ps on core_clk at SS, +12.3 ps hold inside the tiles at FF",flat timing pass,16.7,0,3.8,,,
 handoff_1.1,"release 1.1: make handoff and handoff-check in the clone at 00a8e08 from the ECO's database; views no kinder than flat timing (largest 0.0 ps), LEF pins, SDCs and 39 scan chains pass",hand-off views,,,,,,
+handoff_dev_2,"views set and checked at four port conditions (table; BUFx4 driver with 16 and 40 fF more; 60 ps clock transition) on release 1.1 databases; handoff_1.1 views fail at load by 53.1 ps and at heavy by 132.5 ps, three-condition views fail at the clock transition by 9.6 ps, four-condition views pass at SS with 0.0 ps",hand-off views,,,,,,

@@ -9,9 +9,9 @@ LATE_DERATE = 1.05
 EARLY_DERATE = 0.95
 
 # Conditions that the ports are timed at (scripts/port_timing.tcl): the pin
-# table's loads at an ideal input slew, and the sign-off's input driver with
-# 16 and 40 fF more on every output.
-CONDITIONS = ("table", "load", "heavy")
+# table's loads at an ideal input slew, the sign-off's input driver with 16
+# and 40 fF more on every output, and a 60 ps transition at the clock ports.
+CONDITIONS = ("table", "load", "heavy", "clock")
 MODES = ("func", "shift")
 
 
@@ -127,7 +127,7 @@ def changes(raw_prefix, flat_prefix):
 # of the conditions. A clock-to-output table moves by a line in the load: its
 # slope runs from the table condition to the heavy one, and it is raised (late)
 # or lowered (early) until no condition's change lies beyond it, so that the
-# view is no kinder than flat timing at any of the three loads.
+# view is no kinder than flat timing in any condition.
 def paddings(change, loads):
     padding = {}
     for (port, clock, figure), by_condition in change.items():

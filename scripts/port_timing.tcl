@@ -16,16 +16,20 @@ set corner $::env(CORNER)
 #          (10 fF on wit_ready, 4 fF on every other output);
 #   load:  the sign-off constraints' driver, BUFx4_ASAP7_75t_R, on every data
 #          input and 16 fF more on every output;
-#   heavy: the same driver and 40 fF more on every output.
-# The clock ports stay at an ideal slew. Each condition is timed in a session
-# of its own: a driving cell cannot be taken off a port again, and a load set
+#   heavy: the same driver and 40 fF more on every output;
+#   clock: a 60 ps transition at the clock ports (the limit on register clock
+#          pins, which a cluster's tree meets at the block's pins too), with
+#          the table condition's ideal data inputs and loads.
+# The clock ports are at an ideal slew in the other conditions. Each
+# condition is timed in a session of its own: a driving cell cannot be taken off a port again, and a load set
 # on a port after timing has been read drops the port net's parasitics from
 # the flat netlist's delay calculation (the net then reads as the load alone).
-array set condition_driver {table none load BUFx4_ASAP7_75t_R heavy BUFx4_ASAP7_75t_R}
-array set condition_extra {table 0 load 16 heavy 40}
+array set condition_driver {table none load BUFx4_ASAP7_75t_R heavy BUFx4_ASAP7_75t_R clock none}
+array set condition_extra {table 0 load 16 heavy 40 clock 0}
+array set condition_clock_slew {table 0 load 0 heavy 0 clock 60}
 set condition $::env(CONDITION)
 if {![info exists condition_driver($condition)]} {
-  fail "unknown condition $condition (table, load or heavy)"
+  fail "unknown condition $condition (table, load, heavy or clock)"
 }
 set driver $condition_driver($condition)
 if {$view eq "flat"} {
@@ -170,6 +174,11 @@ if {$driver ne "none"} {
   }
   set_driving_cell -lib_cell $driver -pin Y $data_inputs
   puts "input driver: $driver on [llength $data_inputs] data inputs"
+}
+
+if {$condition_clock_slew($condition) > 0} {
+  set_input_transition $condition_clock_slew($condition) [get_ports {core_clk ring_clk}]
+  puts "clock ports: $condition_clock_slew($condition) ps of transition"
 }
 
 # external load of each output in a condition, in fF

@@ -133,7 +133,10 @@ and a scan chain file. `make handoff-check` checks the LEF's pins against
 the RTL and doc/integration.rst, the chain file against the delivered
 netlists and the chain table, the delivered SDCs against the sign-off
 SDCs, and fails when a Liberty view is kinder than flat timing of the
-delivered netlists and parasitics by more than 1 ps at any port.
+delivered netlists and parasitics by more than 1 ps at any port, at each
+of four conditions at the ports: the pin table's loads at an ideal input
+slew, the sign-off's BUFx4 input driver with 16 and with 40 fF more on
+every output, and a 60 ps transition at the clock ports.
 
 Tools used: the installed `signoff` command, which is the project's
 sign-off and the only source of a SIGNOFF PASS; OpenROAD-flow-scripts with
@@ -178,12 +181,15 @@ kit used.
   second router pass in one session was killed, so the stage runs the
   router once and places each buffer where no kept M1 or M2 wiring lies
   over its pins.
-- The hand-off views are fitted at an ideal input slew and the pin
-  table's loads. With the sign-off's BUFx4 drivers and 20 fF loads they
-  were kinder than flat timing by up to 53.1 ps at ring_out and 39.9 ps at
-  scan_out, and by up to 9.3 ps on input setup (handoff_dev_1_load,
-  runs/handoff_views.rst). The clock-tree-path arcs of the views are left
-  as write_timing_model gives them.
+- The hand-off views are set and checked at four conditions at the
+  ports (an ideal input slew with the pin table's loads, the BUFx4 driver
+  with 16 and 40 fF more, and a 60 ps clock transition). Their checks are
+  scalar, so an input driven more slowly than by a BUFx4 or a clock
+  slower than 60 ps can see them kinder than flat timing, and loads
+  beyond 40 fF more follow an extrapolated line (runs/handoff_views.rst,
+  handoff_dev_2). They are pessimistic by up to 9.6 ps where the
+  conditions differ. The output transition tables and the clock-tree-path
+  arcs are left as write_timing_model gives them.
 - core_clk insertion (556.1 ps at SS) and the sum of the two levels'
   drops (2.53%) wait for the next build (doc/design_review.rst, H4 and
   H5).
