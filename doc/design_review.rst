@@ -229,9 +229,15 @@ run records.
        derated flat timing of the delivered netlists and parasitics, so
        that the cluster's own SDC with its 5% derate needs no margin.
        make handoff-check fails on a view kinder than flat timing by more
-       than 1 ps, and fails on release 1.0's views.
-     - make handoff-check (handoff_views_1.0_check, handoff_dev_1 and the
-       hand-off of release 1.1), runs/handoff_views.rst
+       than 1 ps, and fails on release 1.0's views. The views are set and
+       checked at four conditions at the ports (the pin table's loads,
+       the BUFx4 input driver with 16 and 40 fF more, a 60 ps clock
+       transition), since views set at the pin table's loads alone were
+       kinder by up to 132.5 ps with heavier loads and 9.6 ps with a
+       slower clock.
+     - make handoff-check (handoff_views_1.0_check, handoff_dev_1,
+       handoff_dev_2 and the hand-off of release 1.1),
+       runs/handoff_views.rst
    * - H2
      - The tiles' clock pins have no driver of their own. Two ring_clk
        buffers drive four tiles each, 174 to 258 ps of slew at SS, and

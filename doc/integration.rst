@@ -12,11 +12,13 @@ hold stage and top run 12 after its Vt stage) with a clock buffer beside
 each of the 16 tile clock pins, added by ECO on release 1.0's routed top
 (runs/top_eco_clock.rst). No port, pin, outline, logic function or
 placed cell of release 1.0 changed. Release 1.1 was built by ``make
-signoff`` in a fresh clone of the release commit, with the build stages
-of release 1.0 kept from the build cache by content hash, and ``make
-handoff`` wrote its views into build/handoff/skarn_mle-1.1
-(runs/release_1.1.rst). Both levels are signed off (tile_signoff_9 at
-skarn_tile and eco_signoff_2 at the ECO's configuration skarn_mle-eco).
+signoff`` in a fresh clone of the release commit, e564cd2, with the
+build stages of release 1.0 and the ECO stage kept from the build cache
+by content hash, and ``make handoff`` wrote its views into
+build/handoff/skarn_mle-1.1 (runs/release_1.1.rst). Both levels are
+signed off (tile_signoff_11 at skarn_tile and eco_signoff_4 at the ECO's
+configuration skarn_mle-eco, whose figures equal those of the first
+release run, tile_signoff_9 and eco_signoff_2).
 
 Outline and layers
 ------------------
@@ -236,7 +238,8 @@ core_clk and ring_clk early by the block's insertion delay, so that the
 block's registers are clocked with the cluster's. The insertion delay is
 the mean over the top's registers of the clock arrival, midway between
 early and late, with 5% OCV derate, as the sign-off run of release 1.1
-measured it (eco_signoff_2), one corner at a time.
+measured it (eco_signoff_2, repeated by eco_signoff_4), one corner at a
+time.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +461,9 @@ Each SRAM is assumed to draw 3 mW (30 mW in all).
      - 2.38
 
 The tile figures are from tile_signoff_9 and the top figures from
-eco_signoff_2 (make ir-sum in release 1.1's make signoff). The drop
+eco_signoff_2 (make ir-sum in release 1.1's first make signoff); the
+release run at e564cd2 (tile_signoff_11, eco_signoff_4) gives the same
+figures. The drop
 around the SRAMs is an estimate.
 
 SRAM views
@@ -716,9 +721,11 @@ handoff_dev_2). A 60 ps transition at the clock ports delays the clock
 tree's root, so flat timing then needs up to 9.6 ps more input hold and
 gives up to 9.6 ps more late clock to output than views set without it.
 Set from all four conditions, the views are exact at one condition and
-pessimistic at the others: by up to 9.3 ps in input setup at an ideal
-slew, 9.6 ps in input hold and in the late clock to output at an ideal
-clock, and 1.1 ps in the early clock to output (handoff_dev_2, SS).
+pessimistic at the others. In release 1.1's check (handoff_1.1b) they
+were pessimistic by at most 17.5 ps in input setup, 16.2 ps in input
+hold, 10.1 ps in the late and 9.5 ps in the early clock to output at SS,
+11.3 ps at TT and 8.1 ps at FF, each at the condition furthest from the
+one that sets the figure.
 Outside the four conditions they still rest on two assumptions. The checks are scalar, so an input
 driven more slowly than by a BUFx4 (30.2 ps of transition at wit_data[0]
 at SS) can see the view's setup kinder than flat timing. Beyond 40 fF
@@ -773,8 +780,8 @@ tile and 3,776 in top run 12.
 Known limits
 ------------
 
-Release 1.1 is signed off at both levels (tile_signoff_9 and
-eco_signoff_2). Its hold margin at the fast corner is thin: +0.9 ps in
+Release 1.1 is signed off at both levels (tile_signoff_11 and
+eco_signoff_4). Its hold margin at the fast corner is thin: +0.9 ps in
 the tile (factor_data[0]) and +3.8 ps in the top (u_sram6 address).
 README.md lists every open item with its run.
 

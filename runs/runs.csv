@@ -122,3 +122,8 @@ eco_signoff_2,"release 1.1: sign-off of skarn_mle-eco in the same make signoff (
 flat_rel11,"release 1.1: flat timing in the same make signoff: tiles' registers 518.5 to 569.6 ps on core_clk at SS, +12.3 ps hold inside the tiles at FF",flat timing pass,16.7,0,3.8,,,
 handoff_1.1,"release 1.1: make handoff and handoff-check in the clone at 00a8e08 from the ECO's database; views no kinder than flat timing (largest 0.0 ps), LEF pins, SDCs and 39 scan chains pass",hand-off views,,,,,,
 handoff_dev_2,"views set and checked at four port conditions (table; BUFx4 driver with 16 and 40 fF more; 60 ps clock transition) on release 1.1 databases; handoff_1.1 views fail at load by 53.1 ps and at heavy by 132.5 ps, three-condition views fail at the clock transition by 9.6 ps, four-condition views pass at SS with 0.0 ps",hand-off views,,,,,,
+tile_signoff_10,"release 1.1: tile sign-off in an uninterrupted make signoff at 8db68c1 (6 threads, lock compared)",SIGNOFF PASS,7.8,,0.9,,0,3342.8
+eco_signoff_3,"release 1.1: sign-off of skarn_mle-eco in the same make signoff at 8db68c1 (8 threads), lock, frozen and record compared; 12 of 12 project checks",SIGNOFF PASS,16.6,,3.8,0,0,4113.1
+tile_signoff_11,"release 1.1: tile sign-off in the uninterrupted make signoff at e564cd2 (6 threads, lock compared), 24.5 min",SIGNOFF PASS,7.8,,0.9,,0,3342.8
+eco_signoff_4,"release 1.1: sign-off of skarn_mle-eco in the same make signoff at e564cd2 (8 threads, 49.6 min), lock, frozen and record compared; 12 of 12 project checks; make signoff 1 h 14 min",SIGNOFF PASS,16.6,,3.8,0,0,4113.1
+handoff_1.1b,"release 1.1: make handoff (16.5 min) and handoff-check (11.2 min) in the clone at e564cd2; views set from four port conditions pass at every corner, condition and mode (largest 0.0 ps), LEF pins, SDCs and 39 scan chains pass",hand-off views,,,,,,

@@ -23,19 +23,17 @@ which now read timing as a fresh session does and write the same
 databases byte for byte, so `make signoff` still rebuilds release 1.0's
 databases, and the ECO is a scripted stage on them with its own sign-off
 configuration (signoff/skarn_mle_eco.toml, named skarn_mle-eco, with a
-[frozen] table against release 1.0's routed top). One `make signoff` in a
-fresh clone of 68f0984, with the lock beside it and release 1.0's build
-stages kept from the build cache by content hash, gave SIGNOFF
-PASS at skarn_tile (tile_signoff_9) and at skarn_mle-eco (eco_signoff_2),
-and every project check passes (12 of 12), the tile clock pins among
-them, after a fix to the IR sum script, which had refused the ECO
-configuration's report by its name and was run again on the same
-reports; `make handoff` and `make handoff-check` ran in the same clone
-(runs/release_1.1.rst). Later commits change no build input: they add
-the ECO configuration's goal on rerouted nets and its recorded figures
-(pulled into the clone before those checks ran), the IR sum fix and the
-records. signoff/pending is empty. Release 1.0 stays signed off as
-runs/release_1.0.rst records it.
+[frozen] table against release 1.0's routed top). One uninterrupted
+`make signoff` in a fresh clone of e564cd2, with the lock beside it and
+release 1.0's build stages kept from the build cache by content hash,
+gave SIGNOFF PASS at skarn_tile (tile_signoff_11) and at skarn_mle-eco
+(eco_signoff_4), and every project check passes (12 of 12), the tile
+clock pins among them; `make handoff` and `make handoff-check` followed
+in the same clone (runs/release_1.1.rst). The hand-off views are set and
+checked at four conditions at the ports: the pin table's loads, the
+sign-off's input driver with 16 and 40 fF more, and a 60 ps clock
+transition. Later commits change only records. signoff/pending is empty.
+Release 1.0 stays signed off as runs/release_1.0.rst records it.
 
 ## Targets and results
 
@@ -47,35 +45,35 @@ are estimates.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| expansion, 2^19 entries | at most 65,536 cycles (bench_expand_cycles) | 65,536 | tile_signoff_9, eco_signoff_2, 68f0984 |
-| evaluation, 2^22 bits | at most 65,600 cycles (bench_eval_cycles) | 65,554 | tile_signoff_9, eco_signoff_2, 68f0984 |
-| testbench on RTL and netlists | every run passes | every run on RTL and gates at both levels (15 bench and 22 gate-simulation items at the top) | tile_signoff_9, eco_signoff_2, 68f0984 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | tile_signoff_9, eco_signoff_2, 68f0984 |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, 5 survivors; tile 29 and 20, 1 survivor | tile_signoff_9, eco_signoff_2, 68f0984 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock and record compared | tile_signoff_9, 68f0984 |
-| top sign-off (the ECO's configuration) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock, [frozen] and record compared | eco_signoff_2, 68f0984 |
-| ECO: cells and nets | only the new buffers, only the nets they change | 16 cells added, none moved, resized or removed; 94 nets routed again (24 by the stage, 70 neighbours moved by the router); 0 router violations; detailed route 33 min on 8 threads | [frozen] figures of eco_signoff_2, top_eco_clock_4 |
-| tile clock pins | at most 60 ps of slew at TT | 30.1 ps at TT (u_tile3/ring_clk), 40.9 ps at SS, 25.5 ps at FF; release 1.0 had 242.4 ps at TT | tile_clock_pins check in make signoff, 68f0984 |
-| tile setup and hold at SS and FF, 5% OCV | at least 0 | +7.8 ps setup (cmd_op[1]), +0.9 ps hold at FF (factor_data[0]) | tile_signoff_9, 68f0984 |
-| top setup at SS, TT and FF | at least 0 | +16.6 ps at SS, +152.0 ps at TT, +221.5 ps at FF | eco_signoff_2, 68f0984 |
-| top hold at SS, TT and FF | at least 0 | +19.7 ps at SS, +12.7 ps at TT, +3.8 ps at FF | eco_signoff_2, 68f0984 |
-| top port-register skew | 50 ps at each corner | 40.3 ps SS, 35.0 ps TT, 31.0 ps FF (u_output.skid_valid_q[1]), no port register over | eco_signoff_2, 68f0984 |
-| clock-pin slew at TT | at most 60 ps | tile 21.9 ps; top registers 42.5 ps (u_table_load.low_q[57]) | tile_signoff_9, eco_signoff_2, 68f0984 |
-| signal slew | at most 320 ps | tile 272 ps; top 310.5 ps at SS, 290.2 ps at TT (_26826_/A) | tile_signoff_9, eco_signoff_2, 68f0984 |
-| tile utilization | 54% | 53.94% | tile hold stage, scripts/check_utilization.tcl, 68f0984 |
-| SLVT share | at most 32% of cells | tile 26.4%, top 19.2% | tile hold stage and the ECO, scripts/check_vt_mix.tcl, 68f0984 |
-| register slices | 98% within two rows after routing | tile 100.0% (2,387), top 100.0% (3,776) | tile hold stage and the ECO, scripts/check_slices.tcl, 68f0984 |
-| scan shift, every chain | no bit lost or inverted | tile 5 of 5, full unit 39 of 39 | tile hold stage and the ECO, scripts/scan_shift.sh, 68f0984 |
-| routing and DRC | no overflow, no marker outside the stock classes | top: 0 router violations; deck finds nothing outside the stock classes on 241 of 1,204 windows (100,542 stock markers in 18 rules) | top_eco_clock_4, eco_signoff_2, 68f0984 |
-| channels between tiles | at most 10 um | 7.9 to 8.3 um | the ECO, scripts/check_floorplan.tcl, 68f0984 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.33% VDD and 0.30% VSS; top 2.20% VDD and 2.08% VSS; sum 2.53% VDD and 2.38% VSS | tile_signoff_9, eco_signoff_2 and make ir-sum, 68f0984 |
-| flat timing across the levels | met at SS and FF in both modes | setup +16.7 ps at SS; hold +19.7 ps at SS and +3.8 ps at FF in both modes, +12.3 ps inside the tiles at FF (release 1.0: +9.0) | flat_rel11, scripts/flat_timing.tcl, 68f0984 |
+| expansion, 2^19 entries | at most 65,536 cycles (bench_expand_cycles) | 65,536 | tile_signoff_11, eco_signoff_4, e564cd2 |
+| evaluation, 2^22 bits | at most 65,600 cycles (bench_eval_cycles) | 65,554 | tile_signoff_11, eco_signoff_4, e564cd2 |
+| testbench on RTL and netlists | every run passes | every run on RTL and gates at both levels (15 bench and 22 gate-simulation items at the top) | tile_signoff_11, eco_signoff_4, e564cd2 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | tile_signoff_11, eco_signoff_4, e564cd2 |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 18, 5 survivors; tile 29 and 20, 1 survivor | tile_signoff_11, eco_signoff_4, e564cd2 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock and record compared | tile_signoff_11, e564cd2 |
+| top sign-off (the ECO's configuration) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock, [frozen] and record compared | eco_signoff_4, e564cd2 |
+| ECO: cells and nets | only the new buffers, only the nets they change | 16 cells added, none moved, resized or removed; 94 nets routed again (24 by the stage, 70 neighbours moved by the router); 0 router violations; detailed route 33 min on 8 threads | [frozen] figures of eco_signoff_4, top_eco_clock_4 |
+| tile clock pins | at most 60 ps of slew at TT | 30.1 ps at TT (u_tile3/ring_clk), 40.9 ps at SS, 25.5 ps at FF; release 1.0 had 242.4 ps at TT | tile_clock_pins check in make signoff, e564cd2 |
+| tile setup and hold at SS and FF, 5% OCV | at least 0 | +7.8 ps setup (cmd_op[1]), +0.9 ps hold at FF (factor_data[0]) | tile_signoff_11, e564cd2 |
+| top setup at SS, TT and FF | at least 0 | +16.6 ps at SS, +152.0 ps at TT, +221.5 ps at FF | eco_signoff_4, e564cd2 |
+| top hold at SS, TT and FF | at least 0 | +19.7 ps at SS, +12.7 ps at TT, +3.8 ps at FF | eco_signoff_4, e564cd2 |
+| top port-register skew | 50 ps at each corner | 40.3 ps SS, 35.0 ps TT, 31.0 ps FF (u_output.skid_valid_q[1]), no port register over | eco_signoff_4, e564cd2 |
+| clock-pin slew at TT | at most 60 ps | tile 21.9 ps; top registers 42.5 ps (u_table_load.low_q[57]) | tile_signoff_11, eco_signoff_4, e564cd2 |
+| signal slew | at most 320 ps | tile 272 ps; top 310.5 ps at SS, 290.2 ps at TT (_26826_/A) | tile_signoff_11, eco_signoff_4, e564cd2 |
+| tile utilization | 54% | 53.94% | tile hold stage, scripts/check_utilization.tcl, e564cd2 |
+| SLVT share | at most 32% of cells | tile 26.4%, top 19.2% | tile hold stage and the ECO, scripts/check_vt_mix.tcl, e564cd2 |
+| register slices | 98% within two rows after routing | tile 100.0% (2,387), top 100.0% (3,776) | tile hold stage and the ECO, scripts/check_slices.tcl, e564cd2 |
+| scan shift, every chain | no bit lost or inverted | tile 5 of 5, full unit 39 of 39 | tile hold stage and the ECO, scripts/scan_shift.sh, e564cd2 |
+| routing and DRC | no overflow, no marker outside the stock classes | top: 0 router violations; deck finds nothing outside the stock classes on 241 of 1,204 windows (100,542 stock markers in 18 rules) | top_eco_clock_4, eco_signoff_4, e564cd2 |
+| channels between tiles | at most 10 um | 7.9 to 8.3 um | the ECO, scripts/check_floorplan.tcl, e564cd2 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.33% VDD and 0.30% VSS; top 2.20% VDD and 2.08% VSS; sum 2.53% VDD and 2.38% VSS | tile_signoff_11, eco_signoff_4 and make ir-sum, e564cd2 |
+| flat timing across the levels | met at SS and FF in both modes | setup +16.7 ps at SS; hold +19.7 ps at SS and +3.8 ps at FF in both modes, +12.3 ps inside the tiles at FF (release 1.0: +9.0) | flat_rel11, scripts/flat_timing.tcl, 68f0984; the same worst slacks from the flat timing check of make signoff at e564cd2 |
 | tile clock balance seen flat | no wider than release 1.0 (core_clk 512.5 to 571.3 ps at SS) | tiles' registers at 518.5 to 569.6 ps on core_clk and 373.7 to 412.5 ps on ring_clk at SS | flat_rel11, 68f0984 |
 | tile port budgets seen flat | within the tile's budgets | every port within its budget: cmd_* 429.2 ps against 550, result_* 244.4 ps against 250 at SS (u_tile5) | flat_rel11, 68f0984 |
-| hand-off views | no kinder than flat timing by more than 1 ps at any port, corner and mode | every view passes at SS, TT and FF in both modes, largest difference 0.0 ps (2,256 func and 156 shift figures a corner); release 1.0's views fail by up to 144.7 ps; LEF pins, SDCs (0.001 ps) and the 39 scan chains pass | handoff_1.1, runs/release_1.1.rst |
-| four-state reset | no unknown control output | pass | scripts/four_state_reset.sh, 68f0984 |
-| cell count | about 175,000 planned (20,000 tile, 15,000 top) | 201,353 (21,575 tile, 28,753 top) | tile hold stage and top_eco_clock_4, scripts/cell_counts.tcl, 68f0984 |
-| die area | outline never grows | tile 88.02 x 72.36 um, top 420.336 x 271.08 um, as at RTL freeze | goals check of tile_signoff_9 and eco_signoff_2, 68f0984 |
+| hand-off views | no kinder than flat timing by more than 1 ps at any port, corner and mode | every view passes at SS, TT and FF in both modes at each of four port conditions, largest difference 0.0 ps (2,256 func and 156 shift figures a corner and condition); release 1.0's views fail by up to 144.7 ps, the first views of release 1.1 (set at one condition) by up to 132.5 ps; LEF pins, SDCs (0.001 ps) and the 39 scan chains pass | handoff_1.1b, runs/release_1.1.rst, e564cd2 |
+| four-state reset | no unknown control output | pass | scripts/four_state_reset.sh, e564cd2 |
+| cell count | about 175,000 planned (20,000 tile, 15,000 top) | 201,353 (21,575 tile, 28,753 top) | tile hold stage and top_eco_clock_4, scripts/cell_counts.tcl, e564cd2 |
+| die area | outline never grows | tile 88.02 x 72.36 um, top 420.336 x 271.08 um, as at RTL freeze | goals check of tile_signoff_11 and eco_signoff_4, e564cd2 |
 
 ## Building and testing
 
@@ -114,8 +112,9 @@ checks of both levels, the tile clock pins, flat timing and the
 four-state simulation. The IR sum, which reads both sign-off reports,
 follows. Each stage's time goes to build/signoff_stages.log. From an
 empty build folder release 1.0's stages took 5 h 51 min on 8 flow
-threads (runs/release_1.0.rst); the ECO stage took 48.5 minutes and the
-ECO's sign-off 59 (runs/release_1.1.rst). Per-stage targets
+threads (runs/release_1.0.rst); the ECO stage took 48.5 minutes, and with every stage cached `make signoff`
+takes 1 h 14 min: 25 min of tile sign-off, then 50 min of the ECO's
+sign-off with the database checks beside it (runs/release_1.1.rst). Per-stage targets
 are `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`,
 `tile-route`, `tile-final`, `tile-views` and the same for `top-`, with
 `top-grt` to stop at global route. `make top-eco` runs the older ECO
@@ -187,8 +186,8 @@ kit used.
   scalar, so an input driven more slowly than by a BUFx4 or a clock
   slower than 60 ps can see them kinder than flat timing, and loads
   beyond 40 fF more follow an extrapolated line (runs/handoff_views.rst,
-  handoff_dev_2). They are pessimistic by up to 9.6 ps where the
-  conditions differ. The output transition tables and the clock-tree-path
+  handoff_dev_2). They are pessimistic by up to 17.5 ps at SS where the
+  conditions differ (handoff_1.1b). The output transition tables and the clock-tree-path
   arcs are left as write_timing_model gives them.
 - core_clk insertion (556.1 ps at SS) and the sum of the two levels'
   drops (2.53%) wait for the next build (doc/design_review.rst, H4 and
