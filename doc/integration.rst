@@ -589,8 +589,8 @@ its own, and each port's arcs are set from flat timing:
    as above. Each condition has sessions of its own: a driving cell
    cannot be taken off a port again, and a load set on a port after
    timing has been read drops that port net's parasitics from the flat
-   delay calculation (the net then reads as the load alone, 92 ps early
-   at ring_out[6] in a trial).
+   delay calculation (the net then reads as the load alone: ring_out[6]
+   came out 182.6 ps early at 44 fF in a trial).
    Port delays are 0 from the clock ports and there is no uncertainty, so
    the slacks give each input's setup and hold and each output's late and
    early clock to output. The functional ports are timed with scan_en

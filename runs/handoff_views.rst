@@ -598,7 +598,8 @@ two threads for each flat session). The table condition's port tables equal hand
 
 A first version timed load and heavy one after the other in one flat
 session. Its heavy figures were far too early (ring_out[6] late 594.5 ps
-at 44 fF against 686.7 ps at 20 fF): the report showed the port net as
+at 44 fF against 686.7 ps at 20 fF, and 777.1 ps at 44 fF in a session
+of its own): the report showed the port net as
 the 44 fF load alone, with no wire delay, where the load condition had
 39.1 fF and 110.1 ps of wire. A load set on a port after timing has been
 read drops that net's parasitics from the delay calculation, so every
