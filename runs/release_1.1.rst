@@ -160,6 +160,8 @@ when the three-condition views were ready.
 The CI dry run (a fresh clone of 8db68c1, ``env -i HOME=/tmp/ci_home``,
 SIGNOFF_CORES=4, ``bash .ci/run``) passed 10 of 10 in 1,942 s. e564cd2
 changes only the hand-off scripts and documents, which CI does not run.
+A second dry run in the same way from a fresh clone of da8e49a, the
+records of the run at e564cd2, passed 10 of 10 in 1,579 s.
 
 First release run at 68f0984
 ----------------------------
