@@ -150,3 +150,5 @@ top_route_r12_b,"release 1.2 top detailed route of top_grt_r12_b: 0 violations i
 top_flat_r12,"make clock-stages on the routed release 1.2 top (Vt stage) and tile, SS, midway: core_clk top registers 421.3 ps (556.1 in release 1.1), tile means 408.3 to 436.4 ps (-13.0 to +15.1 against the top), ring_clk top 367.1 ps (397.9), ring tile means 372.8 to 392.2 ps; u_tile7 core_clk pin 290.7 ps late",clock stages,,,,,,
 top_signoff_r12_1,"make r12-signoff on top_route_r12_b: SIGNOFF PASS skarn_tile-r12 (28); SIGNOFF FAIL skarn_mle-r12 (27 passed; slack: hold -2.4 ps at FF on one scan path; goals: core_clk 0.42126 ns > 0.400, power 186.34 mW > 181.0; record); drc pass; drop 1.79%/1.71%; 27,498 cells; project checks: top_floorplan error, flat_timing 13 u_tile7 registers 40.0-44.7 ps from the top mean and the FF hold path",sign-off,16.7,,-2.4,,0,
 power_r12,"make power-groups LEVEL=top on the release 1.2 top with its sign-off activity: 186.340 mW (tiles -4.659, top clock +0.632, top's own cells 23.112 against 22.544 mW)",power,,,,,,
+top_vt_r12_revert,"Vt stage with the budget step's hold check on the first routed release 1.2 top (top_route_r12_b): 129 budget cells to SLVT, 1 (place14570) back to its Vt for hold; worst hold in the stage's session -2.4 -> +0.5 ps, setup +10.3 ps; sign-off not run on it",Vt stage,10.3,,0.5,,,
+tile_hold_r12,"worst register-to-register hold pair of each clock inside the tiles, flat (top_signoff_r12_1, FF) against the tile alone: 7.6/7.6 ps core_clk and 13.4/13.4 ps ring_clk; no pair parts at a tile clock pin, so flat timing needs no tile hold margin; the 18 ps stage stays as a Vt choice (about 0.05 mW a tile)",analysis,,,7.6,,,

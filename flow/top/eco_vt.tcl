@@ -169,11 +169,43 @@ foreach out [lsort -unique $outs] {
   }
   dict set swaps [$inst getName] $target
 }
+set budget_from {}
 dict for {name master} $swaps {
+  dict set budget_from $name [[[$block findInst $name] getMaster] getName]
   replace_cell $name [$master getName]
 }
 read_parasitics_again
 puts "eco vt: [llength $budget_pins] budget pins of the tiles, [dict size $swaps] cells to SLVT, $kept kept for hold"
+
+# A cell's own hold slack does not bound what the step takes from a path
+# through several swapped cells, nor what a cell takes from paths that run
+# through its faster output at the fast corner. A swapped cell on a hold path
+# under the margin after the step gets its Vt back (in release 1.2 the step
+# put a scan path from u_sequencer to -2.4 ps at FF through place14570).
+for {set round 1} {$round <= 3} {incr round} {
+  set back {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+        continue
+      }
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $budget_from $name] && ![dict exists $back $name]} {
+        dict set back $name [dict get $budget_from $name]
+      }
+    }
+  }
+  dict for {name master} $back {
+    replace_cell $name $master
+    dict unset budget_from $name
+  }
+  read_parasitics_again
+  puts "eco vt: budget round $round, [dict size $back] cells back to their Vt for hold"
+  if {[dict size $back] == 0} {
+    break
+  }
+}
 
 # An SRAM whose inputs still miss hold gets its own clock buffer in a faster
 # Vt, where the SRAM's input setup can spare the earlier clock. The SRAM's

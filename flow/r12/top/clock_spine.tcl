@@ -216,6 +216,28 @@ foreach clock {core_clk ring_clk} {
 }
 global_connect
 
+# The spine nets take a wide rule on the clock's two layers. Their routes
+# leave the corridors, whose M6 the tile buses fill, and run over the SRAMs;
+# at the default width a 95 um stage took 50 to 57 ps on extraction, and a
+# 0.16 um wire cut it from about 55 to 37 ps on the global-route estimate
+# (runs/top_clock_r12.rst, wide clock nets). The taps, branches and trunks
+# keep the default rule, since the corridors have no room for them wide.
+set ndr_layers $::env(TOP_SPINE_NDR_LAYERS)
+create_ndr -name spine_wide \
+  -width [concat {*}[lmap layer $ndr_layers {list $layer $::env(TOP_SPINE_NDR_WIDTH)}]] \
+  -spacing [concat {*}[lmap layer $ndr_layers {list $layer $::env(TOP_SPINE_NDR_SPACING)}]]
+set wide 0
+foreach net [$::spine_block getNets] {
+  if {[regexp {^(spineroot|lowerspine|upperspine|topspine)_} [$net getName]]} {
+    assign_ndr -ndr spine_wide -net [$net getName]
+    incr wide
+  }
+}
+if {$wide == 0} {
+  error "spine: no spine net for the wide rule"
+}
+puts "spine: $wide spine nets on the wide rule"
+
 # The spines' long nets read up to three times slower on the global-route
 # estimate than on the placement estimate, so every sink is matched on a
 # global route of the whole design. Tile pins are brought to the latest of

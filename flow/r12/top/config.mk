@@ -17,6 +17,11 @@ export MIN_CLK_ROUTING_LAYER = M6
 export LAYER_PARASITICS_FILE = $(release_flow)/parasitics.tcl
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 25
+# After the global-route stage's repair, cells off the critical paths are
+# downsized or moved to a slower Vt where setup allows (all paths with
+# positive slack are considered). The unit's power is 5.3 mW over its target
+# with the top's own 23.1 mW (power_r12).
+export RECOVER_POWER = 100
 
 # clock tree
 # Branches under the top's gates and free registers are built before the
@@ -32,6 +37,10 @@ export TILE_INSERTION_RING = 149
 export TOP_SPINE_CELL = BUFx16f_ASAP7_75t_SL
 export TOP_SPINE_STEP = 95
 export TOP_TILE_DRIVER_CELL = BUFx12f_ASAP7_75t_SL
+# spine nets: 0.16 um wide on M6 and M7, at the layers' wide-wire spacing
+export TOP_SPINE_NDR_LAYERS = M6 M7
+export TOP_SPINE_NDR_WIDTH = 0.16
+export TOP_SPINE_NDR_SPACING = 0.072
 export TOP_SPINE_PAD_CELL = BUFx4f_ASAP7_75t_SL
 export TOP_SPINE_PAD_PS = 15
 export TOP_TAP_SINKS = 6
