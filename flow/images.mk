@@ -7,7 +7,7 @@ TOP_IMAGE_RELEASE ?= $(HANDOFF_RELEASE)
 top_image_work = $(CURDIR)/build/images
 top_image_name = $(CURDIR)/runs/skarn_mle_$(TOP_IMAGE_RELEASE)
 
-.PHONY: top-image-floorplan top-image-clocks
+.PHONY: top-image-floorplan top-image-clocks tile-image
 
 top-image-floorplan:
 	test -f $(TOP_FINAL)/6_final.odb
@@ -35,3 +35,16 @@ top-image-clocks:
 	  \( $(top_image_work)/tile_clock_nets.png -fx "abs(r-g) + abs(g-b) + abs(b-r) > 0.2 ? u : 0" -level 0%,60% -morphology Dilate Square:1 \) \
 	  -compose Lighten -composite -colors 64 PNG8:$(TOP_IMAGE_CLOCKS)
 	ls -l $(TOP_IMAGE_CLOCKS)
+
+# The routed tile with its clock nets highlighted
+# (runs/skarn_tile_1.2_clock.png).
+TILE_IMAGE_RELEASE ?= $(TOP_IMAGE_RELEASE)
+tile-image:
+	test -f $(TILE_FINAL)/6_final.odb
+	mkdir -p $(top_image_work)
+	rm -f $(top_image_work)/tile.png
+	ODB=$(TILE_FINAL)/6_final.odb PNG=$(top_image_work)/tile.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(CURDIR)/scripts/image_tile.tcl
+	test -s $(top_image_work)/tile.png
+	magick -limit thread 1 $(top_image_work)/tile.png -colors 16 PNG8:$(CURDIR)/runs/skarn_tile_$(TILE_IMAGE_RELEASE)_clock.png
+	ls -l $(CURDIR)/runs/skarn_tile_$(TILE_IMAGE_RELEASE)_clock.png
