@@ -377,6 +377,18 @@ for {set round 0} {$round < 2} {incr round} {
   foreach insert $::spine_inserts {
     spine_pads {*}$insert
   }
+  # A pad's new net takes the rule of the net that it splits, but only the
+  # spines are to be wide: pads stand beside their pins, and wide pad nets
+  # crowd the corridors until the global router drops the rule on the
+  # spines themselves (GRT-0273).
+  set cleared 0
+  foreach net [$::spine_block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![regexp {^(spineroot|lowerspine|upperspine|topspine)_} [$net getName]]} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "spine: round $round, wide rule taken off $cleared pad nets"
   if {$padded == 0} {
     break
   }
