@@ -363,3 +363,62 @@ global-route estimate or on extraction instead of the placement estimate,
 for example by a matching step after global route that moves pads.
 Until then the top's insertion and the unit's power are not measured, and
 no release 1.2 top has been routed.
+
+Wide spine nets in the build (top_cts_r12_wide)
+-----------------------------------------------
+
+The detour of the spines' routes over the SRAM band is wire resistance
+that the corridors' M6 could not spare width for at the default rule. The
+tree step now gives the 27 spine nets (the root, lower, upper and top
+spines of both clocks, but not taps, branches, trunks or pads) a rule of
+0.16 um width and the layers' wide-wire spacing of 0.072 um on M6 and M7
+(TOP_SPINE_NDR_* in flow/r12/top/config.mk). Built from the same seed
+placement on 8 threads:
+
+- First try (stopped): a pad buffer's new net takes the rule of the net
+  that it splits, so the 101 pads of the first round were on the wide rule
+  too, and in the second round's global route the router dropped the rule
+  on 26 nets, mostly spines, to relieve congestion (GRT-0273), and the
+  route ran past 20 minutes. The tree step now takes the rule off every
+  non-spine net after each round's pads.
+- Second try: the router dropped the rule on spineroot_ring_clk (first
+  round) and on lowerspine_core_clk_1 and upperspine_core_clk_3 (second
+  round); 24 of the 27 spine nets keep it. The tree step took 27 min. The
+  global-route stage routed the design with 0 overflow in 26 min (M6 28.0%,
+  M7 2.2%; it dropped the rule on upperspine_ring_clk_3), but its repair's
+  detailed placement could not place the wire buffer wire909 within its
+  default reach (DPL-0036), so the stage now lets it reach 150 um
+  (grt_pre.tcl) and was run again from the tree step's database.
+
+On the global-route estimate at SS, midway:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step
+     - default rule (top_cts_r12_grt_b)
+     - wide spines
+   * - core_clk tile pins, first round
+     - not recorded
+     - 89.0 to 214.5 ps
+   * - core_clk tile pins after two rounds
+     - 274.1 to 301.9 ps
+     - 214.5 to 233.7 ps
+   * - core_clk target (raised for the output buffer's second gate)
+     - 451.8 ps (0.5)
+     - 379.0 ps (16.5)
+   * - core_clk register mean after two rounds
+     - 448.1 ps
+     - 376.9 ps
+   * - ring_clk target (raised)
+     - 412.6 ps
+     - 352.8 ps (17.6)
+   * - ring_clk register mean after two rounds
+     - 407.4 ps
+     - 353.3 ps
+   * - pads, first and second round
+     - 232 in all
+     - 159 and 11
+
+The farthest tile pins now come about 70 ps earlier, and the top's own
+branch to the output buffer's second gate sets the target by 16.5 ps.
