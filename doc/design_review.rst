@@ -314,8 +314,12 @@ clock records, pictures, views and cell counts.
        step and fed from its row's spine, and the tile pins are padded to
        the latest of them.
      - tile clock pins check passes on release 1.2's top; flat timing
-       fails the 40 ps balance on 13 of u_tile7's registers; the tile's
-       18 ps hold margin is kept, not derived again
+       fails the 40 ps balance on 13 of u_tile7's registers
+       (top_signoff_r12_1); the tile's hold margin derived from flat
+       timing: no register pair parts at a tile clock pin, and the worst
+       pairs read the same flat and alone, so none is needed; the 18 ps
+       stage stays as a Vt choice worth about 0.05 mW a tile
+       (tile_hold_r12)
    * - J3
      - 11,583 of the top's 28,753 cells are buffers and inverters, and the
        top's repair keeps a blanket 35% slew margin.

@@ -781,8 +781,9 @@ midway between early and late with the 5% derate. The path to a tile
 register is the top's spine to the tile's clock pin, then the tile's own
 tree, and the top's registers are matched to the tiles' registers, so the
 budget divides as below. The spine figures are estimates on release
-1.1's placement, on placement (top_cts_r12) and on global route
-(top_cts_r12_grt_b), and the tile figure is the routed tile's.
+1.1's placement, on placement (top_cts_r12) and on global route with
+default-rule spines (top_cts_r12_grt_b) and wide spines
+(top_cts_r12_wide), and the tile figure is the routed tile's.
 
 .. list-table::
    :header-rows: 1
@@ -791,18 +792,22 @@ budget divides as below. The spine figures are estimates on release
      - budget at SS (ps)
      - placement estimate (ps)
      - global-route estimate (ps)
+     - global route, wide spines (ps)
    * - core_clk port to the farthest tile clock pin, spine and driver
      - 240
      - 227
      - 303
+     - 234
    * - tile clock pin to the mean tile register
      - 160
      - 149
+     - 148
      - 148
    * - total, and the top's registers matched to it
      - 400
      - 377
      - 452
+     - 379 (raised 16.5 for a top branch)
 
 Tile clock tree
 ^^^^^^^^^^^^^^^
@@ -888,9 +893,12 @@ sink takes the rest, in two rounds of routing.
 On release 1.1's placement the spines bring the farthest tile pin to
 about 303 ps on that estimate, so the core_clk target is 451.8 ps, above
 the 400 ps budget above by the spines' wire (top_cts_r12_grt_b). The
-0.16 um wide rule that M6 and M7 allow takes a third off a spine stage,
-but global route could not fit it beside the buses in the corridor
-(top_grt_r12_wide).
+0.16 um wide rule that M6 and M7 allow takes a third off a spine stage;
+on all 74 long clock nets global route could not fit it beside the buses
+in the corridor (top_grt_r12_wide), but on the 27 spine nets alone it
+fits with 0 overflow, and the build uses it there (top_cts_r12_wide):
+the farthest tile pin falls to about 234 ps and the target to 379.0 ps on
+the global-route estimate. Pads, taps and branches keep the default rule.
 
 Power grid
 ----------
@@ -1220,7 +1228,12 @@ common path, but inside the top the wire from the top's last clock buffer
 to the tile pin (about 120 ps at FF) carries the early and late derates
 uncredited, which costs such a pair about 12 ps (runs/tile_hold.rst). The
 tile's hold stage therefore holds register-to-register hold at 18 ps in
-the tile alone. At the top, the Vt stage moves the cells of the command,
+the tile alone. In release 1.2 each tile clock pin drives the tile tree's
+root buffer alone, so no pair parts at the pin, and the worst pair of each
+clock reads the same slack flat and in the tile alone (7.6 and 13.4 ps at
+FF, runs/tile_hold_r12.rst): flat timing needs no margin in the tile. The
+stage is kept at 18 ps in release 1.2's tile because its Vt moves save
+about 0.05 mW a tile and add no cell. At the top, the Vt stage moves the cells of the command,
 busy and reset paths into the tiles to SLVT, so that the top's share
 stays within its 550 ps.
 
