@@ -153,4 +153,5 @@ power_r12,"make power-groups LEVEL=top on the release 1.2 top with its sign-off 
 top_vt_r12_revert,"Vt stage with the budget step's hold check on the first routed release 1.2 top (top_route_r12_b): 129 budget cells to SLVT, 1 (place14570) back to its Vt for hold; worst hold in the stage's session -2.4 -> +0.5 ps, setup +10.3 ps; sign-off not run on it",Vt stage,10.3,,0.5,,,
 tile_hold_r12,"worst register-to-register hold pair of each clock inside the tiles, flat (top_signoff_r12_1, FF) against the tile alone: 7.6/7.6 ps core_clk and 13.4/13.4 ps ring_clk; no pair parts at a tile clock pin, so flat timing needs no tile hold margin; the 18 ps stage stays as a Vt choice (about 0.05 mW a tile)",analysis,,,7.6,,,
 top_cts_r12_wide,"release 1.2 top tree step with the 27 spine nets on a 0.16 um rule (M6/M7) from the seed placement, pads' nets on the default rule: core_clk target 379.0 ps on the global-route estimate (451.8 with default nets), tile pins 214.5-233.7 ps, register mean 376.9 ps; ring_clk target 352.8 ps; 170 pads; router dropped the rule on 3 spine nets (GRT-0273); 27 min. A first try with pads on the wide rule was stopped (26 nets lost the rule)",clock tree,,,,0,,
-top_grt_r12_wide_1,"global-route stage on top_cts_r12_wide: 0 overflow in 26 min, then its repair's detailed placement failed on wire909 (DPL-0036, default reach 27 um); rerun with a 150 um reach (grt_pre.tcl)",global route,,,,0,,
+top_grt_r12_wide_1,"global-route stage on top_cts_r12_wide: 0 overflow in 26 min, then the detailed placement inside repair_design failed on wire909 (DPL-0036, reach 27 um)",global route,,,,0,,
+top_grt_r12_wide_2,"global-route stage again on top_cts_r12_wide with a hook widening the stage's detailed placement: 0 overflow in 34 min, the same DPL-0036 on wire909 inside repair_design, which the hook does not reach; hook removed",global route,,,,0,,

@@ -387,8 +387,16 @@ placement on 8 threads:
   global-route stage routed the design with 0 overflow in 26 min (M6 28.0%,
   M7 2.2%; it dropped the rule on upperspine_ring_clk_3), but its repair's
   detailed placement could not place the wire buffer wire909 within its
-  default reach (DPL-0036), so the stage now lets it reach 150 um
-  (grt_pre.tcl) and was run again from the tree step's database.
+  default reach of 500 sites and 100 rows, about 27 um (DPL-0036).
+- Third try, of the global-route stage alone from the tree step's
+  database: a hook that widened the reach of the stage's detailed
+  placement (150 um) did not take effect, because the failing placement
+  is the one that the repair runs inside repair_design, not the stage's
+  own command, and the stage failed the same way on wire909 after 34 min
+  of global route (0 overflow). The hook was removed. A session that
+  stops inside repair_design and prints wire909's place, net and the
+  macro or blockage around it was started to find the cause; the top
+  with wide spines is not routed.
 
 On the global-route estimate at SS, midway:
 

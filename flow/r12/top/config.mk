@@ -22,8 +22,6 @@ export CAP_MARGIN = 25
 # positive slack are considered). The unit's power is 5.3 mW over its target
 # with the top's own 23.1 mW (power_r12).
 export RECOVER_POWER = 100
-# the stage's detailed placement reaches farther (grt_pre.tcl)
-export PRE_GLOBAL_ROUTE_TCL = $(release_flow)/grt_pre.tcl
 
 # clock tree
 # Branches under the top's gates and free registers are built before the
