@@ -97,7 +97,7 @@ release run passes, `make signoff` builds release 1.1.
 
 | target | release 1.1 | release 1.2 | measured so far | run, commit |
 | --- | --- | --- | --- | --- |
-| core_clk insertion at SS, mean over the top's registers | 556.1 ps | at most 400 ps | not met: 421.26 ps (sign-off); the spines reach the farthest tile pin at 290.7 ps late and the tile adds 151 ps | top_signoff_r12_1, top_flat_r12, 4ed1e40 |
+| core_clk insertion at SS, mean over the top's registers | 556.1 ps | at most 400 ps | not met: 421.26 ps (sign-off); the spines reach the farthest tile pin at 290.7 ps late and the tile adds 151 ps. With wide spine nets the tree step matches 379.0 ps on the global-route estimate (451.8 for the signed-off build), but that top is not routed: its global-route stage fails in repair (DPL-0036) | top_signoff_r12_1, top_flat_r12, 4ed1e40; top_cts_r12_wide, b3975c0; top_grt_r12_wide_2, fc3150b |
 | tile registers seen flat at SS against the top's mean | -44.6 to +41.0 ps (flat_rel11_fix) | within 40 ps | not met: tile means -13.0 to +15.1 ps, but 13 of u_tile7's registers lie 40.0 to 44.7 ps early | top_signoff_r12_1, top_flat_r12, 4ed1e40 |
 | ring_clk insertion at SS | 397.9 ps | no longer than release 1.1 | 367.13 ps (sign-off) | top_signoff_r12_1, 4ed1e40 |
 | tile's own core_clk insertion at SS | 239.2 ps | at most 160 ps | 142.1 ps | tile_signoff_r12_1, f489dd8 |
@@ -106,8 +106,9 @@ release run passes, `make signoff` builds release 1.1.
 | IR drop, sum of both levels | 2.53% VDD, 2.38% VSS | at most 2.3% each | met (ir_sum): top 1.79% VDD, 1.71% VSS, tile 0.33% | top_signoff_r12_1, tile_signoff_r12_1 |
 | cells | 21,575 tile, 28,753 top | no more | met: tile 21,113, top 27,498 (714 of them hold buffers) | top_signoff_r12_1, tile_signoff_r12_1 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS in skarn_tile-r12 | SIGNOFF PASS, 27 checks, setup +6.2 ps, hold +6.5 ps; again with 28 (record among them) beside the top's sign-off | tile_signoff_r12_1, f489dd8; top_signoff_r12_1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS in skarn_mle-r12 | SIGNOFF FAIL: slack (hold -2.4 ps at FF on one scan path), goals (core_clk, power), record; 27 passed, drc among them; the misses are in signoff/pending | top_signoff_r12_1, 4ed1e40 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS in skarn_mle-r12 | SIGNOFF FAIL: slack (hold -2.4 ps at FF on one scan path), goals (core_clk, power), record; 27 passed, drc among them; the misses are in signoff/pending. The Vt stage now returns the swap behind the hold miss (+0.5 ps in the stage's session on the same database, top_vt_r12_revert); not signed off again | top_signoff_r12_1, 4ed1e40; top_vt_r12_revert, cae8dc7 |
 | hand-off views | no kinder than flat by more than 1 ps | tables over the range, checked at its ends and inside | index points at every quarter, raised from interior points: check passes on release 1.1's databases, and ten sampled points off the grid are at most 0.73 ps kinder | handoff_dev_4, handoff_dev_4_check, handoff_dev_4_sample |
+| tile hold margin | 18 ps in the tile alone | what flat timing shows is needed | none needed: no register pair parts at a tile clock pin, and the worst pair of each clock reads 7.6 and 13.4 ps at FF both flat and alone; the 18 ps stage is kept for its Vt saving (about 0.05 mW a tile) | tile_hold_r12, cae8dc7 |
 
 The tile of release 1.2 took synthesis to placement from release 1.1's
 build, whose inputs to those stages are the same, and its build folder
@@ -118,6 +119,16 @@ placed design as DEF on release 1.2's tile abstract and builds release
 release 1.1's top to placement first. Its clock is matched on a global
 route (runs/top_clock_r12.rst). No release run from an empty build
 folder has been made.
+
+The committed release 1.2 top configuration differs from the signed-off
+build top_signoff_r12_1 (4ed1e40): its spine nets take a 0.16 um rule on
+M6 and M7, pads keep the default rule, and the global-route stage
+recovers power on paths with positive slack (RECOVER_POWER). Its tree
+step (top_cts_r12_wide) ends with 0 overflow and core_clk matched to
+379.0 ps on the global-route estimate, but its global-route stage fails
+in repair_design's own placement of one wire buffer (wire909, DPL-0036,
+twice), so no top of this configuration is routed, and the figures in
+the table are the signed-off build's.
 
 ## Building and testing
 
@@ -250,10 +261,15 @@ kit used.
   reader of settings now follows release 1.2's include, fails only the
   tile's utilization (53.4% against its 54.0% floor; the tile's own
   check reads 53.00%, within 54% plus or minus 2 points), since the
-  smaller tile tree leaves the outline emptier. The tile's 18 ps hold
-  margin was not derived again, release 1.2's hand-off views were not
-  made, and no release run from an empty build folder was made, so `make
-  signoff` still builds release 1.1.
+  smaller tile tree leaves the outline emptier. The Vt stage now returns
+  a budget-step swap that leaves a hold path under its margin (+0.5 ps on
+  that build in the stage's session; release 1.1's Vt stage writes the
+  same database byte for byte), but that build was not signed off again.
+  The committed configuration, with wide spine nets (379.0 ps on the
+  global-route estimate), is not routed: its global-route stage fails in
+  repair_design's placement of the wire buffer wire909 (DPL-0036), whose
+  cause is not yet known. No release run from an empty build folder was
+  made, so `make signoff` still builds release 1.1.
 - Mutant survivors: 4, 13 (no output changes) and 23, 94, 96 (seen only
   at a tile's ports, caught by the tile bench) at the top, 6 in the tile
   (runs/mutants.rst).
