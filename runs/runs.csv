@@ -155,3 +155,4 @@ tile_hold_r12,"worst register-to-register hold pair of each clock inside the til
 top_cts_r12_wide,"release 1.2 top tree step with the 27 spine nets on a 0.16 um rule (M6/M7) from the seed placement, pads' nets on the default rule: core_clk target 379.0 ps on the global-route estimate (451.8 with default nets), tile pins 214.5-233.7 ps, register mean 376.9 ps; ring_clk target 352.8 ps; 170 pads; router dropped the rule on 3 spine nets (GRT-0273); 27 min. A first try with pads on the wide rule was stopped (26 nets lost the rule)",clock tree,,,,0,,
 top_grt_r12_wide_1,"global-route stage on top_cts_r12_wide: 0 overflow in 26 min, then the detailed placement inside repair_design failed on wire909 (DPL-0036, reach 27 um)",global route,,,,0,,
 top_grt_r12_wide_2,"global-route stage again on top_cts_r12_wide with a hook widening the stage's detailed placement: 0 overflow in 34 min, the same DPL-0036 on wire909 inside repair_design, which the hook does not reach; hook removed",global route,,,,0,,
+top_vt_r11_check,"release 1.1's Vt stage with the hold return step, on release 1.1's routed top in a separate folder: budget round 1 returns 0 cells, worst hold +5.1 ps; 6_1_fill.odb byte for byte the cached one",Vt stage,9.5,,5.1,,,
