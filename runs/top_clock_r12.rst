@@ -395,8 +395,15 @@ placement on 8 threads:
   own command, and the stage failed the same way on wire909 after 34 min
   of global route (0 overflow). The hook was removed. A session that
   stops inside repair_design and prints wire909's place, net and the
-  macro or blockage around it was started to find the cause; the top
-  with wide spines is not routed.
+  macro or blockage around it found it (build folder diag_dpl, the same
+  global route and repair_design in one session): wire909 is a BUFx12f
+  that repair_design put at (201.15, 270.54) um on net1679, between
+  wire910 at (117.1, 193.1) and place16149 at (215.8, 184.4), about 80 um
+  above both ends, at the die's north edge, inside no macro or placement
+  blockage. The buffer follows the net's global route, which runs up to
+  the north edge, far from any free site. The top with wide spines is
+  not routed; the next step is to keep that net's route (or repair's
+  buffers) near its pins.
 
 On the global-route estimate at SS, midway:
 
