@@ -157,3 +157,4 @@ top_grt_r12_wide_1,"global-route stage on top_cts_r12_wide: 0 overflow in 26 min
 top_grt_r12_wide_2,"global-route stage again on top_cts_r12_wide with a hook widening the stage's detailed placement: 0 overflow in 34 min, the same DPL-0036 on wire909 inside repair_design, which the hook does not reach; hook removed",global route,,,,0,,
 top_vt_r11_check,"release 1.1's Vt stage with the hold return step, on release 1.1's routed top in a separate folder: budget round 1 returns 0 cells, worst hold +5.1 ps; 6_1_fill.odb byte for byte the cached one",Vt stage,9.5,,5.1,,,
 diag_dpl,"global route and repair_design of top_cts_r12_wide in one session, stopped at DPL-0036: wire909 (BUFx12f) placed by repair_design at (201.15, 270.54) um on net1679 between pins at (117.1, 193.1) and (215.8, 184.4), at the die's north edge, in no macro or blockage",diagnosis,,,,0,,
+handoff_r12_1,"make r12-handoff and r12-handoff-check on the first routed release 1.2 top after the Vt stage with the hold return (top_vt_r12_revert) and the r12 tile: 42 view comparisons pass (3 corners, 7 conditions, 2 modes; largest 0.0 ps kinder), LEF pins, 39 scan chains and SDCs (0.001 ps) pass; views 2.59-2.62 MB each; 73 and 28 min beside other runs",hand-off,,,,,,

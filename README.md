@@ -107,7 +107,7 @@ release run passes, `make signoff` builds release 1.1.
 | cells | 21,575 tile, 28,753 top | no more | met: tile 21,113, top 27,498 (714 of them hold buffers) | top_signoff_r12_1, tile_signoff_r12_1 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS in skarn_tile-r12 | SIGNOFF PASS, 27 checks, setup +6.2 ps, hold +6.5 ps; again with 28 (record among them) beside the top's sign-off | tile_signoff_r12_1, f489dd8; top_signoff_r12_1 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS in skarn_mle-r12 | SIGNOFF FAIL: slack (hold -2.4 ps at FF on one scan path), goals (core_clk, power), record; 27 passed, drc among them; the misses are in signoff/pending. The Vt stage now returns the swap behind the hold miss (+0.5 ps in the stage's session on the same database, top_vt_r12_revert); not signed off again | top_signoff_r12_1, 4ed1e40; top_vt_r12_revert, cae8dc7 |
-| hand-off views | no kinder than flat by more than 1 ps | tables over the range, checked at its ends and inside | index points at every quarter, raised from interior points: check passes on release 1.1's databases, and ten sampled points off the grid are at most 0.73 ps kinder | handoff_dev_4, handoff_dev_4_check, handoff_dev_4_sample |
+| hand-off views | no kinder than flat by more than 1 ps | tables over the range, checked at its ends and inside | index points at every quarter, raised from interior points: check passes on release 1.1's databases, and ten sampled points off the grid are at most 0.73 ps kinder; on the first routed release 1.2 top (after the Vt stage's hold return) `make r12-handoff` and `make r12-handoff-check` pass, 42 comparisons at 0.0 ps, LEF pins, chains and SDCs | handoff_dev_4, handoff_dev_4_check, handoff_dev_4_sample; handoff_r12_1, ee03f6b |
 | tile hold margin | 18 ps in the tile alone | what flat timing shows is needed | none needed: no register pair parts at a tile clock pin, and the worst pair of each clock reads 7.6 and 13.4 ps at FF both flat and alone; the 18 ps stage is kept for its Vt saving (about 0.05 mW a tile) | tile_hold_r12, cae8dc7 |
 
 The tile of release 1.2 took synthesis to placement from release 1.1's
