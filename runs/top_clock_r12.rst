@@ -437,3 +437,70 @@ On the global-route estimate at SS, midway:
 
 The farthest tile pins now come about 70 ps earlier, and the top's own
 branch to the output buffer's second gate sets the target by 16.5 ps.
+
+The wide rule's spacing (top_grt_r12_ndr)
+-----------------------------------------
+
+The congestion reports of the 34-minute global route (congestion-5 to
+congestion-25) name the spine nets at the gcells along the macros' edges:
+above the lower tiles (y 76.4 um, 85 gcells on topspine_ring_clk_1),
+at the SRAMs' lower edge (y 92.9 to 96.3 um) and in the upper corridor
+(y 184.7 um), each with a capacity of 14 to 24 tracks and a usage of 300.
+The router charged the wide nets far beyond their width there, and took
+all 30 extra rounds to clear it by moving signal nets. The same global
+route was run alone from the tree step's database (top_cts_r12_wide),
+with the spine rule changed in the session (3 threads beside other runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - spine rule on M6 and M7
+     - extra rounds
+     - global route
+     - wire length
+     - nets routed through the strips beyond the tiles' outer edges
+   * - 0.16 um wide, 0.072 um spacing (the build)
+     - 30
+     - 34 min
+     - 876,847 um
+     - not written
+   * - 0.16 um wide, 0.032 um spacing
+     - 6
+     - 4.2 min
+     - 875,159 um
+     - 28
+   * - 0.096 um wide, 0.032 um spacing
+     - 6
+     - 4.1 min
+     - 875,159 um (the same guides)
+     - 28
+   * - no rule
+     - 4
+     - 2.8 min
+     - 865,339 um
+     - 9
+
+The router's reservation follows the rule's spacing, not its width: 0.096
+and 0.16 um gave the same guides. The detailed router applies the layer's
+wide-wire spacing (0.072 um for any width above 0.033 um, from the
+technology's spacing table) whatever the rule says, so the rule now keeps
+the default spacing of 0.032 um and its width of 0.16 um
+(flow/r12/top/config.mk). The strips above and below the tile rows hold
+no row, so a repeater on a route there cannot be placed; the stage's
+repair then meets such a net only where its route also runs far from the
+rows.
+
+The global-route stage of the flow (repair, timing repair and power
+recovery) was then run from the same tree-step database with the rule's
+spacing set to 0.032 um in the database (top_grt_r12_e16): global route
+took 3.5 min and repair_design passed its own placements, inserting 557
+buffers in 387 nets. A second copy with the strips closed to routing
+(region adjustment 1.0 on M2 to M7) ran beside it as a fallback.
+
+The tree step was then built again with the committed rule
+(top_cts_r12_wide_b, 8 min on 8 threads against 27): all 27 spine nets
+keep the rule (no GRT-0273), core_clk is matched to 387.4 ps (raised by
+15.0 ps for the output buffer's second gate; register mean 391.0 ps after
+two rounds) and ring_clk to 353.0 ps (mean 350.6 ps) on the global-route
+estimate, tile pins 228.2 to 242.2 ps (core_clk) and 190.1 to 213.2 ps
+(ring_clk), with 123 and 12 pads.

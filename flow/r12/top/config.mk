@@ -37,10 +37,17 @@ export TILE_INSERTION_RING = 149
 export TOP_SPINE_CELL = BUFx16f_ASAP7_75t_SL
 export TOP_SPINE_STEP = 95
 export TOP_TILE_DRIVER_CELL = BUFx12f_ASAP7_75t_SL
-# spine nets: 0.16 um wide on M6 and M7, at the layers' wide-wire spacing
+# spine nets: 0.16 um wide on M6 and M7. The rule keeps the default spacing:
+# the detailed router applies the layers' wide-wire spacing (0.072 um) from
+# the technology's spacing table anyway, while a rule spacing of 0.072 made
+# the global router charge the spines far beyond their tracks where they
+# pass the macros' edges (capacity 15 to 24, usage 300), take 30 rounds
+# (34 min) to clear it and send signal nets round over the tiles to the
+# die's edge, where no repeater can be placed (runs/top_clock_r12.rst,
+# wide spines in the build).
 export TOP_SPINE_NDR_LAYERS = M6 M7
 export TOP_SPINE_NDR_WIDTH = 0.16
-export TOP_SPINE_NDR_SPACING = 0.072
+export TOP_SPINE_NDR_SPACING = 0.032
 export TOP_SPINE_PAD_CELL = BUFx4f_ASAP7_75t_SL
 export TOP_SPINE_PAD_PS = 15
 export TOP_TAP_SINKS = 6
