@@ -159,5 +159,5 @@ top_vt_r11_check,"release 1.1's Vt stage with the hold return step, on release 1
 diag_dpl,"global route and repair_design of top_cts_r12_wide in one session, stopped at DPL-0036: wire909 (BUFx12f) placed by repair_design at (201.15, 270.54) um on net1679 between pins at (117.1, 193.1) and (215.8, 184.4), at the die's north edge, in no macro or blockage",diagnosis,,,,0,,
 handoff_r12_1,"make r12-handoff and r12-handoff-check on the first routed release 1.2 top after the Vt stage with the hold return (top_vt_r12_revert) and the r12 tile: 42 view comparisons pass (3 corners, 7 conditions, 2 modes; largest 0.0 ps kinder), LEF pins, 39 scan chains and SDCs (0.001 ps) pass; views 2.59-2.62 MB each; 73 and 28 min beside other runs",hand-off,,,,,,
 top_grt_r12_ndr,"global route alone from top_cts_r12_wide with the spine rule changed in the session: 0.16 um at 0.072 spacing took 30 extra rounds (34 min, spines charged usage 300 at macro-edge gcells); 0.16 or 0.096 um at 0.032 spacing 6 rounds (4.2 min, identical guides, 28 nets through the strips beyond the tiles); no rule 4 rounds (2.8 min, 9 nets)",global route,,,,0,,
-top_grt_r12_e16,"global-route stage from top_cts_r12_wide with the spine rule's spacing set to 0.032 um: global route 3.5 min, repair_design places all its buffers (557 in 387 nets), no DPL-0036",global route,,,,0,,
+top_grt_r12_e16,"global-route stage from top_cts_r12_wide with the spine rule's spacing set to 0.032 um: global route 3.5 min, repair_design places all its buffers (557 in 387 nets), no DPL-0036; timing repair ends at 0 ps WNS on the estimate; the flow's power recovery step then stops on report_power without a scene (STA-0103 with two corners)",global route,0,0,,0,,
 top_cts_r12_wide_b,"tree step with the spine rule at 0.16 um width and default spacing: 8 min on 8 threads; all 27 spine nets keep the rule; core_clk target 387.4 ps (raised 15.0), register mean 391.0 ps, tile pins 228.2-242.2 ps; ring_clk target 353.0 ps, mean 350.6 ps; 123 and 12 pads (global-route estimate, SS)",cts,,,,0,,

@@ -494,8 +494,15 @@ The global-route stage of the flow (repair, timing repair and power
 recovery) was then run from the same tree-step database with the rule's
 spacing set to 0.032 um in the database (top_grt_r12_e16): global route
 took 3.5 min and repair_design passed its own placements, inserting 557
-buffers in 387 nets. A second copy with the strips closed to routing
-(region adjustment 1.0 on M2 to M7) ran beside it as a fallback.
+buffers in 387 nets, and timing repair ended at 0 ps WNS on the
+estimate. The flow's power recovery step then stopped the stage: it
+prints the design's power with report_power, which needs a scene when both
+corners are loaded (STA-0103). A hook before the stage
+(flow/r12/top/grt_pre.tcl) now replaces that step with the same
+repair_timing -recover_power call, without the power report. A second
+copy with the strips closed to routing (region adjustment 1.0 on M2 to
+M7) ran beside it as a fallback and was stopped once the first had
+passed repair.
 
 The tree step was then built again with the committed rule
 (top_cts_r12_wide_b, 8 min on 8 threads against 27): all 27 spine nets

@@ -22,6 +22,9 @@ export CAP_MARGIN = 25
 # positive slack are considered). The unit's power is 5.3 mW over its target
 # with the top's own 23.1 mW (power_r12).
 export RECOVER_POWER = 100
+# the flow's recovery step reports power without a scene (STA-0103 with two
+# corners): the hook replaces it with the same repair_timing call
+export PRE_GLOBAL_ROUTE_TCL = $(release_flow)/grt_pre.tcl
 
 # clock tree
 # Branches under the top's gates and free registers are built before the
