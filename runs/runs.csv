@@ -161,3 +161,5 @@ handoff_r12_1,"make r12-handoff and r12-handoff-check on the first routed releas
 top_grt_r12_ndr,"global route alone from top_cts_r12_wide with the spine rule changed in the session: 0.16 um at 0.072 spacing took 30 extra rounds (34 min, spines charged usage 300 at macro-edge gcells); 0.16 or 0.096 um at 0.032 spacing 6 rounds (4.2 min, identical guides, 28 nets through the strips beyond the tiles); no rule 4 rounds (2.8 min, 9 nets)",global route,,,,0,,
 top_grt_r12_e16,"global-route stage from top_cts_r12_wide with the spine rule's spacing set to 0.032 um: global route 3.5 min, repair_design places all its buffers (557 in 387 nets), no DPL-0036; timing repair ends at 0 ps WNS on the estimate; the flow's power recovery step then stops on report_power without a scene (STA-0103 with two corners)",global route,0,0,,0,,
 top_cts_r12_wide_b,"tree step with the spine rule at 0.16 um width and default spacing: 8 min on 8 threads; all 27 spine nets keep the rule; core_clk target 387.4 ps (raised 15.0), register mean 391.0 ps, tile pins 228.2-242.2 ps; ring_clk target 353.0 ps, mean 350.6 ps; 123 and 12 pads (global-route estimate, SS)",cts,,,,0,,
+top_grt_r12_recover,"global-route stage of top_cts_r12_wide_b with power recovery (repair_timing -recover_power 100 through the hook): global route 5.5 min, 0 overflow, repair_design 740 buffers in 514 nets, timing repair 12 buffers and 457 resizes to 0 ps WNS; the recovery had resized 8,591 cells for -0.1% area after 50 min, its slack column reading -0.971 ns from iteration 10,900, and was stopped; the stage was rebuilt without it",global route,0,0,,0,,
+top_grt_r12_nr,"global-route stage of top_cts_r12_wide_b without power recovery: pin access 3.4 min, global route 5.6 min with 0 overflow, repair_design 16 min, timing repair 11 min (12 buffers, 457 resizes) to 0 ps WNS on the estimate",global route,0,0,,0,,

@@ -504,6 +504,17 @@ copy with the strips closed to routing (region adjustment 1.0 on M2 to
 M7) ran beside it as a fallback and was stopped once the first had
 passed repair.
 
+Power recovery (top_grt_r12_recover). The stage built from the new tree
+step with the hook routed with 0 overflow in 5.5 min, repair_design
+inserted 740 buffers in 514 nets and timing repair reached 0 ps WNS on
+the estimate (12 buffers, 457 resizes, 396 of them Vt). The recovery then
+ran for 50 minutes and resized 8,591 cells for 0.1% less area, its slack
+column reading -0.971 ns from its 10,900th iteration on, and had not
+ended; it was stopped. Its saving is bounded by that area and by
+leakage, which is under 1% of the unit's power, so the power recovery is
+set off (RECOVER_POWER = 0) and the hook is removed. The same stage
+without it (top_grt_r12_nr) took 33 min to its database.
+
 The tree step was then built again with the committed rule
 (top_cts_r12_wide_b, 8 min on 8 threads against 27): all 27 spine nets
 keep the rule (no GRT-0273), core_clk is matched to 387.4 ps (raised by

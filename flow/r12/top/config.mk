@@ -17,14 +17,12 @@ export MIN_CLK_ROUTING_LAYER = M6
 export LAYER_PARASITICS_FILE = $(release_flow)/parasitics.tcl
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 25
-# After the global-route stage's repair, cells off the critical paths are
-# downsized or moved to a slower Vt where setup allows (all paths with
-# positive slack are considered). The unit's power is 5.3 mW over its target
-# with the top's own 23.1 mW (power_r12).
-export RECOVER_POWER = 100
-# the flow's recovery step reports power without a scene (STA-0103 with two
-# corners): the hook replaces it with the same repair_timing call
-export PRE_GLOBAL_ROUTE_TCL = $(release_flow)/grt_pre.tcl
+# No power recovery after global route: repair_timing -recover_power had
+# resized 8,591 cells for 0.1% of area after 50 minutes, still running,
+# and the unit's power is mostly switching, which a Vt swap does not touch
+# (top_grt_r12_recover). The flow's own step would also stop on its power
+# report with two corners (STA-0103).
+export RECOVER_POWER = 0
 
 # clock tree
 # Branches under the top's gates and free registers are built before the
