@@ -304,7 +304,9 @@ clock records, pictures, views and cell counts.
        taps, under a budget of 160 ps in the tile and 400 ps in all
        (plan, Clock distribution of release 1.2).
      - tile_r12_2 (155.3 ps late mean at SS routed); top_signoff_r12_1
-       (421.3 ps at the top's registers, open in signoff/pending)
+       (421.3 ps at the top's registers); top_signoff_r12_2 with wide
+       spine nets: 369.0 ps, the goal passes; the far tiles' registers
+       now lie up to 50.0 ps late of the top's mean (flat balance open)
    * - J2
      - The ECO's buffers made every tile clock 3.8 to 43.1 ps later at SS,
        up to 12.7 um from their pins, and top hold at FF fell from +5.1
@@ -364,5 +366,6 @@ clock records, pictures, views and cell counts.
      - The clock trees and the repair margins are the levers; power is
        measured by group at both levels before and after.
      - measure_1.1, tile_r12_2 (13.05 mW against 13.63 mW on the same
-       activity); the unit draws 186.34 mW (top_signoff_r12_1), open in
-       signoff/pending
+       activity); the unit draws 186.34 mW (top_signoff_r12_1) and
+       186.53 mW (top_signoff_r12_2); power recovery after global route
+       stopped unfinished (top_grt_r12_recover); open in signoff/pending

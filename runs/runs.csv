@@ -163,3 +163,4 @@ top_grt_r12_e16,"global-route stage from top_cts_r12_wide with the spine rule's 
 top_cts_r12_wide_b,"tree step with the spine rule at 0.16 um width and default spacing: 8 min on 8 threads; all 27 spine nets keep the rule; core_clk target 387.4 ps (raised 15.0), register mean 391.0 ps, tile pins 228.2-242.2 ps; ring_clk target 353.0 ps, mean 350.6 ps; 123 and 12 pads (global-route estimate, SS)",cts,,,,0,,
 top_grt_r12_recover,"global-route stage of top_cts_r12_wide_b with power recovery (repair_timing -recover_power 100 through the hook): global route 5.5 min, 0 overflow, repair_design 740 buffers in 514 nets, timing repair 12 buffers and 457 resizes to 0 ps WNS; the recovery had resized 8,591 cells for -0.1% area after 50 min, its slack column reading -0.971 ns from iteration 10,900, and was stopped; the stage was rebuilt without it",global route,0,0,,0,,
 top_grt_r12_nr,"global-route stage of top_cts_r12_wide_b without power recovery: pin access 3.4 min, global route 5.6 min with 0 overflow, repair_design 16 min, timing repair 11 min (12 buffers, 457 resizes) to 0 ps WNS on the estimate",global route,0,0,,0,,
+top_signoff_r12_2,"make r12-signoff on the wide-spine top (a01ce10, hash d9d15921092093aa), 83 min: SIGNOFF PASS skarn_tile-r12 (28); SIGNOFF FAIL skarn_mle-r12 (26 passed; electrical: wire847/A 0.3663 ns slew; goals: power 186.53 mW > 181.0; open: hold -8.8 ps at FF on 36 endpoints, record); core_clk 369.0 ps and ring_clk 313.6 ps at SS; IR 1.78%; 27,663 cells; project checks 10 of 12: flat_timing (balance: u_tile3/6/7 up to +43.2/+43.2/+50.0 ps; FF hold), top_floorplan (tile utilization 53.4%)",sign-off,28.4,,-8.8,0,0,

@@ -163,3 +163,64 @@ A fresh clone of f59f685 (the floorplan check's change among the files
 that CI runs), ``env -i`` with HOME set to a scratch folder,
 SIGNOFF_CORES=4 and ``bash .ci/run``, passed 11 of 11 in 2,857 s. Later
 commits change records, documents and signoff/pending only.
+
+Second top: wide spine nets (top_signoff_r12_2)
+-----------------------------------------------
+
+Built from the seed placement with a01ce10's configuration (spine nets
+on a 0.16 um rule at the default spacing, no power recovery): tree step
+8 min (top_cts_r12_wide_b), global-route stage 33 min with 0 overflow
+(top_grt_r12_nr), detailed route 40 min to 0 violations (9,322 after
+the first pass), finish and the Vt stage, input hash d9d15921092093aa.
+``make r12-signoff`` then took 83 min on this machine.
+
+- SIGNOFF PASS skarn_tile-r12, 28 passed (setup +6.2 ps, hold +6.5 ps,
+  13.05 mW), the same tile database as tile_signoff_r12_1.
+- SIGNOFF FAIL skarn_mle-r12: 26 passed (drc, lvs, ir, routing, equiv,
+  gatesim, mutants among them); failed electrical and goals; open slack
+  and record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_signoff_r12_1
+     - top_signoff_r12_2
+   * - core_clk insertion at SS, mean of the top's registers
+     - 421.26 ps
+     - 369.03 ps (goal met; its pending row removed)
+   * - ring_clk insertion at SS
+     - 367.13 ps
+     - 313.60 ps
+   * - setup at SS
+     - +16.7 ps
+     - +28.4 ps
+   * - hold at FF
+     - -2.4 ps (one scan path)
+     - -8.8 ps, 36 of 12,811 endpoints, -114.4 ps in all
+       (u_table_load.low_q[23] to write_data[23])
+   * - worst slew
+     - within 0.32 ns
+     - wire847/A 0.3663 ns at SS, one pin
+   * - unit power at TT
+     - 186.34 mW
+     - 186.53 mW (macros 163.22, top clock 3.78, sequential 5.58,
+       combinational 13.95, leakage 1.41)
+   * - top IR drop
+     - 1.79% / 1.71%
+     - 1.78%
+   * - top placed cells
+     - 27,498
+     - 27,663
+   * - port skew
+     - not recorded here
+     - 39.2 ps
+
+Project checks (signoff_checks.sh): 10 of 12 pass. flat_timing fails the
+FF hold (-8.8 ps, the same path) and the 40 ps balance: the top's mean
+is now 369.0 ps, and u_tile3 and u_tile6 (-8.0 to +43.2 ps) and u_tile7
+(-1.2 to +50.0 ps) have 1,553 core_clk registers more than 40 ps late.
+top_floorplan fails the tile's utilization (53.4% against 54.0%) as
+before. Not run on this build: an ECO for the hold and slew misses, the
+hand-off views and their check, power by group and clock stages, and
+the release 1.2 pictures.

@@ -97,16 +97,16 @@ release run passes, `make signoff` builds release 1.1.
 
 | target | release 1.1 | release 1.2 | measured so far | run, commit |
 | --- | --- | --- | --- | --- |
-| core_clk insertion at SS, mean over the top's registers | 556.1 ps | at most 400 ps | not met: 421.26 ps (sign-off); the spines reach the farthest tile pin at 290.7 ps late and the tile adds 151 ps. With wide spine nets the tree step matches 379.0 ps on the global-route estimate (451.8 for the signed-off build), but that top is not routed: its global-route stage fails in repair (DPL-0036) | top_signoff_r12_1, top_flat_r12, 4ed1e40; top_cts_r12_wide, b3975c0; top_grt_r12_wide_2, fc3150b |
-| tile registers seen flat at SS against the top's mean | -44.6 to +41.0 ps (flat_rel11_fix) | within 40 ps | not met: tile means -13.0 to +15.1 ps, but 13 of u_tile7's registers lie 40.0 to 44.7 ps early | top_signoff_r12_1, top_flat_r12, 4ed1e40 |
-| ring_clk insertion at SS | 397.9 ps | no longer than release 1.1 | 367.13 ps (sign-off) | top_signoff_r12_1, 4ed1e40 |
+| core_clk insertion at SS, mean over the top's registers | 556.1 ps | at most 400 ps | met: 369.0 ps (sign-off goal passes) with the spine nets on a 0.16 um rule at default spacing; 421.26 ps in the first build (default-rule spines) | top_signoff_r12_2, a01ce10; top_signoff_r12_1, 4ed1e40 |
+| tile registers seen flat at SS against the top's mean | -44.6 to +41.0 ps (flat_rel11_fix) | within 40 ps | not met: u_tile3 and u_tile6 -8.0 to +43.2 ps, u_tile7 -1.2 to +50.0 ps (1,553 registers beyond 40 ps); the top's mean fell to 369.0 ps faster than the far tiles' pins | top_signoff_r12_2, a01ce10 |
+| ring_clk insertion at SS | 397.9 ps | no longer than release 1.1 | met: 313.6 ps (sign-off) | top_signoff_r12_2, a01ce10 |
 | tile's own core_clk insertion at SS | 239.2 ps | at most 160 ps | 142.1 ps | tile_signoff_r12_1, f489dd8 |
-| unit power at TT on the sign-off workload | 190.42 mW | at most 181.0 mW | not met: 186.34 mW | top_signoff_r12_1, 4ed1e40 |
+| unit power at TT on the sign-off workload | 190.42 mW | at most 181.0 mW | not met: 186.53 mW (top's own cells 23.3 mW, clock 3.78); 186.34 mW in the first build; power recovery after global route stopped unfinished (top_grt_r12_recover) | top_signoff_r12_2, a01ce10 |
 | tile power at TT | 13.63 mW | at most 13.2 mW | 13.05 mW (clock 1.59 against 2.15) | tile_signoff_r12_1, f489dd8 |
-| IR drop, sum of both levels | 2.53% VDD, 2.38% VSS | at most 2.3% each | met (ir_sum): top 1.79% VDD, 1.71% VSS, tile 0.33% | top_signoff_r12_1, tile_signoff_r12_1 |
-| cells | 21,575 tile, 28,753 top | no more | met: tile 21,113, top 27,498 (714 of them hold buffers) | top_signoff_r12_1, tile_signoff_r12_1 |
+| IR drop, sum of both levels | 2.53% VDD, 2.38% VSS | at most 2.3% each | met (ir_sum passes): top 1.78%, tile 0.33% | top_signoff_r12_2, tile_signoff_r12_1 |
+| cells | 21,575 tile, 28,753 top | no more | met: tile 21,113, top 27,663 placed cells | top_signoff_r12_2, tile_signoff_r12_1 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS in skarn_tile-r12 | SIGNOFF PASS, 27 checks, setup +6.2 ps, hold +6.5 ps; again with 28 (record among them) beside the top's sign-off | tile_signoff_r12_1, f489dd8; top_signoff_r12_1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS in skarn_mle-r12 | SIGNOFF FAIL: slack (hold -2.4 ps at FF on one scan path), goals (core_clk, power), record; 27 passed, drc among them; the misses are in signoff/pending. The Vt stage now returns the swap behind the hold miss (+0.5 ps in the stage's session on the same database, top_vt_r12_revert); not signed off again | top_signoff_r12_1, 4ed1e40; top_vt_r12_revert, cae8dc7 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS in skarn_mle-r12 | SIGNOFF FAIL: electrical (one pin, wire847/A, 0.3663 ns against 0.32 at SS), goals (power), open slack (hold -8.8 ps at FF, 36 endpoints) and record; 26 passed, drc, lvs and ir among them; setup +28.4 ps at SS. Project checks: 10 of 12 pass; flat_timing fails the 40 ps balance and the FF hold, top_floorplan the tile utilization (53.4% against 54.0%) | top_signoff_r12_2, a01ce10 |
 | hand-off views | no kinder than flat by more than 1 ps | tables over the range, checked at its ends and inside | index points at every quarter, raised from interior points: check passes on release 1.1's databases, and ten sampled points off the grid are at most 0.73 ps kinder; on the first routed release 1.2 top (after the Vt stage's hold return) `make r12-handoff` and `make r12-handoff-check` pass, 42 comparisons at 0.0 ps, LEF pins, chains and SDCs | handoff_dev_4, handoff_dev_4_check, handoff_dev_4_sample; handoff_r12_1, ee03f6b |
 | tile hold margin | 18 ps in the tile alone | what flat timing shows is needed | none needed: no register pair parts at a tile clock pin, and the worst pair of each clock reads 7.6 and 13.4 ps at FF both flat and alone; the 18 ps stage is kept for its Vt saving (about 0.05 mW a tile) | tile_hold_r12, cae8dc7 |
 
@@ -120,15 +120,19 @@ release 1.1's top to placement first. Its clock is matched on a global
 route (runs/top_clock_r12.rst). No release run from an empty build
 folder has been made.
 
-The committed release 1.2 top configuration differs from the signed-off
-build top_signoff_r12_1 (4ed1e40): its spine nets take a 0.16 um rule on
-M6 and M7, pads keep the default rule, and the global-route stage
-recovers power on paths with positive slack (RECOVER_POWER). Its tree
-step (top_cts_r12_wide) ends with 0 overflow and core_clk matched to
-379.0 ps on the global-route estimate, but its global-route stage fails
-in repair_design's own placement of one wire buffer (wire909, DPL-0036,
-twice), so no top of this configuration is routed, and the figures in
-the table are the signed-off build's.
+The second release 1.2 top (top_signoff_r12_2, built from a01ce10's
+configuration, input hash d9d15921092093aa) puts its 27 spine nets on a
+0.16 um rule at the default spacing (at the wide-wire spacing the global
+router charged them far past their tracks and routed a net to the die's
+edge, runs/top_clock_r12.rst), with no power recovery after global route.
+Its make r12-signoff took 83 min: SIGNOFF PASS skarn_tile-r12 (28
+passed) and SIGNOFF FAIL skarn_mle-r12, whose misses are in
+signoff/pending. The figures in the table are this build's unless a
+row names the first build (top_signoff_r12_1). Not run on it: the
+hand-off views and their check (run on the first build, handoff_r12_1),
+the power-group and clock-stage measurements, the pictures of release
+1.2 (runs/skarn_mle_1.2_*.png are the first build's), and a release run
+from an empty build folder.
 
 ## Building and testing
 
@@ -245,31 +249,26 @@ kit used.
   points along the axes and ten off them at SS they were at most 0.90 ps
   kinder than flat timing (handoff_dev_4_sample), and the typical and
   fast corners were not sampled. The clock-tree-path arcs stay scalar.
-- Release 1.2 (section above, runs/top_signoff_r12.rst): the tile passes
-  its sign-off (skarn_tile-r12). The top is built, routed and signed off
-  in skarn_mle-r12 with SIGNOFF FAIL: core_clk reaches the top's
-  registers at 421.3 ps, 21 ps over the target, because the spines'
-  routes detour over the SRAM band where the corridors' M6 is taken by
-  the tile buses (runs/top_clock_r12.rst); the unit draws 186.34 mW
-  against 181.0 (the tiles save 4.66 mW, the top's larger tree costs
-  0.63 mW more, runs/top_signoff_r12.rst); one scan path misses hold at
-  FF by 2.4 ps (u_sequencer.cmd_valid[2] to u_weight.weight_q[54]/SI),
-  after the Vt stage moved its launch buffer to SLVT for a tile budget
-  pin. These are in signoff/pending. Of release 1.2's project checks,
-  flat timing fails the 40 ps balance on 13 of u_tile7's registers (up
-  to 44.7 ps) and that hold path, and the top floorplan check, whose
-  reader of settings now follows release 1.2's include, fails only the
-  tile's utilization (53.4% against its 54.0% floor; the tile's own
-  check reads 53.00%, within 54% plus or minus 2 points), since the
-  smaller tile tree leaves the outline emptier. The Vt stage now returns
-  a budget-step swap that leaves a hold path under its margin (+0.5 ps on
-  that build in the stage's session; release 1.1's Vt stage writes the
-  same database byte for byte), but that build was not signed off again.
-  The committed configuration, with wide spine nets (379.0 ps on the
-  global-route estimate), is not routed: its global-route stage fails in
-  repair_design's placement of the wire buffer wire909 (DPL-0036), whose
-  cause is not yet known. No release run from an empty build folder was
-  made, so `make signoff` still builds release 1.1.
+- Release 1.2 (section above, runs/top_signoff_r12.rst,
+  runs/top_clock_r12.rst): the tile passes its sign-off (skarn_tile-r12).
+  The second top (top_signoff_r12_2, wide spine nets) meets the core_clk
+  target at 369.0 ps and ring_clk at 313.6 ps, but signs off with
+  SIGNOFF FAIL in skarn_mle-r12: one wire buffer's input at 0.3663 ns
+  slew against 0.32 (wire847/A), hold -8.8 ps at FF on 36 endpoints
+  (worst u_table_load.low_q[23] to write_data[23]), the unit's 186.53 mW
+  against 181.0, and the record, which waits for a pass. These are in
+  signoff/pending; the hold and slew misses want an ECO on the routed
+  database, which was not run. Of release 1.2's project checks, flat
+  timing fails the FF hold and the 40 ps balance (u_tile3, u_tile6 and
+  u_tile7 up to 43.2, 43.2 and 50.0 ps late against the faster top
+  mean), and the top floorplan check fails the tile's utilization (53.4%
+  against its 54.0% floor; the tile's own check reads 53.00%, within 54%
+  plus or minus 2 points), since the smaller tile tree leaves the outline
+  emptier. The power recovery step after global route was tried and
+  stopped unfinished after 50 min (top_grt_r12_recover). The hand-off
+  views were checked on the first build only (handoff_r12_1). No release
+  run from an empty build folder was made, so `make signoff` still
+  builds release 1.1.
 - Mutant survivors: 4, 13 (no output changes) and 23, 94, 96 (seen only
   at a tile's ports, caught by the tile bench) at the top, 6 in the tile
   (runs/mutants.rst).
