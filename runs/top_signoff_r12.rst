@@ -222,5 +222,8 @@ is now 369.0 ps, and u_tile3 and u_tile6 (-8.0 to +43.2 ps) and u_tile7
 (-1.2 to +50.0 ps) have 1,553 core_clk registers more than 40 ps late.
 top_floorplan fails the tile's utilization (53.4% against 54.0%) as
 before. Not run on this build: an ECO for the hold and slew misses, the
-hand-off views and their check, power by group and clock stages, and
-the release 1.2 pictures.
+hand-off views and their check, and power by group and clock stages.
+Pictures: runs/skarn_mle_1.2_wide_floorplan.png and
+runs/skarn_mle_1.2_wide_tile_clocks.png; the spines now run straight
+along the upper corridor and over the lower SRAM edge, with one detour
+of the lower core_clk spine over u_sram6 and u_sram7 to u_tile3.

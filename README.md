@@ -130,9 +130,11 @@ passed) and SIGNOFF FAIL skarn_mle-r12, whose misses are in
 signoff/pending. The figures in the table are this build's unless a
 row names the first build (top_signoff_r12_1). Not run on it: the
 hand-off views and their check (run on the first build, handoff_r12_1),
-the power-group and clock-stage measurements, the pictures of release
-1.2 (runs/skarn_mle_1.2_*.png are the first build's), and a release run
-from an empty build folder.
+the power-group and clock-stage measurements, and a release run from an
+empty build folder. Its pictures are runs/skarn_mle_1.2_wide_floorplan.png
+and runs/skarn_mle_1.2_wide_tile_clocks.png (make top-image-floorplan
+top-image-clocks on its Vt stage's database); runs/skarn_mle_1.2_*.png
+without 'wide' are the first build's.
 
 ## Building and testing
 
