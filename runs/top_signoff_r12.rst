@@ -224,6 +224,6 @@ top_floorplan fails the tile's utilization (53.4% against 54.0%) as
 before. Not run on this build: an ECO for the hold and slew misses, the
 hand-off views and their check, and power by group and clock stages.
 Pictures: runs/skarn_mle_1.2_wide_floorplan.png and
-runs/skarn_mle_1.2_wide_tile_clocks.png; the spines now run straight
-along the upper corridor and over the lower SRAM edge, with one detour
+runs/skarn_mle_1.2_wide_tile_clocks.png; the spines now run mostly along
+the corridors and the SRAMs' edges, with one detour
 of the lower core_clk spine over u_sram6 and u_sram7 to u_tile3.
