@@ -317,7 +317,9 @@ clock records, pictures, views and cell counts.
        the latest of them.
      - tile clock pins check passes on release 1.2's top; flat timing
        fails the 40 ps balance on 13 of u_tile7's registers
-       (top_signoff_r12_1); the tile's hold margin derived from flat
+       (top_signoff_r12_1), and with the wide spines on 1,553 registers
+       of u_tile3, u_tile6 and u_tile7, up to 50.0 ps late
+       (top_signoff_r12_2); the tile's hold margin derived from flat
        timing: no register pair parts at a tile clock pin, and the worst
        pairs read the same flat and alone, so none is needed; the 18 ps
        stage stays as a Vt choice worth about 0.05 mW a tile
