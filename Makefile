@@ -14,7 +14,7 @@ include flow/measure.mk
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: test model tower-mul bench four-state witness-proof tile-early tile-views top-early floorplan-check signoff clean
+.PHONY: test model tower-mul bench four-state reset-domains witness-proof tile-early tile-views top-early floorplan-check signoff clean
 
 # checks of every landing
 test:
@@ -28,6 +28,10 @@ tower-mul:
 
 four-state:
 	scripts/four_state_reset.sh
+
+reset-domains:
+	python3 scripts/check_reset_domains.py --self-test
+	python3 scripts/check_reset_domains.py
 
 # proofs behind the witness buffer without skid entries (review R20)
 witness-proof:

@@ -65,7 +65,8 @@
       "+test=busy_writes",
       "+test=reset_core +seed=7",
       "+test=reset_ring +seed=11",
-      "+test=reset_both +seed=13"
+      "+test=reset_both +seed=13",
+      "+test=reset_handshake +seed=17"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,6 +1,6 @@
 TOP_WORK ?= $(CURDIR)/build/skarn_mle
 TOP_CONFIG ?= $(CURDIR)/flow/top/config.mk
-TOP_CORES ?= 8
+TOP_CORES ?= 11
 
 # The platform assigns DONT_USE_CELLS with '=', which only a command-line value
 # overrides. DFFHQx4 has no scan twin. SDFH stays usable, so that repair can

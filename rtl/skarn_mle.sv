@@ -18,7 +18,6 @@ module skarn_mle (
 
   logic              core_rst_sync_n;
   logic              ring_rst_sync_n;
-  logic              core_ring_rst_n;
   logic              ring_core_rst_n;
   logic              tile_core_rst_n_q;
   logic              tile_ring_rst_n_q;
@@ -68,8 +67,9 @@ module skarn_mle (
   logic [7:0][4:0]   tile_scan_out;
 
   // resets
-  // Each domain also keeps a copy of the other domain's reset for the flops at
-  // its end of a crossing. The copy asserts at once and releases on its own clock.
+  // The core domain keeps the ring reset out of its logic altogether. The ring
+  // domain sees the core reset through a two-stage synchronizer, so its logic
+  // samples that level at one register, and it asserts and releases on ring_clk.
   skarn_reset_sync u_core_reset (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
@@ -82,16 +82,13 @@ module skarn_mle (
     .sync_rst_n  (ring_rst_sync_n)
   );
 
-  skarn_reset_sync u_core_ring_reset (
-    .clk         (core_clk),
-    .async_rst_n (ring_rst_n),
-    .sync_rst_n  (core_ring_rst_n)
-  );
-
-  skarn_reset_sync u_ring_core_reset (
-    .clk         (ring_clk),
-    .async_rst_n (core_rst_n),
-    .sync_rst_n  (ring_core_rst_n)
+  skarn_sync #(
+    .WIDTH (1)
+  ) u_ring_core_sync (
+    .clk      (ring_clk),
+    .rst_n    (1'b1),
+    .async_in (core_rst_n),
+    .sync_out (ring_core_rst_n)
   );
 
   // one register per domain, so every tile leaves reset in the same cycle
@@ -110,7 +107,6 @@ module skarn_mle (
     .ring_core_rst_n (ring_core_rst_n),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_sync_n),
-    .core_ring_rst_n (core_ring_rst_n),
     .ring_in         (ring_in),
     .ring_to_tiles   (ring_to_tiles),
     .ring_from_tiles (ring_from_tiles),

@@ -68,14 +68,22 @@ module skarn_output_buffer (
 
   // Advance may stay high only if the beats that can still be pushed, at the
   // coming edge and the one after, fit in the three entries.
-  always_ff @(posedge clk) begin
+  // rst_n asserts at once, and out_valid falls with it, so no beat is taken at an
+  // edge while the core domain is in reset
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
+    end else begin
+      out_valid_q <= out_valid_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       reduce_q <= 1'b0;
       skid_valid_q <= '0;
       advance_q <= 1'b1;
     end else begin
-      out_valid_q <= out_valid_d;
       reduce_q <= head_from_result & push_drain;
       skid_valid_q <= skid_valid_d;
       advance_q <= ~skid_valid_q[1] & ~(skid_valid_q[0] & advance_q);

@@ -4,7 +4,6 @@ module skarn_top_ring (
   input  logic        ring_core_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        core_ring_rst_n,
   input  logic [15:0] ring_in,
   output logic [15:0] ring_to_tiles,
   input  logic [15:0] ring_from_tiles,
@@ -41,8 +40,7 @@ module skarn_top_ring (
 
   logic        ring_open_q;
   logic [15:0] ring_in_q;
-  logic        ring_crossing_rst_n;
-  logic        core_crossing_rst_n;
+  logic        config_hold;
   logic        flit_valid;
   logic        flit_header;
   logic [3:0]  flit_hop;
@@ -87,9 +85,11 @@ module skarn_top_ring (
   logic        start_taken_q;
   logic        done_toggle_q;
 
-  // crossing resets, either domain's reset clears both ends
-  assign ring_crossing_rst_n = ring_rst_n & ring_core_rst_n;
-  assign core_crossing_rst_n = core_rst_n & core_ring_rst_n;
+  // ring_core_rst_n is the core reset taken into ring_clk by a two-stage
+  // synchronizer, so it asserts and releases at ring_clk edges. It clears the ring
+  // end of every crossing, and the core reset clears the core end. A ring reset
+  // clears neither: a START that the node has accepted reaches the core domain and
+  // is taken there, and busy still shows the operation that it starts.
 
   // west input register
   // The synchronized reset is low through the second edge after ring_rst_n rises, and
@@ -204,6 +204,13 @@ module skarn_top_ring (
   assign core_reset = ~ring_core_rst_n;
   assign refuse = busy | core_reset;
 
+  // A START is in flight from the edge that accepts it until the core domain shows
+  // it busy or done. CONFIG and LOAD are held through a ring reset while it is, so
+  // the core captures the configuration that the START was written with. An
+  // operation runs on captured copies, so a ring reset clears them once the core
+  // has taken the START, within a few cycles of the minimum reset.
+  assign config_hold = ((start_toggle_q != done_seen) & ~busy_seen) | (write_start & ~refusal);
+
   always_comb begin
     case (flit_byte)
       ADDRESS_CONFIG: register_value = {8'd0, jstar_q, 3'd0, size_q, 6'd0, op_q};
@@ -235,7 +242,7 @@ module skarn_top_ring (
   assign refusal = ((write_config | write_load | write_start) & refuse) | (write_start & ~in_range);
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n && !config_hold) begin
       op_q <= '0;
       size_q <= '0;
       jstar_q <= '0;
@@ -247,7 +254,7 @@ module skarn_top_ring (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n && !config_hold) begin
       sram_q <= '0;
       first_q <= '0;
       count_q <= '0;
@@ -283,7 +290,7 @@ module skarn_top_ring (
 
   // start toggle, ring side
   always_ff @(posedge ring_clk) begin
-    if (!ring_crossing_rst_n) begin
+    if (!ring_core_rst_n) begin
       start_toggle_q <= 1'b0;
     end else if (write_start && !refusal) begin
       start_toggle_q <= ~start_toggle_q;
@@ -294,7 +301,7 @@ module skarn_top_ring (
     .WIDTH (1)
   ) u_done_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_crossing_rst_n),
+    .rst_n    (ring_core_rst_n),
     .async_in (done_toggle_q),
     .sync_out (done_seen)
   );
@@ -303,7 +310,7 @@ module skarn_top_ring (
     .WIDTH (1)
   ) u_busy_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_crossing_rst_n),
+    .rst_n    (ring_core_rst_n),
     .async_in (core_busy),
     .sync_out (busy_seen)
   );
@@ -313,27 +320,24 @@ module skarn_top_ring (
     .WIDTH (1)
   ) u_start_sync (
     .clk      (core_clk),
-    .rst_n    (core_crossing_rst_n),
+    .rst_n    (core_rst_n),
     .async_in (start_toggle_q),
     .sync_out (start_seen)
   );
 
   always_ff @(posedge core_clk) begin
-    if (!core_crossing_rst_n) begin
+    if (!core_rst_n) begin
       start_taken_q <= 1'b0;
     end else begin
       start_taken_q <= start_seen;
     end
   end
 
-  // Gate the pulse with the crossing reset as well. A ring reset can clear CONFIG
-  // before the first core edge that resets this side, and the capture must not see it.
-  assign start = core_crossing_rst_n & (start_seen ^ start_taken_q);
+  assign start = start_seen ^ start_taken_q;
 
-  // The done flag copies the toggle of the start that began the operation, so
-  // after a ring reset alone it still agrees with the ring side.
+  // the done flag copies the toggle of the start that began the operation
   always_ff @(posedge core_clk) begin
-    if (!core_crossing_rst_n) begin
+    if (!core_rst_n) begin
       done_toggle_q <= 1'b0;
     end else if (done) begin
       done_toggle_q <= start_taken_q;

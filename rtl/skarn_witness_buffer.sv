@@ -32,13 +32,21 @@ module skarn_witness_buffer (
   assign remaining_d = start ? budget : remaining_q - {16'd0, take};
   assign ready_d = open & (remaining_d != '0);
 
-  always_ff @(posedge clk) begin
+  // rst_n asserts at once, and wit_ready falls with it, so no word is taken at an
+  // edge while the core domain is in reset
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       remaining_q <= '0;
       in_valid_q <= 1'b0;
     end else begin
-      ready_q <= ready_d;
       remaining_q <= remaining_d;
       in_valid_q <= take;
     end

@@ -45,6 +45,7 @@ done
 check tile_early make tile-early
 check floorplan make floorplan-check
 check four_state make four-state
+check reset_domains make reset-domains
 check tile_views make tile-views TILE_VIEW_STAGE=3_place TILE_VIEW_RESULTS=$PWD/build/skarn_tile/results/asap7/skarn_tile/base
 check top_synth make top-synth
 check top_early make top-early

@@ -54,19 +54,19 @@ reason = "busy is a level from a core_clk register, taken into ring_clk through 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.load_sram", "u_ring.load_first", "u_ring.load_count", "u_ring.config_size", "u_ring.config_op", "u_ring.config_jstar"]
-reason = "held LOAD and CONFIG data, written before the start toggle flips and read by the core only after the synchronized toggle changes; writes are refused while busy"
+reason = "held LOAD and CONFIG data, written before the start toggle flips and read by the core only after the synchronized toggle changes; writes are refused while busy, and a ring reset keeps them while a START is in flight"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.sync_rst_n", "u_ring_core_reset.stage1", "u_ring_core_reset.sync_rst_n"]
-reason = "the core reset enters only reset synchronizers, one in each clock"
+to = ["u_core_reset.stage1", "u_core_reset.sync_rst_n", "u_ring_core_sync.stage1"]
+reason = "the core reset enters the core's reset synchronizer, and the ring domain takes it as a level through a two-stage synchronizer that asserts and releases on ring_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.stage1", "u_ring_reset.sync_rst_n", "u_core_ring_reset.stage1", "u_core_ring_reset.sync_rst_n"]
-reason = "the ring reset enters only reset synchronizers, one in each clock"
+to = ["u_ring_reset.stage1", "u_ring_reset.sync_rst_n"]
+reason = "the ring reset enters only the ring's reset synchronizer, since the core domain does not use it"
 
 [[crossing]]
 scheme = "other"

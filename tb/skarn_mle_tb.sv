@@ -263,8 +263,12 @@ module skarn_mle_tb;
   endtask
 
   // a monitor reports a condition once, when it first appears
-  bit [6:0] core_flags;
+  bit [8:0] core_flags;
   bit [1:0] ring_flags;
+
+  // handshake outputs at the first core edge of a core reset
+  bit first_reset_valid;
+  bit first_reset_ready;
 
   task automatic flag_core(input int index, input bit condition, input string message);
     if (condition && !core_flags[index]) begin
@@ -283,14 +287,20 @@ module skarn_mle_tb;
   // core clock domain: output and witness checks, sink and witness source
   always @(posedge core_clk) begin
     int low_before;
+    bit in_reset;
 
     core_cycle++;
     low_before = core_low_edges;
     core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+    in_reset = low_before > 0 || !core_rst_n;
+    if (low_before == 0 && !core_rst_n) begin
+      first_reset_valid = out_valid;
+      first_reset_ready = wit_ready;
+    end
 
     if (checking) begin
       flag_core(0, $isunknown(out_valid) || $isunknown(wit_ready), "out_valid or wit_ready unknown");
-      flag_core(1, low_before > 0 && (out_valid || wit_ready), "out_valid or wit_ready high in core reset");
+      flag_core(1, in_reset && (out_valid || wit_ready), "out_valid or wit_ready high in core reset");
       flag_core(2, beat_waiting && low_before == 0 && core_rst_n && !out_valid, "out_valid fell while a beat waited");
       flag_core(3, beat_waiting && low_before == 0 && core_rst_n && out_valid && out_data !== waiting_beat,
                 "out_data changed while a beat waited");
@@ -298,6 +308,8 @@ module skarn_mle_tb;
       flag_core(5, wit_ready && words_needed == 0, "wit_ready high while no witness word is needed");
       flag_core(6, ready_rose && words_needed > 0 && low_before == 0 && core_rst_n && !wit_ready,
                 "wit_ready fell before the last witness word was taken");
+      flag_core(7, in_reset && out_valid && out_ready, "output beat taken in core reset");
+      flag_core(8, in_reset && wit_valid && wit_ready, "witness word taken in core reset");
       if (wit_ready && words_needed > 0) begin
         ready_rose = 1'b1;
       end
@@ -1250,7 +1262,7 @@ module skarn_mle_tb;
       ring_rst_n = 1'b0;
     end
 
-    // wit_ready can still be high at the first core edge, so the queue is replaced after it
+    // wit_ready is low from the first core edge in reset, so no word of either queue is taken
     @(posedge core_clk);
     @(negedge core_clk);
     witness_queue.delete();
@@ -1640,6 +1652,99 @@ module skarn_mle_tb;
     case_test("expand_n8");
   endtask
 
+  task automatic expect_first_reset_edge(input string what);
+    if (first_reset_valid || first_reset_ready) begin
+      fail($sformatf("%s: out_valid %0b and wit_ready %0b at the first core edge in reset", what,
+                     first_reset_valid, first_reset_ready));
+    end
+  endtask
+
+  // an evaluation of n = 9 waits for its first word, which is offered one edge before the reset
+  task automatic witness_side_reset(input real fraction);
+    string what;
+    what = $sformatf("core reset %0d ps after the edge that offers the first witness word",
+                     int'(1000.0 * fraction * core_period));
+
+    drop_witness();
+    start_operation(config_value(OP_EVALUATE, 9, 0));
+    need_words(8);
+    for (int cycle = 0; !wit_ready; cycle++) begin
+      if (cycle == 200) begin
+        fail($sformatf("%s: wit_ready never rose", what));
+        return;
+      end
+      @(negedge core_clk);
+    end
+    witness_queue.push_back({$urandom, $urandom});
+
+    @(posedge core_clk);
+    #(fraction * core_period);
+    if (!wit_valid || !wit_ready) begin
+      fail($sformatf("%s: no word on offer before the reset (wit_valid %0b, wit_ready %0b)", what, wit_valid,
+                     wit_ready));
+    end
+    pulse_reset(1'b1, 1'b0, RESET_LENGTH);
+    expect_first_reset_edge(what);
+    if (witness_queue.size() != 1) begin
+      fail($sformatf("%s: the word on offer was taken in reset", what));
+    end
+    drop_witness();
+    finish_operation(what);
+  endtask
+
+  // an expansion of n = 9 holds its beats for 60 core cycles, and out_ready rises one edge before the reset
+  task automatic output_side_reset(input real fraction);
+    string what;
+    what = $sformatf("core reset %0d ps after the edge that raises out_ready", int'(1000.0 * fraction * core_period));
+
+    set_sink(SINK_HOLD);
+    expect_beats(EXPECT_CAPTURE, 64);
+    start_operation(config_value(OP_EXPAND, 9, 0));
+    while ($realtime < start_taken_time + 60.0 * core_period) begin
+      @(negedge core_clk);
+    end
+    set_sink(SINK_READY);
+
+    @(posedge core_clk);
+    #(fraction * core_period);
+    if (!out_valid || !out_ready || beat_index != 0) begin
+      fail($sformatf("%s: no beat waits for the sink before the reset (out_valid %0b, out_ready %0b, %0d taken)",
+                     what, out_valid, out_ready, beat_index));
+    end
+    pulse_reset(1'b1, 1'b0, RESET_LENGTH);
+    expect_first_reset_edge(what);
+    if (beat_index != 0) begin
+      fail($sformatf("%s: %0d output beats taken in reset", what, beat_index));
+    end
+    finish_operation(what);
+  endtask
+
+  task automatic test_reset_handshake();
+    real          fractions [6];
+    logic [127:0] filler [$];
+
+    fractions = '{0.1, 0.25, 0.4, 0.55, 0.7, 0.8};
+
+    // an expansion of n = 9 reads SRAM 8 entries 0 to 63
+    repeat (64) begin
+      filler.push_back(random_value());
+    end
+    load_table(8, 0, filler);
+
+    // each reset is followed by a full operation of the same kind
+    foreach (fractions[i]) begin
+      prepare_case("evaluate_n9");
+      witness_side_reset(fractions[i]);
+      run_case();
+
+      read_case("expand_n5");
+      load_case_tables();
+      output_side_reset(fractions[i]);
+      write_case_coefficients();
+      run_case();
+    end
+  endtask
+
   task automatic watchdog();
     realtime limit;
     limit = test_name == "workload" ? 600000.0 : 200000.0;
@@ -1666,6 +1771,24 @@ module skarn_mle_tb;
   initial begin
     wait (started);
     watchdog();
+  end
+
+  // power-up, before the first core edge and at every edge until the monitors start
+  initial begin
+    wait (started);
+    if (test_name == "reset_handshake") begin
+      #(0.25 * core_period);
+      if (out_valid !== 1'b0 || wit_ready !== 1'b0) begin
+        fail($sformatf("out_valid %b and wit_ready %b before the first core edge of power-on reset",
+                       out_valid, wit_ready));
+      end
+      while (!checking) begin
+        @(posedge core_clk);
+        if (out_valid !== 1'b0 || wit_ready !== 1'b0) begin
+          fail($sformatf("out_valid %b and wit_ready %b at a core edge of power-on reset", out_valid, wit_ready));
+        end
+      end
+    end
   end
 
   initial begin
@@ -1759,6 +1882,7 @@ module skarn_mle_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
+      "reset_handshake": test_reset_handshake();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -45,16 +45,19 @@ set_output_delay {*}$ring_outside -max 2500 [get_ports {ring_out[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out[*]}]
 
 # resets
-# core_rst_n and ring_rst_n are asynchronous and enter only skarn_reset_sync,
-# which clears at once and releases two edges later. The wire is bounded to
-# one core cycle in place of a clocked check, and has no hold requirement.
+# core_rst_n and ring_rst_n are asynchronous. Each enters the reset
+# synchronizer of its own clock, which clears at once and releases two edges
+# later, and core_rst_n also enters a two-stage synchronizer on ring_clk.
+# The wire is bounded to one core cycle in place of a clocked check, and has
+# no hold requirement.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # crossings between core_clk and ring_clk
 # Every path between the two clocks either ends on a skarn_sync first stage
 # (the start, done and busy toggles) or carries configuration that the ring
-# holds steady while the core reads it, since writes are refused while busy.
+# holds steady while the core reads it, since writes are refused while busy
+# and a ring reset keeps it while a START is in flight.
 # Each is bounded to one core cycle and has no hold requirement.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks core_clk]

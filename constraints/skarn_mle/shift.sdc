@@ -52,9 +52,11 @@ set_output_delay {*}$ring_outside -max 3000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # resets
-# core_rst_n and ring_rst_n are asynchronous and enter only skarn_reset_sync,
-# which clears at once and releases two edges later. The wire is bounded to
-# one core cycle of the functional clock and has no hold requirement.
+# core_rst_n and ring_rst_n are asynchronous. Each enters the reset
+# synchronizer of its own clock, which clears at once and releases two edges
+# later, and core_rst_n also enters a two-stage synchronizer on ring_clk.
+# The wire is bounded to one core cycle of the functional clock and has no
+# hold requirement.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
