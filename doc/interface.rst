@@ -75,7 +75,8 @@ asynchronous.
      - 1
      - in
      - core_clk
-     - the sink takes the offered beat
+     - the sink takes the offered beat. Once it is high again after a
+       stall, out_valid stays high until the waiting beats have left
    * - ring_in
      - 16
      - in
@@ -298,8 +299,10 @@ Nodes and hop count
 
 Every node registers the ring once. A node whose incoming write or read
 header has hop 0 takes the packet. Otherwise it passes the header with
-hop reduced by one and passes the data flits unchanged. The nodes lie
-on the ring in this order, so their hop counts from ring_in are:
+hop reduced by one and passes the data flits unchanged. ring_in is
+registered at the west edge, so a flit takes ten ring_clk cycles from
+ring_in to ring_out. The nodes lie on the ring in this order, so their
+hop counts from ring_in are:
 
 .. list-table::
    :header-rows: 1
@@ -387,8 +390,9 @@ Refusals
 
 A write to CONFIG, LOAD or START, or a coefficient write to a tile, is
 refused while the block is busy or the core domain is in reset. A START
-whose configuration is out of range is refused too (op 3, n or jstar
-out of range, sram above 9). A refused write changes nothing, and sets
+whose configuration is out of range is refused too (op 3, or a field
+that the configured operation uses out of range: n and jstar for an
+expansion, n for an evaluation, sram above 9 for a load). A refused write changes nothing, and sets
 STATUS.refused and STATUS.source. A write to STATUS is never refused.
 Reads are always answered. A tile sees busy through its core_busy pin
 after synchronization. Because a START reaches the top node only after
@@ -426,10 +430,11 @@ Outcomes where requests meet
    * - ring flits during ring reset or at the first three ring_clk
        edges after it
      - discarded; a packet whose header is discarded has no effect
-   * - a write completing within two ring_clk cycles after core_rst_n
+   * - a write completing within three ring_clk cycles after core_rst_n
        falls
-     - either refused and flagged, or taken and then cleared by the
-       reset without a flag
+     - either refused and flagged, or taken without a flag. CONFIG and
+       LOAD keep a taken value, a taken START is dropped and a taken
+       coefficient is cleared by the reset
 
 Resets
 ------
@@ -452,15 +457,18 @@ together, at any time.
        their coefficients are cleared
      - keeps running; STATUS.core_reset is high, configuration and
        coefficient writes are refused, a START that was written but not
-       yet begun is dropped, and busy falls
-     - wit_ready and out_valid low from the first core_clk edge after
-       the synchronizer, until after the reset ends
+       yet begun is dropped, and busy falls. CONFIG and LOAD are kept
+     - wit_ready and out_valid fall when core_rst_n falls and stay low
+       until after the reset ends
    * - ring_rst_n
      - keeps running; an operation in progress completes with its
-       configuration
+       configuration, and a START that the top node has accepted is
+       taken with the configuration it was written with
      - registers, STATUS and every node's packet state are cleared,
-       a packet in flight is lost
-     - ring_out idle
+       a packet in flight is lost. CONFIG and LOAD are cleared once the
+       core domain has taken such a START
+     - ring_out idle from the first ring_clk edge after ring_rst_n
+       falls
    * - both
      - as for core_rst_n
      - as for ring_rst_n
@@ -472,11 +480,12 @@ from the first ring_clk edge that samples ring_rst_n high as edge 1,
 flits sampled at edges 1 to 3 are discarded and flits from edge 4 on
 are taken.
 
-A write that completes within two ring_clk cycles after core_rst_n
-falls can still be taken by its node before the node sees the reset.
-Its effect is then cleared by the reset and no refusal is flagged. A
-host that resets the core domain writes its coefficients and
-configuration again afterwards.
+A write that completes within three ring_clk cycles after core_rst_n
+falls can still be taken by its node before the node sees the reset,
+and no refusal is flagged. A core reset abandons the operation, and the
+witness source withdraws any beat that it offered for it. A host that
+resets the core domain writes its coefficients and configuration again
+afterwards.
 
 The tile
 --------
@@ -542,7 +551,7 @@ drives each tile's command pins separately.
      - in
      - core_clk
      - every core-domain register of the tile may change at the next
-       edge; low stops the tile
+       edge; low stops the tile, except base
    * - core_busy
      - 1
      - in
@@ -633,12 +642,15 @@ top issues at most one command per tile per cycle and keeps the spacing
 that the plan gives between commands that share an accumulator. Where an
 issue edge and a product's write meet on one accumulator, the issue's
 change (clear, take or block) is applied first and the product is then
-added to or written over the result. While
-cmd_advance is low no core register of the tile changes and commands are
-not taken.
+added to or written over the result. A take or drain writes result
+with acc1 as it was before its edge, even where a clear or take issues
+at that edge. While cmd_advance is low no core register of the tile
+changes except base, which takes a coefficient whatever cmd_advance is,
+and commands are not taken.
 
-A core reset acts at every core_clk edge that samples core_rst_n low,
-whatever cmd_advance is. The registers then read as follows.
+Each tile reset must be held low for at least two ring_clk cycles, and
+the top holds them for eight. A core reset acts at every core_clk edge
+that samples core_rst_n low, whatever cmd_advance is. The registers then read as follows.
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +660,8 @@ whatever cmd_advance is. The registers then read as follows.
    * - result_valid
      - low from the first edge
    * - result_data
-     - 0 from the second edge until the next result
+     - any value after the first edge, 0 from the second edge until the
+       next result
    * - acc0, acc1, base
      - 0 from the first edge
    * - weight
@@ -664,7 +677,8 @@ skarn_mle holds a weight of 0.
 Ring node of a tile
 ~~~~~~~~~~~~~~~~~~~
 
-The tile's node follows the ring rules above. A coefficient write that
+The tile's node follows the ring rules above. The tile takes flits from
+the first ring_clk edge that samples ring_rst_n high. A coefficient write that
 completes while core_busy, as seen through a two-stage synchronizer, is
 high is refused and reported. Otherwise the coefficient is held in the
 ring domain and a toggle flag is flipped. The core domain copies the

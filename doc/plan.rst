@@ -456,8 +456,10 @@ advancing edge when result_valid is high, and popped when out_valid and
 out_ready are both high. out_ready only pops. An occupancy register
 counts the beats.
 
-The advance register is loaded at each edge with "occupancy at most
-one", and enables the clock gates of all pipeline stages in the top and
+While advance is high, the advance register is loaded at each edge with
+"occupancy at most one". Once it is low, it is loaded with "occupancy
+at most two", so it rises again as soon as the second skid entry is
+free. It enables the clock gates of all pipeline stages in the top and
 in the tiles at the following edge. A push at edge e+2 is therefore
 enabled by the occupancy after edge e, and a push at e+1 may already be
 under way, so at most two beats arrive on top of an occupancy of one.
@@ -469,8 +471,9 @@ arrives at the tile pins with a 550 ps input delay.
 With the sink always ready the occupancy stays at one and advance stays
 high. An operation with no beat in flight leaves the queue empty and
 never stalls on out_ready, so a sink may wait for out_valid before it
-raises out_ready. When a full queue drains, out_valid can be low for one
-cycle before the pipeline refills it.
+raises out_ready. When a full queue drains, the pipeline resumes at an
+occupancy of two, and its next beat lands as the last waiting beat
+leaves, so out_valid stays high.
 
 wit_ready is driven from a register that is high while the operation
 needs more words. No stage behind the input register stalls during a
@@ -529,7 +532,14 @@ Clocks and resets
 
 core_rst_n and ring_rst_n are asynchronous at the top ports. Each passes
 through a two-stage reset synchronizer (``skarn_reset_sync``), which
-asserts at once and releases on the second edge of its clock. Each tile
+asserts at once and releases on the second edge of its clock. The ring
+domain also takes core_rst_n as a level through a two-stage synchronizer
+on ring_clk (``u_ring_core_sync``), which asserts and releases at ring
+edges, and its logic uses only that level for the core reset. The core
+domain's logic does not use ring_rst_n. The wit_ready and out_valid
+registers are cleared asynchronously by the core reset synchronizer, so
+both fall with core_rst_n and no transfer is made at an edge while the
+core domain is in reset. Each tile
 receives both resets as synchronous resets from one top register per
 domain, so all tiles leave reset on the same edge. While a reset
 is asserted the clock gates of its domain are forced open, so that the
@@ -564,7 +574,11 @@ Crossings
      - level through two stages
    * - core reset
      - core_rst_n
-     - top ring node and tile ring nodes
+     - top ring node
+     - level through two stages
+   * - core reset
+     - band register
+     - tile ring nodes
      - reset synchronizer
 
 A toggle crossing passes an event as a change of level. The sender
@@ -574,19 +588,29 @@ compares it with the last value it saw. A difference enables the capture
 of the held data, which has been stable for at least two receiver
 cycles by then.
 
-The flops at both ends of a toggle crossing are reset by either reset.
-Each end uses its domain's reset together with a copy of the other
-reset through a reset synchronizer in its clock, which asserts
-asynchronously and releases on the second edge. In a tile the copies are
-made from the tile's reset pins. After any reset the sender's toggle,
-the synchronizer stages and the receiver's last value are all 0, so no
-difference is left for the receiver to take as an event. An event still
-in flight when the reset asserts is cleared at both ends, and it always
-belongs to a write that the reset discards anyway, a packet in flight
-for the ring reset or a START or coefficient for the core reset. Both
-ends leave reset equal, so the next flip is seen once. With one end
-reset alone the ends would differ afterwards, and the receiver would see
-an event that no write made, for example a repeat of the last START.
+In the top, the ends of the START and done crossings are reset by the
+core reset alone. The core end uses the core reset synchronizer and the
+ring end uses the ring's two-stage copy of core_rst_n, which asserts
+within three ring_clk cycles. A ring reset leaves both toggles as they
+are, so a START that the node has accepted reaches the core domain and
+is taken there. The node holds CONFIG and LOAD through a ring reset
+while a START is in flight, from the edge that accepts it until the
+synchronized busy level or done toggle shows that the core domain has
+taken it, so the core captures the configuration that the START was
+written with. That takes at most five ring_clk cycles, so a ring reset
+of the minimum length still clears both registers. Each domain sees the
+other domain's reset only through a synchronizer, so every register
+that depends on it changes at the same edge.
+
+In a tile, the flops at both ends of the coefficient crossing are reset
+by either reset. Each end uses its domain's reset together with a copy
+of the other reset, made from the tile's reset pins through a reset
+synchronizer in its clock, which asserts asynchronously and releases on
+the second edge. After any reset the sender's toggle, the synchronizer
+stages and the receiver's last value are all 0, so no difference is left
+for the receiver to take as an event. A coefficient still in flight when
+the reset asserts is cleared at both ends, and both ends leave reset
+equal, so the next flip is seen once.
 
 Reset length
 ~~~~~~~~~~~~
@@ -604,7 +628,11 @@ The minimum reset length in doc/interface.rst, eight ring_clk cycles
      - 2
    * - core reset to the core flops of a tile
      - under 1 (three core edges)
-   * - either reset to the far end of each crossing, through its copy
+   * - core reset to the ring end of the top's crossings (two-stage
+       synchronizer)
+     - 2
+   * - either reset to the far end of each tile crossing, through its
+       copy
      - 1
    * - core reset to the tile ring nodes refusing writes (band register,
        two-stage synchronizer)
@@ -619,8 +647,9 @@ gates are open and each flop is cleared at its first edge in reset.
 Test
 ----
 
-Every flop is a scan flop except the synchronizers' first stages and
-the reset synchronizers. Chains are per clock domain and per level. A
+Every flop is a scan flop except the synchronizers' first stages, the
+reset synchronizers and the wit_ready and out_valid registers, whose
+asynchronous clear has no scan twin in the library. Chains are per clock domain and per level. A
 tile has four core chains of about 660 flops and one ring chain of about
 275. Two tile core chains in series would exceed the limit of 1,200
 flops at the top, so every tile core chain has a top port of its own,
@@ -1219,8 +1248,9 @@ which 490 ps are budgeted and 30 ps kept as margin. On the output
 The ring delays are set from what the tile keeps, 2.2 ns on each ring
 port. Each tile is timed alone, so the two tiles on a link must together
 leave time for the wire between them. 5,000 - 30 - 2 x 2,200 = 570 ps
-remain for it, and the top's 2,500 ps at ring_in leave 270 ps to the
-ring_in pin of tile 0.
+remain for it. ring_in is registered at the west edge, so the top's
+2,500 ps at ring_in leave 2,470 ps to that register, and the register
+drives the ring_in pin of tile 0 over a link of its own.
 
 Hold between two registers of a tile needs margin in the tile alone.
 Where their clock paths part at the tile's clock pin, the tile credits no
