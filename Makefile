@@ -175,6 +175,8 @@ TILE_SIGNOFF_CORES ?= 6
 TILE_SIGNOFF_CONFIG ?= signoff/skarn_tile.toml
 TOP_SIGNOFF_CONFIG ?= signoff/skarn_mle_eco.toml
 TOP_LEVEL_TARGET ?= top-eco-clock-level
+# --record after a change that moves the top's figures
+TOP_SIGNOFF_FLAGS ?=
 SIGNOFF_RUN_LOGS ?= build/signoff_tile
 SIGNOFF_CHECKS_LOG ?= build/signoff_checks.log
 SIGNOFF_CHECKS_ENV ?=
@@ -189,7 +191,7 @@ signoff:
 	[ "$$(cat $(SIGNOFF_RUN_LOGS).rc 2>/dev/null)" = 0 ] || status=1; \
 	if [ $$topfail = 0 ]; then \
 	  $(SIGNOFF_CHECKS_ENV) scripts/signoff_checks.sh databases > $(SIGNOFF_CHECKS_LOG) 2>&1 & \
-	  signoff run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(TOP_SIGNOFF_FLAGS) || status=1; \
 	  $(call stage_time,top sign-off); \
 	  wait; cat $(SIGNOFF_CHECKS_LOG); $(call stage_time,database checks); \
 	  $(SIGNOFF_CHECKS_ENV) scripts/signoff_checks.sh ir || status=1; \
