@@ -32,6 +32,7 @@ four-state:
 reset-domains:
 	python3 scripts/check_reset_domains.py --self-test
 	python3 scripts/check_reset_domains.py
+	python3 scripts/check_reset_domains.py --top skarn_tile
 
 # proofs behind the witness buffer without skid entries (review R20)
 witness-proof:

@@ -347,8 +347,8 @@ ring_clk, and the port wire is bounded to one core cycle with no hold
 check.
 
 wit_ready and out_valid fall when core_rst_n falls, through the clear of
-the core reset synchronizer and of their own registers, and not at a
-core_clk edge. That path is not timed against the port budgets, so the
+the core reset synchronizer and a gate behind their registers, and not
+at a core_clk edge. That path is not timed against the port budgets, so the
 witness source and the output sink must be reset with the block or treat
 that fall as asynchronous.
 
@@ -357,8 +357,7 @@ Scan and shift mode
 
 The block has 39 scan chains, listed in doc/interface.rst. With scan_en
 high both clocks run at 100 MHz and every chain shifts one bit a cycle.
-Synchronizer first stages, reset synchronizers and the wit_ready and
-out_valid registers are not on any chain.
+Synchronizer first stages and reset synchronizers are not on any chain.
 In functional mode scan_en must be held low, and scan_in and scan_out
 are unused.
 

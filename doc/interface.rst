@@ -648,8 +648,8 @@ at that edge. While cmd_advance is low no core register of the tile
 changes except base, which takes a coefficient whatever cmd_advance is,
 and commands are not taken.
 
-Each tile reset must be held low for at least two ring_clk cycles, and
-the top holds them for eight. A core reset acts at every core_clk edge
+A tile's core reset must be held low for at least four ring_clk cycles
+and its ring reset for at least two, and the top holds both for eight. A core reset acts at every core_clk edge
 that samples core_rst_n low, whatever cmd_advance is. The registers then read as follows.
 
 .. list-table::
@@ -689,12 +689,23 @@ cannot happen, because the ring domain refuses every write that completes
 after the busy level has reached it. Either reset drops a pending copy.
 
 The node also refuses while its ring_clk copy of core_rst_n is low, and a
-core reset clears the busy synchronizer. Counting from the first ring_clk
-edge that samples core_rst_n high as edge 1, the copy is low until edge
-2 and the synchronizer passes core_busy from edge 3, so it shows
-core_busy high from edge 5. With core_busy held high across the end of a
+core reset clears the busy synchronizer. The copy is taken through a
+two-stage synchronizer, so it falls after the second ring_clk edge that
+samples core_rst_n low. A coefficient write that completes at one of
+those two edges is taken without a report, and its copy is dropped,
+since the core side is already in reset and the toggle is cleared at the
+next edge. Counting from the first ring_clk edge that samples core_rst_n
+high as edge 1, the copy is low until edge 2 and the synchronizer passes
+core_busy from edge 3, so it shows core_busy high from edge 5. With core_busy held high across the end of a
 core reset, a coefficient write that completes at edge 1 or 2 is
 refused, one that completes at edge 3 or 4 is taken and its copy waits
 for core_busy to fall, and from edge 5 writes are refused again. In
 skarn_mle core_busy falls at the core_clk edge at which the tile's
 core_rst_n rises, so no tile there meets this case.
+
+A coefficient write whose last flit is sampled while ring_rst_n is low
+is dropped. The core side takes ring_rst_n through a two-stage
+synchronizer on core_clk. The toggle's ring end and the hold register
+are reset one ring_clk edge after the node, at the second edge that
+samples ring_rst_n low, so the core side is reset before either change
+reaches it.

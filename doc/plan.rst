@@ -536,12 +536,14 @@ asserts at once and releases on the second edge of its clock. The ring
 domain also takes core_rst_n as a level through a two-stage synchronizer
 on ring_clk (``u_ring_core_sync``), which asserts and releases at ring
 edges, and its logic uses only that level for the core reset. The core
-domain's logic does not use ring_rst_n. The wit_ready and out_valid
-registers are cleared asynchronously by the core reset synchronizer, so
-both fall with core_rst_n and no transfer is made at an edge while the
+domain's logic does not use ring_rst_n. The registers of wit_ready
+and out_valid are gated at the ports by the core reset synchronizer's
+output, so both fall with core_rst_n and no transfer is made at an edge while the
 core domain is in reset. Each tile
 receives both resets as synchronous resets from one top register per
-domain, so all tiles leave reset on the same edge. While a reset
+domain, so all tiles leave reset on the same edge. Inside the tile each
+domain takes the other domain's reset as a level through a two-stage
+synchronizer. While a reset
 is asserted the clock gates of its domain are forced open, so that the
 synchronous resets reach the flops behind the gates. What each reset
 does alone and together is specified in doc/interface.rst.
@@ -647,9 +649,9 @@ gates are open and each flop is cleared at its first edge in reset.
 Test
 ----
 
-Every flop is a scan flop except the synchronizers' first stages, the
-reset synchronizers and the wit_ready and out_valid registers, whose
-asynchronous clear has no scan twin in the library. Chains are per clock domain and per level. A
+Every flop is a scan flop except the synchronizers' first stages and
+the reset synchronizers, whose asynchronous clear has no scan twin in
+the library. Chains are per clock domain and per level. A
 tile has four core chains of about 660 flops and one ring chain of about
 275. Two tile core chains in series would exceed the limit of 1,200
 flops at the top, so every tile core chain has a top port of its own,

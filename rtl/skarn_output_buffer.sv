@@ -39,7 +39,11 @@ module skarn_output_buffer (
 
   // occupancy, head then first then second skid entry
   assign head_full = out_valid_q | reduce_q;
-  assign pop = out_valid_q & out_ready;
+  // rst_n asserts at once, and out_valid falls with it, so no beat is taken at an
+  // edge while the core domain is in reset; out_valid_q itself is a scan register
+  // with a synchronous reset
+  assign out_valid = out_valid_q & rst_n;
+  assign pop = out_valid & out_ready;
   assign push = advance_q & (push_beat | push_drain);
   assign incoming = result_data;
 
@@ -68,29 +72,20 @@ module skarn_output_buffer (
 
   // Advance may stay high only if the beats that can still be pushed, at the
   // coming edge and the one after, fit in the three entries.
-  // rst_n asserts at once, and out_valid falls with it, so no beat is taken at an
-  // edge while the core domain is in reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid_q <= 1'b0;
-    end else begin
-      out_valid_q <= out_valid_d;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      out_valid_q <= 1'b0;
       reduce_q <= 1'b0;
       skid_valid_q <= '0;
       advance_q <= 1'b1;
     end else begin
+      out_valid_q <= out_valid_d;
       reduce_q <= head_from_result & push_drain;
       skid_valid_q <= skid_valid_d;
       advance_q <= ~skid_valid_q[1] & ~(skid_valid_q[0] & advance_q);
     end
   end
 
-  assign out_valid = out_valid_q;
   assign advance = advance_q;
   assign empty = ~head_full & ~skid_valid_q[0];
 

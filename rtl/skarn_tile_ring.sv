@@ -35,6 +35,7 @@ module skarn_tile_ring (
   logic [3:0]    hop_raised;
   logic          core_reset_ring_n;
   logic          ring_reset_core_n;
+  logic          ring_reset_late_n;
   logic          crossing_ring_rst_n;
   logic          crossing_core_rst_n;
   logic          core_busy_ring;
@@ -66,21 +67,37 @@ module skarn_tile_ring (
   assign hop_raised = (flit_hop == 4'd15) ? flit_hop : flit_hop + 4'd1;
 
   // resets of the crossing
-  // the toggle's flops at both ends are reset by either reset, through copies that
-  // assert at once, so that one reset alone can neither make nor lose a toggle
-  skarn_reset_sync core_reset_ring (
-    .clk         (ring_clk),
-    .async_rst_n (core_rst_n),
-    .sync_rst_n  (core_reset_ring_n)
+  // Each domain takes the other's reset as a level through a two-stage
+  // synchronizer, so its registers sample that reset at one register on their own
+  // clock. Both ends of the toggle are reset by either reset. At a ring reset the
+  // ring end, and the hold register's reload, wait for ring_reset_late_n, one
+  // ring_clk edge after the node's reset, so the core end is reset before the
+  // cleared toggle or a reloaded hold register can reach it. At a core reset the
+  // core end is reset at once and the ring end two ring_clk edges later, and the
+  // core end samples the toggle again only after the reset, which lasts longer.
+  skarn_sync #(
+    .WIDTH (1)
+  ) core_reset_ring (
+    .clk      (ring_clk),
+    .rst_n    (1'b1),
+    .async_in (core_rst_n),
+    .sync_out (core_reset_ring_n)
   );
 
-  skarn_reset_sync ring_reset_core (
-    .clk         (core_clk),
-    .async_rst_n (ring_rst_n),
-    .sync_rst_n  (ring_reset_core_n)
+  skarn_sync #(
+    .WIDTH (1)
+  ) ring_reset_core (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (ring_rst_n),
+    .sync_out (ring_reset_core_n)
   );
 
-  assign crossing_ring_rst_n = ring_rst_n & core_reset_ring_n;
+  always_ff @(posedge ring_clk) begin
+    ring_reset_late_n <= ring_rst_n;
+  end
+
+  assign crossing_ring_rst_n = ring_reset_late_n & core_reset_ring_n;
   assign crossing_core_rst_n = core_rst_n & ring_reset_core_n;
 
   // busy as seen by the ring
@@ -99,7 +116,8 @@ module skarn_tile_ring (
   // node
   assign last_coefficient_flit = flit_data & (packet_q == PACKET_WRITE) & coefficient_write_q & (flit_count_q == 4'd15);
   assign shift_coefficient = flit_data & (packet_q == PACKET_WRITE) & coefficient_write_q & (flit_count_q != 4'd15);
-  assign latch_coefficient = last_coefficient_flit & ~refuse;
+  // a write whose last flit is sampled in a ring reset is dropped
+  assign latch_coefficient = last_coefficient_flit & ~refuse & ring_rst_n;
 
   always_comb begin
     ring_next = IDLE_FLIT;
@@ -188,7 +206,7 @@ module skarn_tile_ring (
   // hold register and toggle
   skarn_clock_gate hold_gate (
     .clk         (ring_clk),
-    .enable      (latch_coefficient | ~ring_rst_n),
+    .enable      (latch_coefficient | ~ring_reset_late_n),
     .test_enable (scan_en),
     .gated_clk   (hold_clock)
   );

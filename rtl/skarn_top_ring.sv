@@ -200,7 +200,10 @@ module skarn_top_ring (
   assign ring_out = ring_out_q;
 
   // registers
-  assign busy = (start_toggle_q != done_seen) | busy_seen;
+  // The ring end of the crossings is cleared one edge after ring_core_rst_n falls,
+  // while the synchronizers may already show the core end's reset values, so busy
+  // is qualified by the same level.
+  assign busy = ring_core_rst_n & ((start_toggle_q != done_seen) | busy_seen);
   assign core_reset = ~ring_core_rst_n;
   assign refuse = busy | core_reset;
 
@@ -289,10 +292,14 @@ module skarn_top_ring (
   assign load_count = count_q;
 
   // start toggle, ring side
+  // A START whose last flit is sampled at an edge in a ring reset is dropped: the
+  // toggle flips only while ring_rst_n is high, the one register of the START that
+  // samples it. config_hold may keep CONFIG and LOAD at that edge, and they are
+  // cleared at the next.
   always_ff @(posedge ring_clk) begin
     if (!ring_core_rst_n) begin
       start_toggle_q <= 1'b0;
-    end else if (write_start && !refusal) begin
+    end else if (write_start && !refusal && ring_rst_n) begin
       start_toggle_q <= ~start_toggle_q;
     end
   end

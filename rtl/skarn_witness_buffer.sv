@@ -25,34 +25,29 @@ module skarn_witness_buffer (
   // A load or an evaluation leaves the output queue empty, so advance stays high
   // and the sequencer pops every word at the edge after it is taken. pop is
   // therefore not needed here, and the input register is the only entry.
-  assign take = wit_valid & ready_q;
+  // rst_n asserts at once, and wit_ready falls with it, so no word is taken at an
+  // edge while the core domain is in reset; ready_q itself is a scan register
+  // with a synchronous reset
+  assign wit_ready = ready_q & rst_n;
+  assign take = wit_valid & wit_ready;
   assign head_valid = in_valid_q;
   assign head_data = in_data_q;
 
   assign remaining_d = start ? budget : remaining_q - {16'd0, take};
   assign ready_d = open & (remaining_d != '0);
 
-  // rst_n asserts at once, and wit_ready falls with it, so no word is taken at an
-  // edge while the core domain is in reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= ready_d;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ready_q <= 1'b0;
       remaining_q <= '0;
       in_valid_q <= 1'b0;
     end else begin
+      ready_q <= ready_d;
       remaining_q <= remaining_d;
       in_valid_q <= take;
     end
   end
 
-  assign wit_ready = ready_q;
 
   // data
   skarn_clock_gate u_in_gate (

@@ -23,7 +23,7 @@ class CheckError(Exception):
     pass
 
 
-def design_inputs(argument):
+def design_inputs(argument, top=None):
     if argument is None:
         argument = ROOT / "design.json"
     path = Path(argument).resolve()
@@ -45,7 +45,7 @@ def design_inputs(argument):
     for file in files:
         if not file.is_file():
             raise CheckError(f"missing {file}")
-    return design["top"], files, macros
+    return top or design["top"], files, macros
 
 
 def run_yosys(top, files, macros, work):
@@ -81,8 +81,8 @@ def register_name(cell, q_bits, netnames):
     return path
 
 
-def check(argument=None):
-    top, files, macros = design_inputs(argument)
+def check(argument=None, top=None):
+    top, files, macros = design_inputs(argument, top)
     with tempfile.TemporaryDirectory() as work:
         module = run_yosys(top, files, macros, Path(work))
     netnames = module["netnames"]
@@ -207,9 +207,9 @@ def check(argument=None):
     return sorted(violations), untraced, len(checked)
 
 
-def report(argument=None):
+def report(argument=None, top=None):
     try:
-        violations, untraced, checked = check(argument)
+        violations, untraced, checked = check(argument, top)
     except CheckError as error:
         print(f"RESET DOMAINS FAIL: {error}")
         return False
@@ -259,8 +259,14 @@ def self_test():
 
 
 if __name__ == "__main__":
-    if len(sys.argv) > 2:
-        sys.exit("usage: check_reset_domains.py [--self-test | design.json | rtl folder]")
-    if sys.argv[1:] == ["--self-test"]:
+    # --top names another module of the design's file list as the top, such as skarn_tile
+    arguments = sys.argv[1:]
+    top = None
+    if arguments[:1] == ["--top"] and len(arguments) >= 2:
+        top = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) > 1 or (top and arguments == ["--self-test"]):
+        sys.exit("usage: check_reset_domains.py [--self-test | [--top module] [design.json | rtl folder]]")
+    if arguments == ["--self-test"]:
         sys.exit(0 if self_test() else 1)
-    sys.exit(0 if report(sys.argv[1] if len(sys.argv) > 1 else None) else 1)
+    sys.exit(0 if report(arguments[0] if arguments else None, top) else 1)

@@ -218,11 +218,34 @@ proc source_port {pin} {
   return ""
 }
 
+# An asynchronous input has no clock, only a set_max_delay bound, and
+# check_setup lists its endpoints as unconstrained. Such an endpoint is
+# counted apart when a path from an unclocked input port meets it with a
+# finite max-delay requirement.
+proc bounded_from_port {pin} {
+  foreach path [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
+    set start [get_property $path startpoint]
+    set start_clock [get_property $path startpoint_clock]
+    if {[get_property $start is_port] && ($start_clock eq "" || $start_clock eq "NULL") && [get_property $path slack] ne "INF"} {
+      return [get_full_name $start]
+    }
+  }
+  return ""
+}
+
 # In shift mode the clock gates' SE pins are left free above, and their
 # gating checks from scan_en have no input delay. scan_en is held at 1 there,
 # so those pins are counted apart too.
 set excepted 0
+set bounded {}
 foreach endpoint $listed {
+  if {[string match */D $endpoint]} {
+    set port [bounded_from_port [get_pins -quiet $endpoint]]
+    if {$port ne ""} {
+      lappend bounded "$endpoint from $port"
+      continue
+    }
+  }
   if {$mode eq "func" && [string match */SI $endpoint] && [string match {scan_in\[*\]} [source_port [get_pins -quiet $endpoint]]]} {
     incr excepted
   }
@@ -230,7 +253,10 @@ foreach endpoint $listed {
     incr excepted
   }
 }
-set unconstrained [expr {[llength $listed] - $excepted}]
+foreach line $bounded {
+  puts "bounded by set_max_delay only: $line"
+}
+set unconstrained [expr {[llength $listed] - $excepted - [llength $bounded]}]
 puts "unconstrained endpoints: $unconstrained, and $excepted excepted ([expr {$mode eq "func" ? "chain heads behind scan_in" : "clock gate enables behind scan_en"}]); [llength $unclocked] register pins without a clock"
 if {$unconstrained} {
   miss "$unconstrained unconstrained endpoints (see $check_file)"

@@ -50,14 +50,14 @@ reason = "the held coefficient is copied into base_q only after the synchronized
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["ring.ring_reset_core.stage1", "ring.ring_reset_core.sync_rst_n"]
-reason = "the core end of the coefficient crossing takes the ring reset through a reset synchronizer in core_clk"
+to = ["ring.ring_reset_core.stage1"]
+reason = "the core end of the coefficient crossing takes the ring reset as a level through a two-stage synchronizer that asserts and releases on core_clk; the ring end and the hold register wait one ring_clk edge more"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["ring.core_reset_ring.stage1", "ring.core_reset_ring.sync_rst_n"]
-reason = "the ring end of the crossings takes the core reset through a reset synchronizer in ring_clk"
+to = ["ring.core_reset_ring.stage1"]
+reason = "the ring end of the crossings and the refusal take the core reset as a level through a two-stage synchronizer that asserts and releases on ring_clk"
 
 # port budgets of the tile, from the top's wiring (doc/plan.rst, Timing budgets)
 [[timing.port]]

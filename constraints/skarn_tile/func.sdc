@@ -59,7 +59,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # as above, in the other direction
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# ring_rst_n clears the core copy of the ring reset at once and releases through its synchronizer.
-# Its bound covers the ring budget of the port (2770), the clock latency that port delays count from,
-# and the wire to the synchronizer.
-set_max_delay 3500 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {ring.ring_reset_core.*/RESETN}]
+# ring_rst_n reaches the core end of the coefficient crossing through a two-stage synchronizer. The
+# ring end's toggle and the hold register change first at the second ring_clk edge that samples
+# ring_rst_n low, 10 ns after the ring_clk edge that drives the pin low, and the core end must be
+# reset before either reaches it, which it is three core_clk edges after the first stage takes the
+# fall. The bound covers the ring budget of the port (2770), the clock latency that port delays count
+# from, and the wire to the first stage; with it the core end is reset within 6.5 ns.
+set_max_delay 3500 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {ring.ring_reset_core.stage1*/D}]

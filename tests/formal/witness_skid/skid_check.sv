@@ -164,7 +164,8 @@ module skid_check (
   // the buffer without skid entries against the one with them
   always_comb if (started) begin
     assert (new_ready == ready && new_remaining == remaining && new_in_valid == in_valid && new_in_data == old_in_data);
-    assert (new_wit_ready == old_wit_ready);
+    // wit_ready is gated by the core reset, which the older buffer did not do
+    assert (new_wit_ready == (old_wit_ready & rst_n));
     assert (new_head_valid == witness_valid);
     assert (new_head_data == old_head_data);
   end

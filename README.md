@@ -284,18 +284,12 @@ kit used.
   evaluation, so that case is unchecked, and the specification gives no
   rise time for wit_ready in a load, where only the bench's time-out
   would catch a late rise.
-- The tile's ring node still uses its asynchronously asserted copy of
-  the core reset as data (its refusal, coefficient toggle, busy
-  synchronizer and ring_out), and its core side the copy of the ring
-  reset, as the top did before its reset mend. The tile is locked and
-  was not changed. `make reset-domains` checks the top only, with the
-  tile and SRAMs as black boxes; run on the tile as a top it reports 8
-  such registers.
-- wit_ready and out_valid fall with core_rst_n through two clear arcs,
-  not at a core_clk edge, and that path is not timed against the port
-  budgets (doc/integration.rst, Resets). A core_rst_n that falls just
+- wit_ready and out_valid fall with core_rst_n through the clear of the
+  core reset synchronizer and a gate behind their registers, not at a
+  core_clk edge, and that path is not timed against the port budgets
+  (doc/integration.rst, Resets). A core_rst_n that falls just
   before a core_clk edge can still meet a sink that samples the old
-  value. The other registers of the witness and output buffers take the
+  value. The registers of the witness and output buffers take the
   reset at the next edge, so at the asserting edge the output entries
   and the witness input register may take a mix of old and new values,
   which no port shows while both valids are low.
