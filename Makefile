@@ -176,15 +176,16 @@ TILE_SIGNOFF_CORES ?= 6
 TILE_SIGNOFF_CONFIG ?= signoff/skarn_tile.toml
 TOP_SIGNOFF_CONFIG ?= signoff/skarn_mle_eco.toml
 TOP_LEVEL_TARGET ?= top-eco-clock-level
-# --record after a change that moves the top's figures
+# --record after a change that moves a level's figures
 TOP_SIGNOFF_FLAGS ?=
+TILE_SIGNOFF_FLAGS ?=
 SIGNOFF_RUN_LOGS ?= build/signoff_tile
 SIGNOFF_CHECKS_LOG ?= build/signoff_checks.log
 SIGNOFF_CHECKS_ENV ?=
 signoff:
 	$(level_make) tile-level
 	status=0; rm -f $(SIGNOFF_RUN_LOGS).rc; \
-	( signoff run $(TILE_SIGNOFF_CONFIG) -j $(TILE_SIGNOFF_CORES) > $(SIGNOFF_RUN_LOGS).log 2>&1; \
+	( signoff run $(TILE_SIGNOFF_CONFIG) -j $(TILE_SIGNOFF_CORES) $(TILE_SIGNOFF_FLAGS) > $(SIGNOFF_RUN_LOGS).log 2>&1; \
 	  echo $$? > $(SIGNOFF_RUN_LOGS).rc; $(call stage_time,tile sign-off) ) & \
 	topfail=0; $(level_make) $(TOP_LEVEL_TARGET) || { topfail=1; status=1; }; \
 	wait; \
