@@ -156,4 +156,4 @@ load_ff = 4
 [[extra_bench]]
 top = "skarn_tile_tb"
 files = ["tb/skarn_tile_tb.sv"]
-plusargs = ["+test=commands +seed=1", "+test=coefficient +seed=2"]
+plusargs = ["+test=commands +seed=1", "+test=coefficient +seed=2", "+test=reset_core_coefficient +seed=3", "+test=reset_ring_coefficient +seed=4"]

@@ -1551,6 +1551,7 @@ module skarn_mle_tb;
     run_case();
 
     core_crossing_sweep();
+    test_reset_core_status();
     case_test("expand_n8");
   endtask
 
@@ -1600,6 +1601,7 @@ module skarn_mle_tb;
     expect_no_packets("writes after ring resets");
 
     ring_crossing_sweep();
+    test_reset_ring_start();
     case_test("expand_n8");
   endtask
 
@@ -1650,6 +1652,156 @@ module skarn_mle_tb;
 
     both_crossing_sweep();
     case_test("expand_n8");
+  endtask
+
+  // A START whose last flit the top node samples in a ring reset is dropped, and one
+  // sampled at the edge before the reset runs with its configuration. The offset is
+  // the fall of ring_rst_n from that edge, negative for a fall before it.
+  task automatic start_at_ring_reset(input realtime offset);
+    logic [1023:0] beat;
+    realtime       sample_edge;
+    bit            taken;
+    string         what;
+
+    taken = offset > 0.0;
+    what = $sformatf("ring reset %0.1f ns %s the top node samples START", taken ? offset : -offset,
+                     taken ? "after" : "before");
+    write_register(ADDRESS_CONFIG, config_value(OP_EXPAND, 3, 0));
+    expect_register(ADDRESS_CONFIG, config_value(OP_EXPAND, 3, 0), what);
+    expect_beats(EXPECT_CAPTURE, 1);
+    @(negedge ring_clk);
+    push_write(TOP_HOP, ADDRESS_START, 128'($urandom), 4);
+    ring_wait_sent();
+    sample_edge = sampled_time + ring_pass_time - RING_PERIOD;
+    #(sample_edge + offset - $realtime);
+    ring_rst_n = 1'b0;
+    forget_ring();
+    #(RESET_LENGTH);
+    ring_rst_n = 1'b1;
+    ring_wait(4);
+
+    if (taken) begin
+      wait_beats(what, 2000);
+      beat = captured.size() > 0 ? captured[0] : '0;
+      for (int tile = 0; tile < 8; tile++) begin
+        if (beat[128*tile +: 128] !== coefficients[tile]) begin
+          fail($sformatf("%s: lane %0d of the expansion is %032x, expected %032x", what, tile,
+                         beat[128*tile +: 128], coefficients[tile]));
+        end
+      end
+      finish_operation(what);
+    end else begin
+      ring_wait(20);
+      if (captured.size() > 0) begin
+        fail($sformatf("%s: the expansion ran", what));
+      end
+      expect_beats(EXPECT_CAPTURE, 0);
+      expect_register(ADDRESS_STATUS, status_value(0, 0, 0, 0), what);
+    end
+    expect_register(ADDRESS_CONFIG, 32'h0, what);
+    expect_register(ADDRESS_LOAD, 32'h0, what);
+    expect_no_packets(what);
+  endtask
+
+  task automatic test_reset_ring_start();
+    realtime offsets [9];
+
+    offsets = '{-0.8, -1.6, -2.4, -3.1, -3.9, -4.7, 0.3, 2.1, 4.6};
+    prepare_readout();
+    write_coefficients();
+    foreach (offsets[i]) begin
+      start_at_ring_reset(offsets[i]);
+    end
+    expect_coefficients("expansion after the ring resets");
+  endtask
+
+  // moves a reset edge at least 0.1 ns off every rising clock edge, where the bench and
+  // the design would sample it in a race
+  function automatic realtime clear_of_edges(input realtime moment);
+    real core_phase;
+    real ring_phase_now;
+    for (int step = 0; step < 20; step++) begin
+      core_phase = moment / core_period - 0.5;
+      core_phase = core_phase - $floor(core_phase);
+      ring_phase_now = (moment - ring_phase - RING_PERIOD / 2.0) / RING_PERIOD;
+      ring_phase_now = ring_phase_now - $floor(ring_phase_now);
+      if (core_phase * core_period >= 0.1 && (1.0 - core_phase) * core_period >= 0.1
+          && ring_phase_now * RING_PERIOD >= 0.1 && (1.0 - ring_phase_now) * RING_PERIOD >= 0.1) begin
+        return moment;
+      end
+      moment -= 0.1;
+    end
+    return moment;
+  endfunction
+
+  // An idle unit, after one or two table loads, is read while core_rst_n falls near the
+  // edge at which the top node fills the STATUS response. The shift is in quarter ring
+  // cycles from that edge.
+  int status_core_resets;
+
+  task automatic status_at_core_reset(input int loads, input int shift);
+    ring_packet_t response;
+    logic [31:0]  status;
+    realtime      fill_edge;
+    realtime      fall;
+    string        what;
+
+    what = $sformatf("STATUS read with core_rst_n falling %0d quarter ring cycles from its fill, after %0d loads",
+                     shift, loads);
+    repeat (loads) begin
+      load_constant(1, $urandom_range(255), random_value());
+    end
+    @(negedge ring_clk);
+    if (responses.size() > 0) begin
+      fail($sformatf("%s: response %04x arrived with no read outstanding", what, responses[0].header));
+      responses.delete();
+    end
+    push_read(TOP_HOP, ADDRESS_STATUS, $urandom);
+    ring_wait_sent();
+    fill_edge = sampled_time - 4 * RING_PERIOD + ring_pass_time - RING_PERIOD;
+    fall = clear_of_edges(fill_edge + shift * RING_PERIOD / 4.0);
+    #(fall - $realtime);
+    core_rst_n = 1'b0;
+    #(RESET_LENGTH);
+    core_rst_n = 1'b1;
+
+    for (int cycle = 0; responses.size() == 0; cycle++) begin
+      if (cycle == 100) begin
+        fail($sformatf("%s: no response", what));
+        return;
+      end
+      @(negedge ring_clk);
+    end
+    response = responses.pop_front();
+    status = response.payload[31:0];
+    if (response.header != header_flit(0, COMMAND_RESPONSE, ADDRESS_STATUS) || response.length != 8'd4) begin
+      fail($sformatf("%s: response header %04x with %0d data flits", what, response.header, response.length));
+    end
+    if ((status & ~32'h2) !== 32'h0) begin
+      fail($sformatf("%s: STATUS reads %08x, expected %08x or %08x", what, status, 32'h0, 32'h2));
+    end
+    if (status[1]) begin
+      status_core_resets++;
+    end
+    wait_status(status, what);
+    if (status !== 32'h0) begin
+      fail($sformatf("%s: STATUS is %08x after the reset", what, status));
+    end
+  endtask
+
+  task automatic test_reset_core_status();
+    status_core_resets = 0;
+    for (int loads = 1; loads <= 2; loads++) begin
+      for (int shift = -12; shift <= 16; shift++) begin
+        status_at_core_reset(loads, shift);
+      end
+    end
+
+    // the sweep must reach reads that already show the reset
+    if (status_core_resets == 0) begin
+      fail("no STATUS read of the sweep showed core_reset");
+    end
+    expect_no_packets("STATUS reads around core resets");
   endtask
 
   task automatic expect_first_reset_edge(input string what);
@@ -1883,6 +2035,8 @@ module skarn_mle_tb;
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
       "reset_handshake": test_reset_handshake();
+      "reset_ring_start": test_reset_ring_start();
+      "reset_core_status": test_reset_core_status();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -446,10 +446,15 @@ module skarn_tile_tb;
   endtask
 
   task automatic expect_base(input logic [127:0] value, input string what);
+    int errors_before;
     if (model_base !== value) begin
       fail($sformatf("bench: %s expects base %032x, but its model holds %032x", what, value, model_base));
     end
+    errors_before = errors;
     show_base();
+    if (errors > errors_before) begin
+      $display("  (base read after: %s)", what);
+    end
   endtask
 
   task automatic random_commands(input int count, input int advance_percent);
@@ -564,7 +569,7 @@ module skarn_tile_tb;
     base_settled = 1'b1;
   endtask
 
-  task automatic pulse_reset(input bit core, input bit ring);
+  task automatic pulse_reset(input bit core, input bit ring, input int length = RESET_RING_CYCLES);
     @(negedge ring_clk);
     if (core) begin
       core_rst_n = 1'b0;
@@ -573,7 +578,7 @@ module skarn_tile_tb;
     if (ring) begin
       ring_rst_n = 1'b0;
     end
-    ring_wait(RESET_RING_CYCLES);
+    ring_wait(length);
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     if (core) begin
@@ -586,16 +591,16 @@ module skarn_tile_tb;
   // A write that completes at ring edge k after a core reset, counting the first edge
   // that samples core_rst_n high as 1, with core_busy high from the reset on. The
   // write starts before the reset, since 17 flits do not fit after it.
-  task automatic write_across_reset(input int edge_number, input bit taken);
+  task automatic write_across_reset(input int edge_number, input bit taken, input int length = RESET_RING_CYCLES);
     logic [127:0] value;
     logic [15:0]  expected [$];
     value = random_value();
     @(negedge ring_clk);
     push_write(0, 0, value, 16);
-    ring_wait(18 - edge_number - RESET_RING_CYCLES);
+    ring_wait(18 - edge_number - length);
     core_rst_n = 1'b0;
     core_busy = 1'b1;
-    ring_wait(RESET_RING_CYCLES);
+    ring_wait(length);
     core_rst_n = 1'b1;
     ring_drain();
     if (!taken) begin
@@ -605,6 +610,113 @@ module skarn_tile_tb;
     shift_weight(128'd1);
     release_busy(taken ? value : '0);
     expect_base(model_base, $sformatf("base after a write at ring edge %0d after a core reset", edge_number));
+  endtask
+
+  // A write whose last flit is sampled at the given ring edge of a core reset, counting
+  // the edges that sample core_rst_n low from 1. The ring copy of the reset falls after
+  // edge 2, so writes at edges 1 and 2 are taken without a report, and the core side,
+  // already in reset, never copies them.
+  task automatic write_into_core_reset(input int low_edge, input int length, input bit busy);
+    logic [127:0] value;
+    logic [15:0]  expected [$];
+    string        what;
+
+    what = $sformatf("coefficient write at ring edge %0d of a core reset of %0d ring cycles, core_busy %0b",
+                     low_edge, length, busy);
+    value = random_value();
+    @(negedge ring_clk);
+    push_write(0, 0, value, 16);
+    ring_wait(18 - low_edge);
+    base_settled = 1'b0;
+    core_rst_n = 1'b0;
+    core_busy = busy;
+    ring_wait(length);
+    core_rst_n = 1'b1;
+    ring_drain();
+    if (low_edge >= 3) begin
+      expected.push_back(header_flit(0, COMMAND_REPORT, 1));
+    end
+    expect_ring(expected, what);
+    shift_weight(128'd1);
+    release_busy('0);
+    core_wait(20);
+    expect_base('0, what);
+  endtask
+
+  // A write whose last flit is sampled at the last ring edge before a ring reset, with
+  // core_busy low. ring_rst_n falls the given time after that edge and is held for the
+  // given number of ring cycles.
+  task automatic write_before_ring_reset(input realtime delay, input int length);
+    logic [127:0] value;
+    logic [15:0]  none [$];
+    string        what;
+
+    what = $sformatf("coefficient write completing at the ring edge %0.1f ns before ring_rst_n falls, ring reset of %0d ring cycles",
+                     delay, length);
+    value = random_value();
+    @(negedge ring_clk);
+    base_settled = 1'b0;
+    push_write(0, 0, value, 16);
+    ring_wait(17);
+    @(posedge ring_clk);
+    #(delay);
+    ring_rst_n = 1'b0;
+    repeat (length) begin
+      @(posedge ring_clk);
+    end
+    #(delay);
+    ring_rst_n = 1'b1;
+    ring_drain();
+    expect_ring(none, what);
+    core_wait(8);
+    model_base = value;
+    base_settled = 1'b1;
+    expect_base(value, what);
+  endtask
+
+  // A write whose last flit is sampled at the given ring edge of a ring reset, counting
+  // the edges that sample ring_rst_n low from 1, is dropped, and base keeps its value.
+  task automatic write_into_ring_reset(input int low_edge, input int length);
+    logic [127:0] held;
+    logic [15:0]  none [$];
+    string        what;
+
+    what = $sformatf("coefficient write at ring edge %0d of a ring reset of %0d ring cycles", low_edge, length);
+    held = model_base;
+    @(negedge ring_clk);
+    push_write(0, 0, random_value(), 16);
+    ring_wait(18 - low_edge);
+    ring_rst_n = 1'b0;
+    ring_wait(length);
+    ring_rst_n = 1'b1;
+    ring_drain();
+    expect_ring(none, what);
+    core_wait(20);
+    expect_base(held, what);
+  endtask
+
+  // a ring reset of the given length, then a write whose header is sampled at the first
+  // edge after it
+  task automatic write_after_ring_reset(input int length);
+    logic [127:0] value;
+    logic [15:0]  none [$];
+    string        what;
+
+    what = $sformatf("coefficient written from the first cycle after a ring reset of %0d ring cycles", length);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_wait(length);
+    value = random_value();
+    base_settled = 1'b0;
+    push_write(0, 0, value, 16);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_drain();
+    expect_ring(none, what);
+    core_wait(8);
+    model_base = value;
+    base_settled = 1'b1;
+    expect_base(value, what);
   endtask
 
   // tests
@@ -746,6 +858,70 @@ module skarn_tile_tb;
     expect_base(held, "coefficient written from the first cycle after a ring reset");
   endtask
 
+  task automatic test_reset_core_coefficient();
+    shift_weight(128'd1);
+    write_coefficient(random_value());
+    expect_base(model_base, "first coefficient");
+
+    // writes completing inside a core reset, at the minimum length and at the top's
+    for (int busy = 1; busy >= 0; busy--) begin
+      for (int low_edge = 1; low_edge <= 4; low_edge++) begin
+        write_into_core_reset(low_edge, 4, 1'(busy));
+        write_coefficient(random_value());
+        expect_base(model_base, "coefficient written after a core reset");
+      end
+      for (int low_edge = 1; low_edge <= RESET_RING_CYCLES; low_edge++) begin
+        write_into_core_reset(low_edge, RESET_RING_CYCLES, 1'(busy));
+      end
+    end
+
+    // the release edges do not change with a reset of the minimum length
+    write_across_reset(1, 1'b0, 4);
+    write_across_reset(2, 1'b0, 4);
+    write_across_reset(3, 1'b1, 4);
+    write_across_reset(4, 1'b1, 4);
+    write_across_reset(5, 1'b0, 4);
+    write_coefficient(random_value());
+    expect_base(model_base, "coefficient written after the core resets");
+  endtask
+
+  task automatic test_reset_ring_coefficient();
+    realtime delays [4];
+
+    delays = '{0.1, 0.6, 1.5, 2.5};
+    shift_weight(128'd1);
+    write_coefficient(random_value());
+    expect_base(model_base, "first coefficient");
+
+    // a write that completed before the reset is copied, the reset's fall placed as the
+    // top's register would drive it and later in the cycle
+    foreach (delays[i]) begin
+      write_before_ring_reset(delays[i], 2);
+      write_coefficient(random_value());
+      expect_base(model_base, "coefficient written after a ring reset");
+      write_before_ring_reset(delays[i], RESET_RING_CYCLES);
+      write_coefficient(random_value());
+      expect_base(model_base, "coefficient written after a ring reset");
+    end
+
+    // a write completing inside the reset is dropped
+    for (int low_edge = 1; low_edge <= 2; low_edge++) begin
+      write_into_ring_reset(low_edge, 2);
+      write_into_ring_reset(low_edge, RESET_RING_CYCLES);
+    end
+
+    // a copy waiting for core_busy is dropped by a reset of the minimum length
+    write_coefficient(random_value());
+    write_deferred(random_value());
+    ring_wait(4);
+    pulse_reset(1'b0, 1'b1, 2);
+    release_busy(model_base);
+    expect_base(model_base, "base after a ring reset of 2 ring cycles with a copy waiting");
+
+    write_after_ring_reset(2);
+    write_after_ring_reset(RESET_RING_CYCLES);
+  endtask
+
   task automatic watchdog();
     #(100000.0);
     fail($sformatf("watchdog: test %s still running", test_name));
@@ -818,6 +994,8 @@ module skarn_tile_tb;
     case (test_name)
       "commands": test_commands();
       "coefficient": test_coefficient();
+      "reset_core_coefficient": test_reset_core_coefficient();
+      "reset_ring_coefficient": test_reset_ring_coefficient();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
