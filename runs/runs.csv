@@ -164,3 +164,6 @@ top_cts_r12_wide_b,"tree step with the spine rule at 0.16 um width and default s
 top_grt_r12_recover,"global-route stage of top_cts_r12_wide_b with power recovery (repair_timing -recover_power 100 through the hook): global route 5.5 min, 0 overflow, repair_design 740 buffers in 514 nets, timing repair 12 buffers and 457 resizes to 0 ps WNS; the recovery had resized 8,591 cells for -0.1% area after 50 min, its slack column reading -0.971 ns from iteration 10,900, and was stopped; the stage was rebuilt without it",global route,0,0,,0,,
 top_grt_r12_nr,"global-route stage of top_cts_r12_wide_b without power recovery: pin access 3.4 min, global route 5.6 min with 0 overflow, repair_design 16 min, timing repair 11 min (12 buffers, 457 resizes) to 0 ps WNS on the estimate",global route,0,0,,0,,
 top_signoff_r12_2,"make r12-signoff on the wide-spine top (a01ce10, hash d9d15921092093aa), 83 min: SIGNOFF PASS skarn_tile-r12 (28); SIGNOFF FAIL skarn_mle-r12 (26 passed; electrical: wire847/A 0.3663 ns slew; goals: power 186.53 mW > 181.0; open: hold -8.8 ps at FF on 36 endpoints, record); core_clk 369.0 ps and ring_clk 313.6 ps at SS; IR 1.78%; 27,663 cells; project checks 10 of 12: flat_timing (balance: u_tile3/6/7 up to +43.2/+43.2/+50.0 ps; FF hold), top_floorplan (tile utilization 53.4%)",sign-off,28.4,,-8.8,0,0,
+top_reset_1,"first top of the reset mend (RTL of 00c4cc2), release 1.1's recipe on the unchanged tile: GP 27.7 min, CTS 3.6 min (577 hold buffers), GRT 17 min with 0 overflow, DRT 63 min to 0 violations on 11 threads; Vt stage hold -8.1 to +3.3 ps; clock ECO 16 buffers; SIGNOFF PASS skarn_mle-eco (30 passed); project checks 10 of 12 run pass, flat_timing fails on u_ring_core_sync.stage1/D (bounded only by set_max_delay), ir_sum not reached; superseded by the second part of the mend before it landed",sign-off,10.9,,3.1,0,0,
+reset_signoff_1,"tile of the second reset mend (832e742), from an empty folder: 1 h 47 min to final, hold stage and views 7 min; SIGNOFF FAIL skarn_tile, 26 passed, slack fails: setup -20.0 ps at SS on 85 factor_data to operand_a_q paths (0.85 ns in all), hold +1.2 ps at FF; tile project checks pass (slices 100.0%, utilization 54.52%, SLVT 29.3%, scan 5 of 5)",sign-off,-20.0,-846.5,1.2,0,0,
+reset_signoff_1_place,"top of the second reset mend on that tile (674e765, input hash 768cee5446affd52): global placement 45 min beside the tile's sign-off; detailed placement fails with DPL-0036 on wire11699, a repair buffer 24 um inside u_tile4",placement,,,,,,

@@ -37,19 +37,19 @@ skarn_tile,bench_eval_cycles,65554
 skarn_tile,bench_expand_cycles,65536
 skarn_tile,bench_power_from_ns,2773
 skarn_tile,bench_power_to_ns,68309
-skarn_tile,cell_area_um2,3342.83
+skarn_tile,cell_area_um2,3378.4
 skarn_tile,core_area_um2,6197.08
 skarn_tile,die_area_um2,6369.13
-skarn_tile,excepted_endpoints,538
+skarn_tile,excepted_endpoints,529
 skarn_tile,exceptions,11
-skarn_tile,hold_slack_ns,0.000888
+skarn_tile,hold_slack_ns,0.001237
 skarn_tile,max_delays_ns,6
 skarn_tile,period_ns,1
-skarn_tile,power_mw,13.6722
-skarn_tile,setup_slack_ns,0.007729
-skarn_tile,synth_cells,20162
-skarn_tile,timed_endpoints,12062
-skarn_tile,wire_length_um,147978
+skarn_tile,power_mw,13.8181
+skarn_tile,setup_slack_ns,-0.020005
+skarn_tile,synth_cells,20613
+skarn_tile,timed_endpoints,12066
+skarn_tile,wire_length_um,149593
 skarn_tile-r12,bench_eval_cycles,65554
 skarn_tile-r12,bench_expand_cycles,65536
 skarn_tile-r12,bench_power_from_ns,2773

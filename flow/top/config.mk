@@ -61,6 +61,11 @@ export FASTROUTE_TCL = $(top_flow)/fastroute.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(top_flow)/place_prepare.tcl
 export PLACE_DENSITY = 0.55
+# Repair can put a wire buffer over a tile, a hard blockage, far from its
+# edge (wire11699, 24 um inside u_tile4 on the ring_out[11] wire), so
+# legalization may move a cell as far as it needs (the values are in um,
+# in place of the default 500 sites and 100 rows).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 export POST_DETAIL_PLACE_TCL = $(top_flow)/place_repair.tcl
 
 # Long band nets extract 20 to 40% over their estimate (runs/top_rc.rst), so

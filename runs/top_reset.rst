@@ -1,0 +1,228 @@
+Reset mend
+==========
+
+Two faults of the top appeared when a reset was asserted. At the first
+core_clk edge after core_rst_n fell, wit_ready and out_valid were still
+high, because their registers took the core reset synchronously from the
+synchronizer, so a sink could take a beat and a source could count a
+word as taken while the core domain was in reset. And each domain used
+the other domain's reset through a reset synchronizer that asserts at
+once: the core domain gated the START pulse and reset its end of the
+crossings with core_ring_rst_n, and the ring domain formed its refusal,
+STATUS.core_reset and its crossing resets from ring_core_rst_n. Those
+signals changed at a time set by the reset port, not by the capturing
+clock, and several registers captured them over paths of different
+delay, so a ring reset could split a START between the sequencer, the
+witness buffer and the table load, and a write at the fall of core_rst_n
+could be taken by some of CONFIG's bits and refused by others.
+
+Fix
+---
+
+wit_ready and out_valid are now cleared asynchronously by the core reset
+synchronizer, so both fall with core_rst_n. The ring domain takes
+core_rst_n as a level through a two-stage synchronizer on ring_clk
+(u_ring_core_sync), and its refusal, STATUS.core_reset and the ring end of
+the START, done and busy crossings use only that level. The core domain
+no longer uses the ring reset: its end of the crossings is reset by the
+core reset alone, and the START pulse is no longer gated. A ring reset
+therefore leaves both toggles as they are, and a START that the node has
+accepted is taken whole by the core domain. So that it is taken with the
+configuration it was written with, the node holds CONFIG and LOAD through
+a ring reset while a START is in flight (from the edge that accepts it
+until the synchronized busy level or done toggle shows it taken). START's
+latency is unchanged. The crossing rows of the sign-off configurations
+and the SDC comments follow the new structure, and no timing exception
+was added: every new path is a synchronizer first stage under the
+existing bounds, or a recovery check within core_clk.
+
+Checks
+------
+
+``make reset-domains`` (scripts/check_reset_domains.py) reads the RTL
+into Yosys and fails when a register samples, through logic, a signal
+that asserts asynchronously from the other domain's reset port. Its
+self-test runs a bad and a good case from tests/cases/reset_domains.
+
+.. code-block:: text
+
+   previous RTL (0b0afd2)   RESET DOMAINS FAIL: 29 violations
+   this RTL                 RESET DOMAINS PASS: 122 registers checked
+
+The previous RTL's violations were u_ring.start_taken_q, done_toggle_q
+and u_start_sync, every register reached by the gated START (sequencer,
+table load, weight shifter, witness buffer), and on the ring side CONFIG,
+LOAD, STATUS, reply_q, the start toggle and the done and busy
+synchronizers.
+
+The bench gained reset_handshake (seed 17): core_rst_n falls 100, 250,
+400, 550, 700 and 800 ps after the edge at which an evaluation with n = 9
+has a word on offer, or at which out_ready rises on an expansion with
+n = 9 whose beats have waited 60 cycles, and each reset is followed by a
+full case. A power-up check looks at both outputs before the first edge.
+The core monitor now covers the first edge in reset and flags any
+transfer there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - previous RTL
+     - this RTL
+   * - reset_handshake
+     - fails: wit_ready 1 at the first edge in reset at 100, 250 and
+       400 ps, out_valid 1 at 100 and 250 ps, words and beats taken
+     - passes
+   * - reset_core, reset_both
+     - fail on the tightened monitor (beats and words taken at the first
+       edge in reset)
+     - pass
+   * - the nine other runs
+     - pass
+     - pass
+
+A zero-delay simulation applies a reset to every register at once, so no
+bench run shows the split START, and the structural check stands for it.
+The case of a CONFIG or LOAD write taken in the three ring cycles after
+core_rst_n falls is not run.
+
+First layout
+------------
+
+The top was laid out once with this RTL by ``make signoff`` (release
+1.1's recipe, top input hash 2c1eea7597f75266), on the unchanged tile
+(hash 496cda5fcdb73bfd, rebuilt from an empty build folder). Global
+placement took 27.7 min, the clock tree 3.6 min with 577 hold buffers,
+global route 17 min with no overflow and detailed route 63 min to 0
+violations on 11 threads. The Vt stage brought hold at the flow's view
+from -8.1 to +3.3 ps, with setup at +0.8 ps, and the clock ECO added its
+16 buffers.
+The tile signed off with SIGNOFF PASS (28 passed) and the top with
+SIGNOFF PASS skarn_mle-eco (30 passed). Ten of the twelve project
+checks passed. The flat timing check failed in every mode and corner
+with one unconstrained endpoint, u_ring_core_sync.stage1/D, whose only
+bound is the set_max_delay from core_rst_n (835 ps of slack in a probe
+with report_checks), and ir_sum was not reached. This layout was
+superseded before it landed, because the second part below changes the
+tile and the top again.
+
+Second part
+-----------
+
+The first part left four faults. A START whose last flit reached the top
+node at the first ring_clk edge of a ring reset was still taken, because
+the node decodes the write from a register that the reset clears only
+at that edge, and the start toggle no longer had a ring reset. STATUS
+read busy for one ring_clk cycle after core_rst_n fell, because the
+synchronizers already showed the core end's reset values while the ring
+end was cleared an edge later. The tile's ring node still used
+asynchronously asserted copies of the other domain's reset as data. And
+the wit_ready and out_valid registers had been taken off the scan
+chains, since their asynchronous clear has no scan twin.
+
+The start toggle now flips only while the ring reset is high, and busy
+is qualified by ring_core_rst_n. In the tile each domain takes the other
+domain's reset as a level through a two-stage synchronizer. At a ring
+reset the ring end of the coefficient toggle and the hold register's
+reload wait one more ring_clk edge (ring_reset_late_n), so the core end,
+whose synchronizer sees the reset within 6.5 ns under the tile's bound,
+is reset before the cleared toggle or a new hold value reaches it, 10 ns
+after the edge that drives the pin. At a core reset the core end is
+reset at once and the ring end two ring_clk edges later, so a tile core
+reset must now last four ring_clk cycles (the top holds eight). The
+registers of wit_ready and out_valid take a synchronous reset again and
+the ports are gated by the core reset synchronizer's output, so the
+registers are scan flops.
+
+The flat timing check now lists an endpoint apart when a max-delay path
+from an unclocked input port meets it, as the sign-off's rule for
+asynchronous inputs has it. On the first layout's netlists it then
+passes func at SS, and with the set_max_delay on the reset ports removed
+it fails with one miss.
+
+.. code-block:: text
+
+   previous RTL, --top skarn_tile   RESET DOMAINS FAIL: 8 violations
+   this RTL, --top skarn_tile       RESET DOMAINS PASS: 44 registers checked
+   this RTL, skarn_mle              RESET DOMAINS PASS: 122 registers checked
+   flat timing, func SS, first layout, as committed    FLAT TIMING PASS: func slow
+   the same without the reset ports' set_max_delay     FLAT TIMING FAIL: func slow, 1 misses
+
+The witness buffer's equivalence proof against the buffer with skid
+entries now states the gated wit_ready, and passes. The four-state reset
+simulation passes on this RTL.
+
+The new bench runs fail on the RTL before the second part (086e790) and
+pass on this RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - before (086e790)
+     - this RTL
+   * - reset_ring_start (within reset_ring)
+     - 6 errors, the expansion ran in all six tries with ring_rst_n
+       falling 0.8 to 4.7 ns before the sampling edge
+     - passes
+   * - reset_core_status (within reset_core)
+     - 6 errors, STATUS 0x03 with core_rst_n 2.25 to 2.75 ring cycles
+       before the fill
+     - passes
+   * - reset_core_coefficient (tile)
+     - 8 errors, writes at edges 1 and 2 of the core reset refused
+     - passes
+   * - reset_ring_coefficient (tile)
+     - 6 errors, a write completing 0.1 to 1.5 ns before ring_rst_n
+       falls lost
+     - passes
+
+Second layout
+-------------
+
+Both levels were built again from an empty tile folder by ``make signoff``
+with --record at both levels (tile input hash cbbbe9142f0b55b7, hold
+stage a7ab7ab6356e5ac0, top input hash 768cee5446affd52). The tile took
+1 h 47 min to final and 7 min for its hold stage and views.
+
+The tile does not sign off. SIGNOFF FAIL skarn_tile, 26 passed, failed
+slack only: setup at SS is -20.0 ps on 85 of 5,883 endpoints (0.85 ns
+in all), every one a factor_data port path into operand_a_q.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.020005 ns (at least 0), factor_data[35] to operand_a_q[35]$_DFF_P_/D;
+        85 of 5883 endpoints miss, by 0.8465 ns in all
+   input external delay 0.8200, from the mean register clock arrival 0.2613
+   data path 0.1013 (input70, place1713, OAI22x1, AO221x1, INVx1, all SLVT)
+   operand_a_q clock arrival 0.2163, 45 ps before the mean
+
+The flow ended at -23.5 ps (eco vt stage) with every cell on the paths
+already in SLVT, so neither Vt stage could help. The port budget of
+820 ps leaves about 100 ps for the tile's part of these paths, and this
+layout's operand_clock subtree arrives 45 ps before the mean that port
+delays count from. A probe on the routed tile moved the 20 clock
+buffers of operand_clock to RVT: setup on these paths rose to +3.2 ps,
+but hold at FF on the same paths fell from +3.0 to -7.4 ps, and an ICG
+enable went to -7.0 ps, so the window cannot be met by the clock alone.
+A sizing ECO on the port paths with an incremental route, and the top
+then built on the tile's new views, was not attempted in this session.
+
+The tile's project checks pass on it (slices 2,387 of 2,387 in place,
+utilization 54.52%, SLVT 29.3% of cells, scan shift through its 5
+chains).
+
+The top's first run stopped at detailed placement after 54 min:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  wire11699
+   [ERROR DPL-0036] Detailed placement failed.
+
+wire11699 is a BUFx16f that repair placed at (45.8, 226.9) um on the
+ring_out[11] wire, 24 um inside u_tile4 (22.0 to 110.1 um across), and
+the default window of 500 sites and 100 rows does not reach past the
+tile's edge. DETAIL_PLACEMENT_ARGS in flow/top/config.mk widens the
+window, and the run was resumed from the resized placement, which the
+setting does not change.

@@ -14,6 +14,27 @@ doc/integration.rst.
 
 ![release 1.1: tiles (green) above and below the SRAM band (yellow) and the M6 spine (blue)](runs/skarn_mle_1.1_floorplan.png)
 
+The RTL on main carries a mend of both levels at the assertion of either
+reset (runs/top_reset.rst): no handshake completes at a core_clk edge in
+a core reset, a START or a coefficient write is taken whole or dropped
+whole at a ring reset, STATUS.busy no longer reads 1 at a core reset,
+and each domain of the top and of the tile takes the other domain's
+reset as a level through a two-stage synchronizer. `make signoff`
+builds this RTL with release 1.1's recipe: both levels from RTL, the
+top's Vt stage and the clock ECO, and signs off the tile (skarn_tile)
+and the ECO's configuration of the top (skarn_mle-eco). Its first
+build (reset_signoff_1, 674e765 and the flow change of the next commit)
+has no sign-off yet. The tile was built from an empty folder and
+signs off with SIGNOFF FAIL skarn_tile: 26 checks pass, and slack fails
+with setup at SS of -20.0 ps on 85 factor_data port paths into
+operand_a_q (hold +1.2 ps at FF). Its project checks pass (slices 100.0%,
+utilization 54.52%, SLVT 29.3%, scan 5 of 5 chains). The top stopped at
+detailed placement (DPL-0036: repair had put a wire buffer 24 um inside
+u_tile4), and was resumed there with a wider legalization window
+(DETAIL_PLACEMENT_ARGS in flow/top/config.mk). TOP_STATUS
+Release 1.1 (e564cd2) therefore stays the signed-off release, and the
+table below is release 1.1's.
+
 Release 1.1 is release 1.0 with a clock buffer beside each of the 16
 tile clock pins, added by an ECO on release 1.0's routed top
 (runs/top_eco_clock.rst), and with hand-off views that the cluster can
@@ -34,8 +55,9 @@ checked at four conditions at the ports: the pin table's loads, the
 sign-off's input driver with 16 and 40 fF more, and a 60 ps clock
 transition. signoff/pending holds rows for release 1.2's top only. Release 1.0 stays signed off as
 runs/release_1.0.rst records it. Later commits build release 1.2 beside
-release 1.1 (below), and `make signoff` on main still rebuilds and signs
-off release 1.1. Of release 1.1's flow they changed only the flat timing
+release 1.1 (below), and `make signoff` rebuilt and signed off release
+1.1 up to the reset mend, whose RTL it now builds. Of release 1.1's flow
+they changed only the flat timing
 check, whose tile means were one register each (flat_rel11_fix), and the
 hand-off, whose views are now tables over transition and load
 (handoff_dev_3), so `make handoff` on release 1.1's databases gives views
@@ -226,6 +248,20 @@ kit used.
 | runs/ | run table, run records, layout pictures |
 
 ## Open items
+
+- The tile of the reset mend misses setup at SS by 20.0 ps on 85
+  factor_data port paths into operand_a_q (reset_signoff_1). The flow
+  ends at -23.5 ps with every cell on them in SLVT. The 820 ps factor
+  budget leaves about 100 ps for the tile's part, and this layout's
+  operand_clock subtree arrives 45 ps before the mean that port delays
+  count from. Moving that subtree's 20 buffers to RVT gives +3.2 ps
+  setup but -7.4 ps hold at FF on the same paths, whose hold margin was
+  +3.0 ps, so the window of the two corners cannot be met by the clock
+  alone. The flat timing of the previous layout read factor_data at
+  609.6 ps against the 820 ps budget. A smaller factor budget, or
+  sizing on the port paths with a route and then a top built on the
+  tile's new views, is the open choice. No top sign-off of the mended
+  RTL exists yet.
 
 - Each tile is clocked later than in release 1.0, by 3.8 to 43.1 ps at
   the tile pins at SS, although every new buffer is in the fastest Vt that
