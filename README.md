@@ -31,7 +31,8 @@ operand_a_q (hold +1.2 ps at FF). Its project checks pass (slices 100.0%,
 utilization 54.52%, SLVT 29.3%, scan 5 of 5 chains). The top stopped at
 detailed placement (DPL-0036: repair had put a wire buffer 24 um inside
 u_tile4), and was resumed there with a wider legalization window
-(DETAIL_PLACEMENT_ARGS in flow/top/config.mk). TOP_STATUS
+(DETAIL_PLACEMENT_ARGS in flow/top/config.mk). How far
+the resumed run got is in runs/top_reset.rst.
 Release 1.1 (e564cd2) therefore stays the signed-off release, and the
 table below is release 1.1's.
 
