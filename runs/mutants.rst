@@ -280,18 +280,39 @@ Remaining survivors
      - mutant
      - reason
    * - top
-     - 4, 13
+     - 4 (reset mend draw)
      - change no output at either level, and their proofs do not
        finish within the check's time
    * - top
-     - 23, 94, 96
+     - 23, 96, 107 (reset mend draw)
      - change no output of the top. The tile bench fails on each of
        them built in by hand, but the sign-off command counts an extra
        bench only in the configuration that names it.
    * - tile
-     - 6
+     - 5 (reset mend draw)
      - changes no output, since a coefficient write's flits arrive on
        consecutive ring cycles
+
+Draw of the reset mend
+----------------------
+
+On the RTL of the second reset mend (bench33, the top's bench group at
+29ee179) the top's draw keeps 28 of 30 and 18 of 20 (control). Its
+survivors are 4 and 23 in the full draw and 96 and 107 in the control
+draw, and 13 and 94 are caught. Mutant 107 inverts ring_reset_late_n in
+the enable of a tile's hold register gate, so the hold register reloads
+at every ring edge. In the top a copy never waits, because writes in
+ring order are refused while busy, and the core copies the register
+within a ring cycle of the write. A tile bench built by hand with the
+mutant fails ``coefficient`` (3 errors) and ``reset_core_coefficient``
+(2 errors, at the writes of edges 3 and 4 after a core reset). Those
+catches depend on the idle byte on the ring when core_busy falls, so
+``reset_core_coefficient`` now also writes a coefficient with no zero
+byte at edges 3 and 4 and sends 74 flits of other traffic with non-zero
+bytes past the node while its copy waits, and fails with 4 errors on
+the mutant. The tile's own draw in reset_signoff_1 keeps 29 of 30 and
+20 of 20, and its survivor (mutant 5) is the assembly gate held open, as
+mutant 6 was above.
 
 The plan's drain table puts an evaluation's result in the output
 register at edge W+17 and lets the sink take it at W+18. The RTL XORs

@@ -503,6 +503,13 @@ module skarn_tile_tb;
     return {2'b01, 6'b0, value};
   endfunction
 
+  // a random non-zero byte that differs from the given one
+  function automatic logic [7:0] byte_other_than(input logic [7:0] excluded);
+    logic [7:0] value;
+    value = 8'($urandom_range(1, 254));
+    return value >= excluded ? value + 8'd1 : value;
+  endfunction
+
   task automatic push_write(input int hop, input int address, input logic [127:0] value, input int bytes);
     ring_queue.push_back(header_flit(hop, COMMAND_WRITE, address));
     for (int i = 0; i < bytes; i++) begin
@@ -610,6 +617,93 @@ module skarn_tile_tb;
     shift_weight(128'd1);
     release_busy(taken ? value : '0);
     expect_base(model_base, $sformatf("base after a write at ring edge %0d after a core reset", edge_number));
+  endtask
+
+  // A write that completes at ring edge 3 or 4 after a core reset, so its copy waits for
+  // core_busy while other traffic crosses the node. Every byte of the written value is
+  // non-zero and no flit of the traffic carries its last byte, so base shows any byte that
+  // the node takes into the held value from a later flit.
+  task automatic write_across_reset_with_traffic(input int edge_number);
+    logic [127:0] value;
+    logic [7:0]   last;
+    logic [127:0] passed;
+    logic [7:0]   address [3];
+    logic [7:0]   filler [4];
+    logic [15:0]  expected [$];
+    string        what;
+
+    what = $sformatf("coefficient written at ring edge %0d after a core reset, copied after traffic", edge_number);
+    for (int i = 0; i < 16; i++) begin
+      value[8*i +: 8] = 8'($urandom_range(1, 255));
+    end
+    last = value[127:120];
+    for (int i = 0; i < 16; i++) begin
+      passed[8*i +: 8] = byte_other_than(last);
+    end
+    foreach (address[i]) begin
+      address[i] = byte_other_than(last);
+    end
+    foreach (filler[i]) begin
+      filler[i] = byte_other_than(last);
+    end
+
+    // write, then traffic with non-zero bytes
+    @(negedge ring_clk);
+    push_write(0, 0, value, 16);
+    repeat (2) begin
+      push_write(1, address[0], passed, 16);
+      ring_queue.push_back({8'h00, filler[0]});
+      ring_queue.push_back(header_flit(2, COMMAND_READ, address[1]));
+      for (int i = 0; i < 4; i++) begin
+        ring_queue.push_back(data_flit(filler[i]));
+      end
+      ring_queue.push_back(header_flit(0, COMMAND_READ, address[2]));
+      for (int i = 0; i < 4; i++) begin
+        ring_queue.push_back(data_flit(filler[3 - i]));
+      end
+      ring_queue.push_back(header_flit(0, COMMAND_RESPONSE, address[1]));
+      for (int i = 0; i < 4; i++) begin
+        ring_queue.push_back(data_flit(passed[8*i +: 8]));
+      end
+      for (int i = 0; i < 4; i++) begin
+        ring_queue.push_back({8'h00, filler[i]});
+      end
+    end
+
+    // core reset, with core_busy held high into the traffic
+    ring_wait(18 - edge_number - RESET_RING_CYCLES);
+    core_rst_n = 1'b0;
+    core_busy = 1'b1;
+    ring_wait(RESET_RING_CYCLES);
+    core_rst_n = 1'b1;
+    shift_weight(128'd1);
+    ring_wait(20);
+    if (ring_queue.size() < 10) begin
+      fail($sformatf("bench: %s, only %0d flits left when core_busy falls", what, ring_queue.size()));
+    end
+    release_busy(value);
+    ring_drain();
+
+    repeat (2) begin
+      expected.push_back(header_flit(0, COMMAND_WRITE, address[0]));
+      for (int i = 0; i < 16; i++) begin
+        expected.push_back(data_flit(passed[8*i +: 8]));
+      end
+      expected.push_back(header_flit(1, COMMAND_READ, address[1]));
+      for (int i = 0; i < 4; i++) begin
+        expected.push_back(data_flit(filler[i]));
+      end
+      expected.push_back(header_flit(0, COMMAND_RESPONSE, address[2]));
+      repeat (4) begin
+        expected.push_back(data_flit(8'h00));
+      end
+      expected.push_back(header_flit(0, COMMAND_RESPONSE, address[1]));
+      for (int i = 0; i < 4; i++) begin
+        expected.push_back(data_flit(passed[8*i +: 8]));
+      end
+    end
+    expect_ring(expected, what);
+    expect_base(value, what);
   endtask
 
   // A write whose last flit is sampled at the given ring edge of a core reset, counting
@@ -881,6 +975,10 @@ module skarn_tile_tb;
     write_across_reset(3, 1'b1, 4);
     write_across_reset(4, 1'b1, 4);
     write_across_reset(5, 1'b0, 4);
+
+    // a waiting copy keeps the written value while traffic crosses the node
+    write_across_reset_with_traffic(3);
+    write_across_reset_with_traffic(4);
     write_coefficient(random_value());
     expect_base(model_base, "coefficient written after the core resets");
   endtask

@@ -308,9 +308,9 @@ kit used.
   views were checked on the first build only (handoff_r12_1). No release
   run from an empty build folder was made, so `make signoff` still
   builds release 1.1.
-- Mutant survivors: 4, 13 (no output changes) and 23, 94, 96 (seen only
-  at a tile's ports, caught by the tile bench) at the top, 6 in the tile
-  (runs/mutants.rst).
+- Mutant survivors on the RTL of the reset mend: 4 (no output changes)
+  and 23, 96, 107 (seen only at a tile's ports, caught by the tile bench)
+  at the top, 5 in the tile (runs/mutants.rst).
 - With core_busy held high past the end of a core reset, a tile takes
   coefficient writes at ring edges 3 and 4, because the reset clears its
   busy synchronizer. Inside the top core_busy falls with the tile's reset,
