@@ -226,3 +226,18 @@ the default window of 500 sites and 100 rows does not reach past the
 tile's edge. DETAIL_PLACEMENT_ARGS in flow/top/config.mk widens the
 window, and the run was resumed from the resized placement, which the
 setting does not change.
+
+The scan registers of wit_ready and out_valid were checked on the
+resumed top's placed netlist (3_place, whose chains are stitched at
+placement), with the tile's final netlist inside it.
+u_witness.ready_q is bit 443 and u_output.out_valid_q bit 822 of chain
+0, and the scan shift check passes through every chain:
+
+.. code-block:: text
+
+   chain 0: length 1095, inversion 1, 109 bits compared, 0 wrong, 0 unknown
+   SHIFT PASS
+   SCAN PASS: 39 chains of the top
+
+The first layout's chain file holds neither register (top chains 0 to 3
+of 1,095 to 1,096 flops, chain 4 of 134).
