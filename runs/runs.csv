@@ -167,3 +167,4 @@ top_signoff_r12_2,"make r12-signoff on the wide-spine top (a01ce10, hash d9d1592
 top_reset_1,"first top of the reset mend (RTL of 00c4cc2), release 1.1's recipe on the unchanged tile: GP 27.7 min, CTS 3.6 min (577 hold buffers), GRT 17 min with 0 overflow, DRT 63 min to 0 violations on 11 threads; Vt stage hold -8.1 to +3.3 ps; clock ECO 16 buffers; SIGNOFF PASS skarn_mle-eco (30 passed); project checks 10 of 12 run pass, flat_timing fails on u_ring_core_sync.stage1/D (bounded only by set_max_delay), ir_sum not reached; superseded by the second part of the mend before it landed",sign-off,10.9,,3.1,0,0,
 reset_signoff_1,"tile of the second reset mend (832e742), from an empty folder: 1 h 47 min to final, hold stage and views 7 min; SIGNOFF FAIL skarn_tile, 26 passed, slack fails: setup -20.0 ps at SS on 85 factor_data to operand_a_q paths (0.85 ns in all), hold +1.2 ps at FF; tile project checks pass (slices 100.0%, utilization 54.52%, SLVT 29.3%, scan 5 of 5)",sign-off,-20.0,-846.5,1.2,0,0,
 reset_signoff_1_place,"top of the second reset mend on that tile (674e765, input hash 768cee5446affd52): global placement 45 min beside the tile's sign-off; detailed placement fails with DPL-0036 on wire11699, a repair buffer 24 um inside u_tile4",placement,,,,,,
+reset_signoff_1_resume,"the same top resumed at detailed placement with DETAIL_PLACEMENT_ARGS (input hash 2d7116a99cc72bc0): CTS 5.3 min, global route 26.4 min, detailed route 67.7 min to 0 violations on 11 threads; flow view at final setup +16.7 ps, hold -24.5 ps on 176 endpoints before the Vt stage",route,16.7,0,-24.5,0,0,

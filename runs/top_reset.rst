@@ -241,3 +241,8 @@ u_witness.ready_q is bit 443 and u_output.out_valid_q bit 822 of chain
 
 The first layout's chain file holds neither register (top chains 0 to 3
 of 1,095 to 1,096 flops, chain 4 of 134).
+
+The resumed top took 5.3 min for the clock tree, 26.4 min for global
+route and 67.7 min for detailed route, which ended with 0 violations on
+11 threads. At the flow's view the routed top reads setup +16.7 ps and
+hold -24.5 ps on 176 endpoints, which the Vt stage is there to repair.

@@ -31,8 +31,10 @@ operand_a_q (hold +1.2 ps at FF). Its project checks pass (slices 100.0%,
 utilization 54.52%, SLVT 29.3%, scan 5 of 5 chains). The top stopped at
 detailed placement (DPL-0036: repair had put a wire buffer 24 um inside
 u_tile4), and was resumed there with a wider legalization window
-(DETAIL_PLACEMENT_ARGS in flow/top/config.mk). How far
-the resumed run got is in runs/top_reset.rst.
+(DETAIL_PLACEMENT_ARGS in flow/top/config.mk). The
+resumed run routed to 0 violations (setup +16.7 ps and hold -24.5 ps at
+the flow's view before the Vt stage, reset_signoff_1_resume), and its
+Vt stage and sign-off are in runs/top_reset.rst.
 Release 1.1 (e564cd2) therefore stays the signed-off release, and the
 table below is release 1.1's.
 
