@@ -168,3 +168,4 @@ top_reset_1,"first top of the reset mend (RTL of 00c4cc2), release 1.1's recipe 
 reset_signoff_1,"tile of the second reset mend (832e742), from an empty folder: 1 h 47 min to final, hold stage and views 7 min; SIGNOFF FAIL skarn_tile, 26 passed, slack fails: setup -20.0 ps at SS on 85 factor_data to operand_a_q paths (0.85 ns in all), hold +1.2 ps at FF; tile project checks pass (slices 100.0%, utilization 54.52%, SLVT 29.3%, scan 5 of 5)",sign-off,-20.0,-846.5,1.2,0,0,
 reset_signoff_1_place,"top of the second reset mend on that tile (674e765, input hash 768cee5446affd52): global placement 45 min beside the tile's sign-off; detailed placement fails with DPL-0036 on wire11699, a repair buffer 24 um inside u_tile4",placement,,,,,,
 reset_signoff_1_resume,"the same top resumed at detailed placement with DETAIL_PLACEMENT_ARGS (input hash 2d7116a99cc72bc0): CTS 5.3 min, global route 26.4 min, detailed route 67.7 min to 0 violations on 11 threads; flow view at final setup +16.7 ps, hold -24.5 ps on 176 endpoints before the Vt stage",route,16.7,0,-24.5,0,0,
+reset_signoff_1_vt,"Vt stage of the resumed top (hash cba253dfce50776b): flow view setup +22.6 ps, hold -1.8 ps; signoff/skarn_mle.toml (no clock ECO): SIGNOFF FAIL skarn_mle, 27 passed, slack (hold -1.77 ps at FF, u_lookup.sram_address[56] to u_sram7.ram/addr_in[0]), levels (tile FAIL), record (excepted endpoints 470 against 482); setup +20.2 ps at SS; 192.04 mW; project checks 9 of 11 pass, flat_timing (FF hold -2.2 ps) and tile_clock_pins (no ECO buffers) fail",sign-off,20.2,0,-1.8,0,0,

@@ -246,3 +246,50 @@ The resumed top took 5.3 min for the clock tree, 26.4 min for global
 route and 67.7 min for detailed route, which ended with 0 violations on
 11 threads. At the flow's view the routed top reads setup +16.7 ps and
 hold -24.5 ps on 176 endpoints, which the Vt stage is there to repair.
+
+The Vt stage (hash cba253dfce50776b) left the flow's view at setup
++22.6 ps and hold -1.8 ps. The clock ECO of release 1.1 and the
+skarn_mle-eco sign-off were not run in this session. The Vt stage's
+database was signed off in the configuration without the ECO
+(signoff/skarn_mle.toml), and the project's database checks were run on
+it beside the sign-off (scripts/signoff_checks.sh databases with
+TOP_FINAL on the Vt stage).
+
+.. code-block:: text
+
+   FAIL  slack  40 of 42 items passed
+         fail hold/func/FF: -0.00177 ns (at least 0), u_lookup.sram_address[56]$_DFF_P_/QN
+              to u_sram7.ram/addr_in[0]; 1 of 12811 endpoints miss
+         fail hold/shift/FF: the same endpoint
+   FAIL  levels   fail skarn_tile: build/signoff/skarn_tile/report.json says FAIL
+   FAIL  record   fail excepted_endpoints: 470, recorded as 482 (within 0.02)
+   PASS  crossings 10 of 10, electrical, clocks, sdc, constrained, exceptions, drc,
+         lvs, routing, power, ir, gatesim 24 of 24, bench 16 of 16, coverage, mutants, goals
+   SIGNOFF FAIL skarn_mle (not signed off): 27 passed; failed: slack, levels, record
+
+Setup at SS is +20.2 ps and the unit's power 192.04 mW. The record
+compares with release 1.0's row of runs/signoff.csv, since this
+configuration was not run with --record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - project check on the Vt stage
+     - result
+   * - top slices, floorplan, Vt mix
+     - pass (3,776 of 3,776 in place, SLVT 22.2%)
+   * - top scan
+     - pass, 4,517 scan flops on 39 chains
+   * - tile slices, utilization, Vt mix, scan
+     - pass
+   * - four-state reset
+     - pass
+   * - flat timing
+     - fails at FF in both modes on the same SRAM address hold, -2.2 ps
+       flat, setup +36.6 ps at SS, no unconstrained endpoint
+   * - tile clock pins
+     - fails, 12 of 16 pins over 60 ps at TT (worst 262.0 ps at
+       u_tile4/ring_clk), since the clock buffers of release 1.1's ECO
+       are not in this database
+   * - IR sum
+     - not run

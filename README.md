@@ -34,7 +34,13 @@ u_tile4), and was resumed there with a wider legalization window
 (DETAIL_PLACEMENT_ARGS in flow/top/config.mk). The
 resumed run routed to 0 violations (setup +16.7 ps and hold -24.5 ps at
 the flow's view before the Vt stage, reset_signoff_1_resume), and its
-Vt stage and sign-off are in runs/top_reset.rst.
+Vt stage signs off in the configuration without the clock ECO with
+SIGNOFF FAIL skarn_mle: 27 checks pass, and slack (hold -1.77 ps at FF
+on u_lookup.sram_address[56] to u_sram7), levels (the tile's FAIL) and
+record fail (runs/top_reset.rst). The clock ECO and its sign-off, the
+hand-off and the IR sum were not run on it. Of the project checks on
+the Vt stage, flat timing fails on the same hold (-2.2 ps flat) and the
+tile clock pins fail without the ECO's buffers, and the other nine pass.
 Release 1.1 (e564cd2) therefore stays the signed-off release, and the
 table below is release 1.1's.
 
