@@ -24,7 +24,7 @@ builds this RTL with release 1.1's recipe: both levels from RTL, the
 top's Vt stage and the clock ECO, and signs off the tile (skarn_tile)
 and the ECO's configuration of the top (skarn_mle-eco). Its first
 build (reset_signoff_1, 674e765 and the flow change of the next commit)
-has no sign-off yet. The tile was built from an empty folder and
+is not signed off. The tile was built from an empty folder and
 signs off with SIGNOFF FAIL skarn_tile: 26 checks pass, and slack fails
 with setup at SS of -20.0 ps on 85 factor_data port paths into
 operand_a_q (hold +1.2 ps at FF). Its project checks pass (slices 100.0%,
@@ -269,8 +269,11 @@ kit used.
   alone. The flat timing of the previous layout read factor_data at
   609.6 ps against the 820 ps budget. A smaller factor budget, or
   sizing on the port paths with a route and then a top built on the
-  tile's new views, is the open choice. No top sign-off of the mended
-  RTL exists yet.
+  tile's new views, is the open choice.
+- The mended top's Vt stage misses hold at FF by 1.77 ps on one SRAM
+  address path (u_lookup.sram_address[56] to u_sram7), and release
+  1.1's clock ECO, its sign-off (skarn_mle-eco), the IR sum and the
+  hand-off were not run on it (reset_signoff_1_vt).
 
 - Each tile is clocked later than in release 1.0, by 3.8 to 43.1 ps at
   the tile pins at SS, although every new buffer is in the fastest Vt that
