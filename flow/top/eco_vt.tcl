@@ -244,6 +244,79 @@ dict for {name master} $swaps {
 read_parasitics_again
 puts "eco vt: [dict size $swaps] SRAM clock buffers to a faster Vt"
 
+# A hold miss into an SRAM that the steps above leave (its data path already
+# at the slowest Vt, its SRAM clock buffer already in SLVT) takes a later
+# launch: the clock buffer that drives the start register's clock pin moves to
+# a slower Vt of the same footprint, where every register on that buffer keeps
+# the hold reserve at its D and SI pins and the setup reserve from its output.
+# A round whose swaps leave the worst hold lower than before is taken back.
+# In the reset mend's layout one SRAM address path stayed at -1.8 ps at FF
+# with every data cell in RVT.
+proc leaf_sinks_ok {driver} {
+  global hold_reserve setup_reserve
+  set net [get_nets -of_objects [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+  foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+    foreach pin [get_pins -of_objects [$sink instance]] {
+      set name [get_property $pin lib_pin_name]
+      if {($name eq "D" || $name eq "SI") && [get_property $pin slack_min] < $hold_reserve} {
+        return 0
+      }
+      if {($name eq "Q" || $name eq "QN") && [get_property $pin slack_max] < $setup_reserve} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set starts {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin] {
+    if {[string match u_sram* [get_full_name [[get_property $path endpoint] instance]]]} {
+      lappend starts [sta::sta_to_db_inst [[get_property $path startpoint] instance]]
+    }
+  }
+  set swaps {}
+  foreach start [lsort -unique $starts] {
+    set clock_pin [$start findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $swaps [[$driver getInst] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![string match clkbuf* [$buffer getName]] || ![regexp {^(BUF.*_ASAP7_75t_)(SL|L)$} [[$buffer getMaster] getName] -> stem flavor]} {
+      continue
+    }
+    if {[leaf_sinks_ok $driver]} {
+      dict set swaps [$buffer getName] [list [[$buffer getMaster] getName] $stem[dict get $slower $flavor]]
+    }
+  }
+  if {[dict size $swaps] == 0} {
+    puts "eco vt: launch round $round, no clock buffer to a slower Vt"
+    break
+  }
+  set worst_before [sta::worst_slack_cmd min]
+  dict for {name masters} $swaps {
+    replace_cell $name [lindex $masters 1]
+  }
+  read_parasitics_again
+  set worst_after [sta::worst_slack_cmd min]
+  if {$worst_after < $worst_before} {
+    dict for {name masters} $swaps {
+      replace_cell $name [lindex $masters 0]
+    }
+    read_parasitics_again
+    puts "eco vt: launch round $round, [dict size $swaps] clock buffers taken back (worst hold $worst_after against $worst_before)"
+    break
+  }
+  dict for {name masters} $swaps {
+    puts "eco vt: launch round $round, $name [lindex $masters 0] to [lindex $masters 1]"
+  }
+  puts "eco vt: launch round $round, [dict size $swaps] clock buffers to a slower Vt"
+}
+
 # Pins over the slew limit less a margin get their driver in SLVT of the
 # same footprint, where the driver keeps the hold reserve. The flow's
 # repair left a few long nets of placement buffers over the limit at SS,
