@@ -1179,7 +1179,7 @@ tree, so that tile and top registers are clocked together.
    * - path
      - budget (ps)
    * - SRAM 8 to tile operand registers
-     - 240 SRAM (estimate), 450 top wiring, 150 tile, 60 skew, 30 margin
+     - 240 SRAM (estimate), 390 top wiring, 210 tile, 60 skew, 30 margin
    * - tile result to top output register
      - 250 tile, 720 top wiring and setup
    * - wit_* to input register
@@ -1192,11 +1192,23 @@ tree, so that tile and top registers are clocked together.
 The SRAM has only a typical view. Its clock-to-output of 218 ps is
 derated by 10% to 240 ps, so all slack on the factor path and on the
 lookup paths is an estimate, and the 30 ps margin is kept for it. The
-top's share of the factor path is 240 + 450 + 60 + 30 = 780 ps, and its
-5% derate of 39 ps brings the tile pin to 820 ps. The tile keeps
-1,000 - 30 - 820 = 150 ps for the operand multiplexer and setup, which
-is why the operand registers sit at the pins. The 450 ps of wiring
+top's share of the factor path is 240 + 390 + 60 + 30 = 720 ps, and its
+5% derate of 36 ps brings the tile pin to 760 ps. The tile keeps
+1,000 - 30 - 760 = 210 ps for the operand multiplexer and setup, which
+is why the operand registers sit at the pins. The 390 ps of wiring
 covers the 290 um to the farthest pin with buffers.
+
+The first estimate gave the top 450 ps of wiring and the tile 820 ps at
+its pins, which left the tile 150 ps. Timed flat on release 1.1's final
+databases, the factor path reached the tile pins 526.8 ps after the
+tile's mean register clock at SS (runs/flat_timing.rst), 293 ps inside
+that estimate, while the reset mend's tile, laid out against 820 ps,
+missed it by 20 ps at SS on 85 operand registers whose clock subtree
+arrived 45 ps before the mean (runs/top_reset.rst). The budget was
+therefore moved to 760 ps, which still leaves the top 233 ps over the
+measured arrival. The tile's layout keeps aiming at 820 ps
+(flow/tile/flow.sdc), 60 ps inside the sign-off budget, so that the
+operand multiplexer keeps that margin against the subtree's offset.
 
 On the result path the tile needs about 150 ps from its clock to the
 pin, for the scan flop's clock to output, the inverter behind its QN
@@ -1232,8 +1244,8 @@ which 490 ps are budgeted and 30 ps kept as margin. On the output
      - delay (ps)
      - inside the tile (ps)
    * - factor_data
-     - 820 input
-     - 150
+     - 760 input
+     - 210
    * - sum_data, weight_data
      - 750 input
      - 220

@@ -435,7 +435,7 @@ foreach group [concat top $tiles] {
 
 if {$mode eq "func"} {
   set budgets {
-    factor_data* in core_clk 820
+    factor_data* in core_clk 760
     sum_data* in core_clk 750
     weight_data* in core_clk 750
     cmd_* in core_clk 550

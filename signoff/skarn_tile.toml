@@ -63,7 +63,7 @@ reason = "the ring end of the crossings and the refusal take the core reset as a
 [[timing.port]]
 name = "factor_data*"
 modes = ["func"]
-input_ns = [0.0, 0.82]
+input_ns = [0.0, 0.76]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

@@ -20,7 +20,10 @@ source /opt/signoff/sdc.tcl
 
 # core_clk interface
 set core_side [at_mean_arrival core_clk]
-set_input_delay {*}$core_side -max 820 [get_ports factor_data*]
+# The operand registers sit at the factor_data pins. Timed flat, the top's factor path reaches the
+# pins 527 ps after the tile's mean register clock at SS, so 760 ps leaves the top 233 ps of margin
+# and the tile 210 ps for the operand multiplexer and setup (doc/plan.rst, Timing budgets).
+set_input_delay {*}$core_side -max 760 [get_ports factor_data*]
 set_input_delay {*}$core_side -max 750 [get_ports {sum_data* weight_data*}]
 # the top registers the commands, the busy level and the reset beside each tile
 set_input_delay {*}$core_side -max 550 [get_ports {cmd_* core_busy core_rst_n}]
