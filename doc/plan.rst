@@ -466,7 +466,7 @@ under way, so at most two beats arrive on top of an occupancy of one.
 The two skid beats match the latency from the occupancy register
 through the advance register to the gated edge. advance is registered
 because it drives clock gates across the whole die, and cmd_advance
-arrives at the tile pins with a 550 ps input delay.
+arrives at the tile pins with a 540 ps input delay.
 
 With the sink always ready the occupancy stays at one and advance stays
 high. An operation with no beat in flight leaves the queue empty and
@@ -1210,6 +1210,14 @@ measured arrival. The tile's layout keeps aiming at 820 ps
 (flow/tile/flow.sdc), 60 ps inside the sign-off budget, so that the
 operand multiplexer keeps that margin against the subtree's offset.
 
+With the factor paths met, the same tile missed setup at SS by 3.6 ps
+on one command path, cmd_op[0] into the enable of an accumulator clock
+gate. Timed flat on release 1.1's final databases the command pins read
+419.2 ps after the tile's mean (runs/flat_timing.rst), so the command
+budget was moved from 550 to 540 ps, which leaves the top 121 ps over
+that arrival; the layout keeps aiming at 550 ps. core_busy and
+core_rst_n stay at 550 ps.
+
 On the result path the tile needs about 150 ps from its clock to the
 pin, for the scan flop's clock to output, the inverter behind its QN
 and the port buffer. Timed flat (flat_run8), the result pins arrive
@@ -1223,7 +1231,8 @@ sum and weight buses start from top registers, about 180 ps faster
 than the SRAM, and need about 630 ps with the same wiring, skew, margin
 and derate. They are given
 750 ps, which leaves the tile 220 ps. The command pins, core_busy and
-core_rst_n get 550 ps, and the tile 420 ps. Inside the tile these pins
+core_rst_n get 550 ps, and the tile 420 ps; the command pins were later
+moved to 540 ps (below). Inside the tile these pins
 drive clock gates, whose clock arrives about 140 ps before the
 registers' mean and whose setup at the slow corner is about 70 ps, and
 the operand selects of 256 register bits. The top keeps each tile's
@@ -1249,7 +1258,10 @@ which 490 ps are budgeted and 30 ps kept as margin. On the output
    * - sum_data, weight_data
      - 750 input
      - 220
-   * - cmd_*, core_busy, core_rst_n
+   * - cmd_*
+     - 540 input
+     - 430
+   * - core_busy, core_rst_n
      - 550 input
      - 420
    * - result_data, result_valid
@@ -1279,7 +1291,7 @@ FF, runs/tile_hold_r12.rst): flat timing needs no margin in the tile. The
 stage is kept at 18 ps in release 1.2's tile because its Vt moves save
 about 0.05 mW a tile and add no cell. At the top, the Vt stage moves the cells of the command,
 busy and reset paths into the tiles to SLVT, so that the top's share
-stays within its 550 ps.
+stays within its 540 and 550 ps.
 
 Sizes
 -----

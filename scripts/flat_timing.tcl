@@ -438,7 +438,7 @@ if {$mode eq "func"} {
     factor_data* in core_clk 760
     sum_data* in core_clk 750
     weight_data* in core_clk 750
-    cmd_* in core_clk 550
+    cmd_* in core_clk 540
     core_busy in core_clk 550
     core_rst_n in core_clk 550
     ring_in* in ring_clk 2770

@@ -84,7 +84,7 @@ load_ff = 4
 [[timing.port]]
 name = "cmd_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.54]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

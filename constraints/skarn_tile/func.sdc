@@ -26,7 +26,10 @@ set core_side [at_mean_arrival core_clk]
 set_input_delay {*}$core_side -max 760 [get_ports factor_data*]
 set_input_delay {*}$core_side -max 750 [get_ports {sum_data* weight_data*}]
 # the top registers the commands, the busy level and the reset beside each tile
-set_input_delay {*}$core_side -max 550 [get_ports {cmd_* core_busy core_rst_n}]
+# Timed flat, the commands reach the pins 419.2 ps after the tile's mean register clock at SS, so
+# 540 ps leaves the top 121 ps of margin and the tile 430 ps for its clock gates' enables.
+set_input_delay {*}$core_side -max 540 [get_ports cmd_*]
+set_input_delay {*}$core_side -max 550 [get_ports {core_busy core_rst_n}]
 set_input_delay {*}$core_side -min 0 [get_ports {factor_data* sum_data* weight_data* cmd_* core_busy core_rst_n}]
 set_output_delay {*}$core_side -max 720 [get_ports {result_data* result_valid}]
 set_output_delay {*}$core_side -min 0 [get_ports {result_data* result_valid}]
