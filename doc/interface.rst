@@ -681,9 +681,11 @@ The tile's node follows the ring rules above. The tile takes flits from
 the first ring_clk edge that samples ring_rst_n high. A coefficient write that
 completes while core_busy, as seen through a two-stage synchronizer, is
 high is refused and reported. Otherwise the coefficient is held in the
-ring domain and a toggle flag is flipped. The core domain copies the
-held coefficient into base when it sees the synchronized toggle change
-and core_busy is low. A toggle that arrives while core_busy is high is
+ring domain, and a toggle flag is flipped at the next ring_clk edge if
+that edge samples ring_rst_n high. The core domain copies the held
+coefficient into base when it sees the synchronized toggle change and
+core_busy is low, within one ring_clk cycle and four core_clk cycles of
+the edge at which the write completes. A toggle that arrives while core_busy is high is
 kept and copied when core_busy falls. For writes sent in ring order this
 cannot happen, because the ring domain refuses every write that completes
 after the busy level has reached it. Either reset drops a pending copy.
@@ -704,8 +706,17 @@ skarn_mle core_busy falls at the core_clk edge at which the tile's
 core_rst_n rises, so no tile there meets this case.
 
 A coefficient write whose last flit is sampled while ring_rst_n is low
-is dropped. The core side takes ring_rst_n through a two-stage
-synchronizer on core_clk. The toggle's ring end and the hold register
-are reset one ring_clk edge after the node, at the second edge that
-samples ring_rst_n low, so the core side is reset before either change
-reaches it.
+is dropped. So is a write whose last flit is sampled at the edge before
+the first edge that samples ring_rst_n low, because its toggle would
+flip only at that edge. The outcome is decided in the ring domain, so it
+does not depend on how the core side's synchronizers resolve. The core
+side takes ring_rst_n through a two-stage synchronizer on core_clk and
+makes no copy while that copy is low. The toggle's ring end and the hold
+register are reset one ring_clk edge after the node, at the second edge
+that samples ring_rst_n low, so the core side is reset before either
+change reaches it.
+
+A ring reset that falls after the toggle has flipped meets the copy in
+the crossing, in the four core_clk cycles before it is made. The copy is
+then made whole or dropped whole, depending on whether the toggle or
+the reset reaches the core side first.

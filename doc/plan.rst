@@ -495,7 +495,8 @@ the top node, to ring_out. Every tile lies upstream of the top node, so a
 write reaches its tile before a START sent after it reaches the top
 node. A coefficient write to tile 4 followed at once by START completes
 at the tile at least six ring_clk cycles before the START completes at
-the top. The tile copies the coefficient within four core cycles, and
+the top. The tile copies the coefficient within one ring_clk cycle and
+four core cycles, and
 the core domain takes START two or three core cycles after the top node,
 so base is loaded long before the rescale at edge 12.
 
@@ -606,13 +607,15 @@ that depends on it changes at the same edge.
 
 In a tile, the flops at both ends of the coefficient crossing are reset
 by either reset. Each end uses its domain's reset together with a copy
-of the other reset, made from the tile's reset pins through a reset
-synchronizer in its clock, which asserts asynchronously and releases on
-the second edge. After any reset the sender's toggle, the synchronizer
-stages and the receiver's last value are all 0, so no difference is left
-for the receiver to take as an event. A coefficient still in flight when
-the reset asserts is cleared at both ends, and both ends leave reset
-equal, so the next flip is seen once.
+of the other reset, taken from the tile's reset pin as a level through a
+two-stage synchronizer in its own clock. After any reset the sender's
+toggle, the synchronizer stages and the receiver's last value are all 0,
+so no difference is left for the receiver to take as an event, and both
+ends leave reset equal, so the next flip is seen once. The sender flips
+its toggle one ring_clk edge after the write completes, and only if that
+edge samples ring_rst_n high, so a ring reset that falls in that cycle
+drops the copy before any synchronizer sees it. The receiver makes no
+copy while its copy of the ring reset is low.
 
 Reset length
 ~~~~~~~~~~~~

@@ -49,6 +49,7 @@ module skarn_tile_ring (
   logic          last_coefficient_flit;
   logic          shift_coefficient;
   logic          latch_coefficient;
+  logic          coefficient_pending_q;
   logic          assembly_clock;
   logic          hold_clock;
   logic [119:0]  coefficient_assembly_q;
@@ -203,6 +204,18 @@ module skarn_tile_ring (
     coefficient_assembly_q <= {flit_byte, coefficient_assembly_q[119:8]};
   end
 
+  // A completed write's copy stays pending in the ring domain for one ring_clk cycle and
+  // is passed to the core end at the next edge only if that edge samples ring_rst_n high,
+  // so a ring reset that falls in that cycle drops it whatever the core end's
+  // synchronizers resolve.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      coefficient_pending_q <= 1'b0;
+    end else begin
+      coefficient_pending_q <= latch_coefficient;
+    end
+  end
+
   // hold register and toggle
   skarn_clock_gate hold_gate (
     .clk         (ring_clk),
@@ -218,7 +231,7 @@ module skarn_tile_ring (
   always_ff @(posedge ring_clk) begin
     if (!crossing_ring_rst_n) begin
       coefficient_toggle_q <= 1'b0;
-    end else if (latch_coefficient) begin
+    end else if (coefficient_pending_q & ring_rst_n) begin
       coefficient_toggle_q <= ~coefficient_toggle_q;
     end
   end
@@ -234,8 +247,9 @@ module skarn_tile_ring (
   );
 
   // a toggle that arrives while busy waits until busy falls, and the hold register
-  // stays stable meanwhile because later writes are refused
-  assign coefficient_load = (coefficient_toggle_core ^ coefficient_seen_q) & ~core_busy;
+  // stays stable meanwhile because later writes are refused; no copy is made once the
+  // core end has taken a ring reset
+  assign coefficient_load = (coefficient_toggle_core ^ coefficient_seen_q) & ~core_busy & ring_reset_core_n;
 
   always_ff @(posedge core_clk) begin
     if (!crossing_core_rst_n) begin

@@ -1602,6 +1602,7 @@ module skarn_mle_tb;
 
     ring_crossing_sweep();
     test_reset_ring_start();
+    test_reset_ring_coefficient();
     case_test("expand_n8");
   endtask
 
@@ -1713,6 +1714,92 @@ module skarn_mle_tb;
       start_at_ring_reset(offsets[i]);
     end
     expect_coefficients("expansion after the ring resets");
+  endtask
+
+  // An idle unit takes a coefficient write for the tile while ring_rst_n falls the given
+  // time before the edge at which the tile's node samples the last data flit. The top
+  // registers the ring reset for the tiles, so the node completes the write at that edge
+  // and is reset from the next, which drops the copy. An expansion of n = 6 then shows
+  // the old coefficients at beat j*.
+  task automatic coefficient_at_ring_reset(input int tile, input realtime offset);
+    logic [127:0] factors [$];
+    logic [127:0] value;
+    logic [127:0] lane;
+    logic [127:0] expected;
+    realtime      last_sampled;
+    realtime      sample_edge;
+    realtime      fall;
+    int           jstar;
+    string        what;
+
+    what = $sformatf("ring reset %0.1f ns before tile %0d samples the last flit of its coefficient write", offset,
+                     tile);
+
+    // A' for r_3..5 of 0 or 1 is 1 at j* and 0 elsewhere
+    jstar = $urandom_range(7);
+    for (int j = 0; j < 8; j++) begin
+      factors.push_back(j == jstar ? 128'd1 : 128'd0);
+    end
+    load_table(8, 0, factors);
+
+    // the header is driven at the next edge, so the west register samples the last data
+    // flit 17 ring cycles after that, and every node adds one cycle
+    ring_wait_sent();
+    @(negedge ring_clk);
+    value = random_value();
+    push_write(ring_position(tile), 0, value, 16);
+    last_sampled = $realtime + RING_PERIOD / 2.0 + 17.0 * RING_PERIOD;
+    sample_edge = last_sampled + ring_pass_time - real'(TOP_HOP + 1 - ring_position(tile)) * RING_PERIOD;
+    fall = clear_of_edges(sample_edge - offset);
+    if (sample_edge - fall < 1.199 || sample_edge - fall > 3.801) begin
+      fail($sformatf("bench: %s, ring_rst_n would fall %0.3f ns before the edge", what, sample_edge - fall));
+    end
+
+    #(fall - $realtime);
+    if (flits_sampled != flits_pushed || sampled_time < last_sampled - 0.01 || sampled_time > last_sampled + 0.01) begin
+      fail($sformatf("bench: %s, the last flit entered at %0.3f ns, expected %0.3f ns", what, sampled_time,
+                     last_sampled));
+    end
+    ring_rst_n = 1'b0;
+    forget_ring();
+    #(RESET_LENGTH);
+    ring_rst_n = 1'b1;
+
+    ring_wait(6);
+    expect_beats(EXPECT_CAPTURE, 8);
+    start_operation(config_value(OP_EXPAND, 6, jstar));
+    wait_beats(what, 2000);
+    finish_operation(what);
+
+    // beat j* carries the coefficients, the others are zero
+    foreach (captured[beat]) begin
+      for (int lane_tile = 0; lane_tile < 8; lane_tile++) begin
+        lane = captured[beat][128*lane_tile +: 128];
+        expected = beat == jstar ? coefficients[lane_tile] : '0;
+        if (lane_tile == tile && beat == jstar && lane === value) begin
+          fail($sformatf("%s: the write survived the reset", what));
+        end else if (lane !== expected) begin
+          fail($sformatf("%s: beat %0d lane %0d is %032x, expected %032x", what, beat, lane_tile, lane, expected));
+        end
+        if (beat == jstar) begin
+          coefficients[lane_tile] = lane;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_reset_ring_coefficient();
+    realtime offsets [5];
+
+    offsets = '{1.2, 1.8, 2.5, 3.0, 3.5};
+    load_constant(9, 0, 128'd1);
+    write_coefficients();
+
+    for (int tile = 0; tile < 8; tile++) begin
+      foreach (offsets[i]) begin
+        coefficient_at_ring_reset(tile, offsets[i]);
+      end
+    end
   endtask
 
   // moves a reset edge at least 0.1 ns off every rising clock edge, where the bench and

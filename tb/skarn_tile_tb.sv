@@ -738,20 +738,30 @@ module skarn_tile_tb;
   endtask
 
   // A write whose last flit is sampled at the last ring edge before a ring reset, with
-  // core_busy low. ring_rst_n falls the given time after that edge and is held for the
-  // given number of ring cycles.
-  task automatic write_before_ring_reset(input realtime delay, input int length);
+  // core_busy low. ring_rst_n falls the given time after that edge, before the next one,
+  // and is held for the given number of ring cycles. The reset drops the pending copy, so
+  // base keeps its value.
+  task automatic write_dropped_by_ring_reset(input realtime delay, input int length);
+    logic [127:0] held;
     logic [127:0] value;
     logic [15:0]  none [$];
     string        what;
 
-    what = $sformatf("coefficient write completing at the ring edge %0.1f ns before ring_rst_n falls, ring reset of %0d ring cycles",
+    what = $sformatf("coefficient write completing %0.1f ns before ring_rst_n falls, ring reset of %0d ring cycles",
                      delay, length);
+    if (delay <= 0.0 || delay >= RING_PERIOD) begin
+      fail($sformatf("bench: %s, the fall is not inside the ring cycle after the write", what));
+    end
+    held = model_base;
     value = random_value();
     @(negedge ring_clk);
-    base_settled = 1'b0;
     push_write(0, 0, value, 16);
     ring_wait(17);
+
+    // the last data flit is on ring_in, so the next edge completes the write
+    if (ring_queue.size() != 0 || ring_in !== data_flit(value[127:120])) begin
+      fail($sformatf("bench: %s, ring_in holds %04x before the completing edge", what, ring_in));
+    end
     @(posedge ring_clk);
     #(delay);
     ring_rst_n = 1'b0;
@@ -762,10 +772,8 @@ module skarn_tile_tb;
     ring_rst_n = 1'b1;
     ring_drain();
     expect_ring(none, what);
-    core_wait(8);
-    model_base = value;
-    base_settled = 1'b1;
-    expect_base(value, what);
+    core_wait(20);
+    expect_base(held, what);
   endtask
 
   // A write whose last flit is sampled at the given ring edge of a ring reset, counting
@@ -991,13 +999,13 @@ module skarn_tile_tb;
     write_coefficient(random_value());
     expect_base(model_base, "first coefficient");
 
-    // a write that completed before the reset is copied, the reset's fall placed as the
-    // top's register would drive it and later in the cycle
+    // a write that completes at the edge before the reset is dropped, the reset's fall
+    // placed as the top's register would drive it and later in the cycle
     foreach (delays[i]) begin
-      write_before_ring_reset(delays[i], 2);
+      write_dropped_by_ring_reset(delays[i], 2);
       write_coefficient(random_value());
       expect_base(model_base, "coefficient written after a ring reset");
-      write_before_ring_reset(delays[i], RESET_RING_CYCLES);
+      write_dropped_by_ring_reset(delays[i], RESET_RING_CYCLES);
       write_coefficient(random_value());
       expect_base(model_base, "coefficient written after a ring reset");
     end

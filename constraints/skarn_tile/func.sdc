@@ -35,6 +35,11 @@ set_output_delay {*}$core_side -max 720 [get_ports {result_data* result_valid}]
 set_output_delay {*}$core_side -min 0 [get_ports {result_data* result_valid}]
 
 # ring_clk interface
+# The node samples ring_rst_n as data at ring_clk. A coefficient write's copy passes to the core end
+# at the edge after the write completes only if that edge samples ring_rst_n high, so that a ring
+# reset falling in that cycle drops the copy whatever the core end's synchronizers resolve. The drop
+# rests on ring_rst_n meeting setup at that edge within the budget below; the top drives the pin
+# from a ring_clk register.
 set ring_side [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_side -max 2770 [get_ports {ring_in* ring_rst_n}]
 set_input_delay {*}$ring_side -min 0 [get_ports {ring_in* ring_rst_n}]
