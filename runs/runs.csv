@@ -169,3 +169,6 @@ reset_signoff_1,"tile of the second reset mend (832e742), from an empty folder: 
 reset_signoff_1_place,"top of the second reset mend on that tile (674e765, input hash 768cee5446affd52): global placement 45 min beside the tile's sign-off; detailed placement fails with DPL-0036 on wire11699, a repair buffer 24 um inside u_tile4",placement,,,,,,
 reset_signoff_1_resume,"the same top resumed at detailed placement with DETAIL_PLACEMENT_ARGS (input hash 2d7116a99cc72bc0): CTS 5.3 min, global route 26.4 min, detailed route 67.7 min to 0 violations on 11 threads; flow view at final setup +16.7 ps, hold -24.5 ps on 176 endpoints before the Vt stage",route,16.7,0,-24.5,0,0,
 reset_signoff_1_vt,"Vt stage of the resumed top (hash cba253dfce50776b): flow view setup +22.6 ps, hold -1.8 ps; signoff/skarn_mle.toml (no clock ECO): SIGNOFF FAIL skarn_mle, 27 passed, slack (hold -1.77 ps at FF, u_lookup.sram_address[56] to u_sram7.ram/addr_in[0]), levels (tile FAIL), record (excepted endpoints 470 against 482); setup +20.2 ps at SS; 192.04 mW; project checks 9 of 11 pass, flat_timing (FF hold -2.2 ps) and tile_clock_pins (no ECO buffers) fail",sign-off,20.2,0,-1.8,0,0,
+reset_signoff_1_tile760,"the second layout's tile rebuilt from an empty folder at b567aea (input hash f1a33ae932cbf3a7), byte for byte the earlier build, signed off at the 760 ps factor_data and 540 ps cmd_* budgets of 353e72a: SIGNOFF PASS skarn_tile, 27 passed; setup +6.4 ps at SS (cmd_op[0] to accumulator1_gate.icg/ENA), hold +1.2 ps at FF (factor_data[12] to operand_a_q[12]); 13.818 mW; mutant survivor 5",sign-off,6.4,0,1.2,0,0,
+reset_signoff_1_vt2,"Vt stage of 731d17f with the launch round on the second layout's routed top (hash dec12aeb484adfef): 3 leaf clock buffers LVT to RVT; flow view hold -1.77 to +0.6 ps, setup +22.6 ps",Vt stage,22.6,0,0.6,0,0,
+reset_signoff_1_eco,"release 1.1's clock ECO on reset_signoff_1_vt2 (hash 42ba95361588504a, 11 threads): flow view setup +22.6 ps, hold +0.4 ps; skarn_mle-eco: SIGNOFF FAIL, 29 passed, only levels failed (the tile's report was being rewritten by its own sign-off beside it); slack 42 of 42, drc, lvs, ir, frozen, bench 16 of 16, gatesim 24 of 24; not signed off again, superseded by the coefficient mend",sign-off,19.6,0,0.4,0,0,

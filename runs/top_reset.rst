@@ -293,3 +293,88 @@ configuration was not run with --record.
        are not in this database
    * - IR sum
      - not run
+
+Budgets and Vt stage on the second layout
+-----------------------------------------
+
+The tile's factor_data budget in its sign-off constraints moved from 820
+to 760 ps and its cmd_* budget from 550 to 540 ps, since the flat timing
+of release 1.1's databases reads those ports at 526.8 and 419.2 ps at SS
+(runs/flat_timing.rst, doc/plan.rst). The flow still aims at 820 and
+550 ps, so its written SDC and the tile's layout are unchanged; the
+flow's SDC was written again and compared. The second layout's tile,
+rebuilt from an empty folder (input hash f1a33ae932cbf3a7), was byte for
+byte the earlier one and signed off with SIGNOFF PASS skarn_tile (27
+passed) at the new budgets: setup +6.4 ps at SS (cmd_op[0] to the
+accumulator1 clock gate's enable), hold +1.2 ps at FF (factor_data[12]
+to operand_a_q[12]), 13.818 mW.
+
+The top's Vt stage gained a launch round. A hold miss into an SRAM whose
+data path is already in the slowest Vt takes a slower leaf clock buffer
+at its start register, where every register on that buffer keeps 15 ps
+of hold at D and SI and 20 ps of setup from Q, and the round is taken
+back if the worst hold gets worse. On the second layout's routed top it
+moved three leaf buffers from LVT to RVT and took hold at the flow's view
+from -1.77 to +0.6 ps, with setup unchanged at +22.6 ps. After the clock
+ECO the flow's view read setup +22.6 ps and hold +0.4 ps. The
+skarn_mle-eco sign-off of that database passed every check but levels,
+which read the tile's report while the tile's own sign-off was running
+again beside it. The second layout was not signed off again after
+that, because the third part below changes the tile.
+
+Third part
+----------
+
+One fault was left. A coefficient write whose last flit reached its tile
+in the ring_clk cycle after ring_rst_n fell at the unit's port was still
+copied into base. The top registers the ring reset for the tiles, so the
+tile's node samples its pin high at the edge that completes the write
+and flips the coefficient toggle. The core end took ring_rst_n through
+its two-stage synchronizer, which brought the reset to the toggle
+synchronizer and the last-value register at the same core_clk edge at
+which the flipped toggle arrived, so base took the coefficient and the
+reset cleared the crossing only behind it. Gating the copy with the
+synchronized reset alone would rest on two synchronizers resolving at
+the same edge.
+
+The node now keeps a completed write pending for one ring_clk cycle
+(coefficient_pending_q) and flips the toggle at the next edge only if
+that edge samples ring_rst_n high. A ring reset that falls in that
+cycle drops the copy in the ring domain, before any synchronizer sees
+it, so the outcome rests only on ring_rst_n meeting setup at ring_clk,
+which the tile's port budget bounds. The core end also makes no copy
+while its copy of the ring reset is low. The copy now lands within one
+ring_clk cycle and four core_clk cycles of the completing edge, which
+keeps a coefficient write followed at once by START ahead of the START
+(doc/plan.rst). A ring reset that falls after the toggle has flipped
+still meets the copy in the crossing, and the copy is then made whole or
+dropped whole (doc/interface.rst).
+
+.. code-block:: text
+
+   this RTL, --top skarn_tile   RESET DOMAINS PASS: 45 registers checked
+   this RTL, skarn_mle          RESET DOMAINS PASS: 122 registers checked
+   four-state reset             FOUR-STATE PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - before (353e72a)
+     - this RTL
+   * - reset_ring (top), a coefficient write to each tile with the
+       unit's ring_rst_n falling 1.2 to 3.5 ns before the edge at which
+       the tile samples the last flit, then an expansion with n = 6
+     - 20 errors (the bench's limit, tiles 0 to 3), the write survived
+       the reset in every case reached
+     - passes, 40 cases
+   * - reset_ring_coefficient (tile), the tile's ring_rst_n falling 0.1
+       to 2.5 ns after the completing edge, resets of 2 and 8 cycles
+     - 8 errors, base took the new coefficient
+     - passes, base keeps its value
+
+The tile run's cases asserted the opposite outcome before this part and
+were changed to the interface's rule. The top's cases all give the tile
+the same pin, low from the edge after the completing one, so the offsets
+only move the fall at the unit's port. No bench run places a ring reset
+in the four core_clk cycles after the toggle flips.

@@ -14,35 +14,20 @@ doc/integration.rst.
 
 ![release 1.1: tiles (green) above and below the SRAM band (yellow) and the M6 spine (blue)](runs/skarn_mle_1.1_floorplan.png)
 
-The RTL on main carries a mend of both levels at the assertion of either
-reset (runs/top_reset.rst): no handshake completes at a core_clk edge in
-a core reset, a START or a coefficient write is taken whole or dropped
-whole at a ring reset, STATUS.busy no longer reads 1 at a core reset,
-and each domain of the top and of the tile takes the other domain's
-reset as a level through a two-stage synchronizer. `make signoff`
-builds this RTL with release 1.1's recipe: both levels from RTL, the
-top's Vt stage and the clock ECO, and signs off the tile (skarn_tile)
-and the ECO's configuration of the top (skarn_mle-eco). Its first
-build (reset_signoff_1, 674e765 and the flow change of the next commit)
-is not signed off. The tile was built from an empty folder and
-signs off with SIGNOFF FAIL skarn_tile: 26 checks pass, and slack fails
-with setup at SS of -20.0 ps on 85 factor_data port paths into
-operand_a_q (hold +1.2 ps at FF). Its project checks pass (slices 100.0%,
-utilization 54.52%, SLVT 29.3%, scan 5 of 5 chains). The top stopped at
-detailed placement (DPL-0036: repair had put a wire buffer 24 um inside
-u_tile4), and was resumed there with a wider legalization window
-(DETAIL_PLACEMENT_ARGS in flow/top/config.mk). The
-resumed run routed to 0 violations (setup +16.7 ps and hold -24.5 ps at
-the flow's view before the Vt stage, reset_signoff_1_resume), and its
-Vt stage signs off in the configuration without the clock ECO with
-SIGNOFF FAIL skarn_mle: 27 checks pass, and slack (hold -1.77 ps at FF
-on u_lookup.sram_address[56] to u_sram7), levels (the tile's FAIL) and
-record fail (runs/top_reset.rst). The clock ECO and its sign-off, the
-hand-off and the IR sum were not run on it. Of the project checks on
-the Vt stage, flat timing fails on the same hold (-2.2 ps flat) and the
-tile clock pins fail without the ECO's buffers, and the other nine pass.
-Release 1.1 (e564cd2) therefore stays the signed-off release, and the
-table below is release 1.1's.
+The RTL on main mends eight faults of both levels at the assertion of
+either reset (runs/top_reset.rst): no handshake completes at a core_clk
+edge in a core reset, a START or a coefficient write is taken whole or
+dropped whole at a ring reset, a coefficient write that completes in the
+ring_clk cycle before a tile's ring reset is dropped, STATUS.busy no
+longer reads 1 at a core reset, and each domain of the top and of the
+tile takes the other domain's reset as a level through a two-stage
+synchronizer. `make signoff` builds this RTL with release 1.1's recipe:
+both levels from RTL, the top's Vt stage and the clock ECO, and signs
+off the tile (skarn_tile) and the ECO's configuration of the top
+(skarn_mle-eco). The layout of the RTL at 17903e9 (reset_signoff_3) is
+being built and is not signed off yet. Release 1.1 (e564cd2) stays the
+last signed-off layout, it holds none of these mends, and the table
+below is release 1.1's.
 
 Release 1.1 is release 1.0 with a clock buffer beside each of the 16
 tile clock pins, added by an ECO on release 1.0's routed top
@@ -258,22 +243,29 @@ kit used.
 
 ## Open items
 
-- The tile of the reset mend misses setup at SS by 20.0 ps on 85
-  factor_data port paths into operand_a_q (reset_signoff_1). The flow
-  ends at -23.5 ps with every cell on them in SLVT. The 820 ps factor
-  budget leaves about 100 ps for the tile's part, and this layout's
-  operand_clock subtree arrives 45 ps before the mean that port delays
-  count from. Moving that subtree's 20 buffers to RVT gives +3.2 ps
-  setup but -7.4 ps hold at FF on the same paths, whose hold margin was
-  +3.0 ps, so the window of the two corners cannot be met by the clock
-  alone. The flat timing of the previous layout read factor_data at
-  609.6 ps against the 820 ps budget. A smaller factor budget, or
-  sizing on the port paths with a route and then a top built on the
-  tile's new views, is the open choice.
-- The mended top's Vt stage misses hold at FF by 1.77 ps on one SRAM
-  address path (u_lookup.sram_address[56] to u_sram7), and release
-  1.1's clock ECO, its sign-off (skarn_mle-eco), the IR sum and the
-  hand-off were not run on it (reset_signoff_1_vt).
+- Release 1.1 (e564cd2), the last signed-off layout, has the reset
+  faults that the RTL on main mends (runs/top_reset.rst), and they stay
+  open until a layout of that RTL signs off at both levels. A ring reset
+  can split a START between its capture registers, so the sequencer hangs
+  or a table load writes SRAM entries that the host did not name.
+  wit_ready and out_valid stay high at the first core_clk edge in a core
+  reset and show their flops' power-up values before the first edge. A
+  write at the fall of core_rst_n can be taken by some of CONFIG's bits
+  and refused by others. A START whose last flit reaches the top node at
+  the first ring_clk edge of a ring reset runs. STATUS.busy reads 1 for
+  one ring_clk cycle after core_rst_n falls. A coefficient write at the
+  instant of a core reset can leave a malformed flit on ring_out. A
+  coefficient write whose last flit reaches its tile in the ring_clk
+  cycle after ring_rst_n falls is copied into base. Release 1.1 keeps
+  the registers of wit_ready and out_valid on its scan chains. Only the
+  first layout of the mend (top_reset_1, RTL of 00c4cc2), which was
+  superseded unsigned, has them off the chains, and the RTL on main puts
+  them on chain 0.
+- The second layout of the mend (reset_signoff_1, without the last
+  fault's mend) was superseded unsigned. Its tile signed off at the
+  760 and 540 ps budgets, and its top's ECO configuration failed only on
+  the levels check, which read the tile's report while the tile was being
+  signed off again (runs/top_reset.rst).
 
 - Each tile is clocked later than in release 1.0, by 3.8 to 43.1 ps at
   the tile pins at SS, although every new buffer is in the fastest Vt that
