@@ -20,36 +20,36 @@ skarn_mle-eco,bench_eval_cycles,65554
 skarn_mle-eco,bench_expand_cycles,65536
 skarn_mle-eco,bench_power_from_ns,2773
 skarn_mle-eco,bench_power_to_ns,68309
-skarn_mle-eco,cell_area_um2,4113.15
+skarn_mle-eco,cell_area_um2,4108.98
 skarn_mle-eco,core_area_um2,112908
 skarn_mle-eco,die_area_um2,113945
-skarn_mle-eco,excepted_endpoints,482
+skarn_mle-eco,excepted_endpoints,470
 skarn_mle-eco,exceptions,16
-skarn_mle-eco,hold_slack_ns,0.003807
+skarn_mle-eco,hold_slack_ns,0.00043
 skarn_mle-eco,max_delays_ns,1
 skarn_mle-eco,period_ns,1
-skarn_mle-eco,power_mw,190.418
-skarn_mle-eco,setup_slack_ns,0.016576
+skarn_mle-eco,power_mw,81.5343
+skarn_mle-eco,setup_slack_ns,0.019589
 skarn_mle-eco,synth_cells,21239
-skarn_mle-eco,timed_endpoints,27800
-skarn_mle-eco,wire_length_um,822327
+skarn_mle-eco,timed_endpoints,27794
+skarn_mle-eco,wire_length_um,812663
 skarn_tile,bench_eval_cycles,65554
 skarn_tile,bench_expand_cycles,65536
 skarn_tile,bench_power_from_ns,2773
 skarn_tile,bench_power_to_ns,68309
-skarn_tile,cell_area_um2,3378.4
+skarn_tile,cell_area_um2,3372.03
 skarn_tile,core_area_um2,6197.08
 skarn_tile,die_area_um2,6369.13
 skarn_tile,excepted_endpoints,529
 skarn_tile,exceptions,11
-skarn_tile,hold_slack_ns,0.001237
+skarn_tile,hold_slack_ns,0.002183
 skarn_tile,max_delays_ns,6
 skarn_tile,period_ns,1
-skarn_tile,power_mw,13.8181
-skarn_tile,setup_slack_ns,-0.020005
-skarn_tile,synth_cells,20613
-skarn_tile,timed_endpoints,12066
-skarn_tile,wire_length_um,149593
+skarn_tile,power_mw,13.8968
+skarn_tile,setup_slack_ns,0.009572
+skarn_tile,synth_cells,20562
+skarn_tile,timed_endpoints,12070
+skarn_tile,wire_length_um,150915
 skarn_tile-r12,bench_eval_cycles,65554
 skarn_tile-r12,bench_expand_cycles,65536
 skarn_tile-r12,bench_power_from_ns,2773

@@ -378,3 +378,53 @@ were changed to the interface's rule. The top's cases all give the tile
 the same pin, low from the edge after the completing one, so the offsets
 only move the fall at the unit's port. No bench run places a ring reset
 in the four core_clk cycles after the toggle flips.
+
+Third layout
+------------
+
+Both levels were built from an empty build folder by ``make signoff``
+with --record at both levels (tile input hash 4c56aaae751b0578, hold
+stage b5e57a9014de04ef, top input hash d70b8f08501cc576). The tile took
+2 h 4 min to final and 8 min for its hold stage and views, and signs off
+at the 760 and 540 ps budgets:
+
+.. code-block:: text
+
+   PASS  slack  30 of 30 items passed
+   setup/func/SS  +0.0096 ns  sum_data[7] to operand_b_q[7]$_DFF_P_/D
+   hold/func/FF   +0.0022 ns  factor_data[72] to operand_a_q[72]$_DFF_P_/D
+   PASS  mutants  survivor 5: ring.assembly_gate enable stuck at 1
+   SIGNOFF PASS skarn_tile: 27 passed
+
+The flow's own view of the tile ends at -21.9 ps, on factor_data paths
+timed at the layout's 820 ps budget.
+
+The top, on the tile's new views, took 50.8 min for global placement,
+3.2 min for detailed placement (no failure with the wider window), 4.5
+min for the clock tree, 22.2 min for global route and 58.3 min for
+detailed route, which ended with 0 violations on 11 threads. At the
+flow's view the routed top read setup +10.1 ps and hold -22.5 ps, and the
+Vt stage (hash c6e42712fe8fc560) left setup at +10.1 ps and hold at
+-5.7 ps. Its launch round found no clock buffer that it could slow:
+
+.. code-block:: text
+
+   eco vt: round 1, 224 cells to a slower Vt
+   eco vt: 64 budget pins of the tiles, 127 cells to SLVT, 9 kept for hold
+   eco vt: 6 SRAM clock buffers to a faster Vt
+   eco vt: launch round 1, no clock buffer to a slower Vt
+   worst slack max 10.1
+   worst slack min -5.7
+
+A probe of the Vt stage's database at FF alone (func SDC of the flow,
+propagated clocks, one corner loaded) lists the hold misses that remain.
+The first is a shift path, which the sign-off times in shift mode only:
+
+.. code-block:: text
+
+   u_lookup.sram_address[7]/SI (from scan_in[0])   -10.80
+   u_witness.head_data[58]/D                         -6.80
+   u_sram9.ram/wd_in[7]                              -5.69
+   u_sram8.ram/wd_in[17]                             -3.06
+   u_sram4.ram/wd_in[7]                              -2.62
+   u_witness.head_data[22]/D                         -1.66
