@@ -24,10 +24,14 @@ tile takes the other domain's reset as a level through a two-stage
 synchronizer. `make signoff` builds this RTL with release 1.1's recipe:
 both levels from RTL, the top's Vt stage and the clock ECO, and signs
 off the tile (skarn_tile) and the ECO's configuration of the top
-(skarn_mle-eco). The layout of the RTL at 17903e9 (reset_signoff_3) is
-being built and is not signed off yet. Release 1.1 (e564cd2) stays the
-last signed-off layout, it holds none of these mends, and the table
-below is release 1.1's.
+(skarn_mle-eco). In its build of the RTL at 17903e9 from an empty
+folder (reset_signoff_3), the tile signs off with SIGNOFF PASS
+skarn_tile (27 passed, setup +9.6 ps at SS, hold +2.2 ps at FF). The top
+routed to 0 violations, but its Vt stage leaves hold at -5.7 ps at FF at
+the flow's view, on paths into the witness buffer and the SRAMs' write
+data, so the top is not signed off (runs/top_reset.rst). Release 1.1
+(e564cd2) stays the last signed-off layout, it holds none of these
+mends, and the table below is release 1.1's.
 
 Release 1.1 is release 1.0 with a clock buffer beside each of the 16
 tile clock pins, added by an ECO on release 1.0's routed top
@@ -261,6 +265,12 @@ kit used.
   first layout of the mend (top_reset_1, RTL of 00c4cc2), which was
   superseded unsigned, has them off the chains, and the RTL on main puts
   them on chain 0.
+- The top of the third layout (reset_signoff_3) misses hold at FF by up
+  to 6.8 ps on five endpoints at the Vt stage (u_witness.head_data[58]
+  and [22], write data of u_sram9, u_sram8 and u_sram4), whose data paths
+  the stage cannot slow further by Vt. A hold ECO with new delay cells
+  and an incremental route on the routed top, then its sign-off, is the
+  open step.
 - The second layout of the mend (reset_signoff_1, without the last
   fault's mend) was superseded unsigned. Its tile signed off at the
   760 and 540 ps budgets, and its top's ECO configuration failed only on
