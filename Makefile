@@ -8,6 +8,7 @@ include flow/top.mk
 include flow/top_eco.mk
 include flow/handoff.mk
 include eco/tile_clock.mk
+include flow/top_hold.mk
 include flow/images.mk
 include flow/r12.mk
 include flow/measure.mk
@@ -89,14 +90,14 @@ SIGNOFF_LOG ?= build/signoff_stages.log
 tile_sources = $(shell $(tile_make) -s --no-print-directory print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p') \
   $(filter-out flow/tile/eco_hold.tcl,$(sort $(wildcard flow/tile.mk flow/tile/* flow/common/* constraints/skarn_tile/*))) \
   $(TILE_EXTRA_SOURCES)
-# The top's Vt stage has a stamp
-# of its own, so its script stays out. The top's flow reads the tile's
+# The top's Vt and hold stages have
+# stamps of their own, so their scripts stay out. The top's flow reads the tile's
 # abstract and timing views, so their content stands for the tile: a change
 # inside the tile that leaves them as they were does not rebuild the top.
 # The tile's GDS is merged by the Vt stage, whose stamp covers it.
 top_tile_views = $(tile_views)/skarn_tile.lef $(tile_views)/skarn_tile_slow.lib $(tile_views)/skarn_tile_fast.lib
 top_sources = $(shell $(TOP_FLOW) -s --no-print-directory print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p') \
-  $(filter-out flow/top/eco_vt.tcl,$(sort $(wildcard flow/top.mk flow/top/* flow/common/* constraints/skarn_mle/*))) \
+  $(filter-out flow/top/eco_vt.tcl flow/top/eco_hold.tcl,$(sort $(wildcard flow/top.mk flow/top/* flow/common/* constraints/skarn_mle/*))) \
   $(TOP_EXTRA_SOURCES) $(top_tile_views)
 # Called through a variable so that make -n prints these recipes and does
 # not run their rm -rf, which it would do for a line naming $$(MAKE).
@@ -105,7 +106,7 @@ level_make = $(MAKE)
 TOP_SEED ?=
 stage_time = echo "$$(date -u '+%F %T') $(1)" >> $(SIGNOFF_LOG)
 
-.PHONY: tile-level tile-hold-level top-level top-vt-level top-eco-clock-level
+.PHONY: tile-level tile-hold-level top-level top-vt-level top-eco-clock-level top-eco-hold-level
 tile-level:
 	mkdir -p build
 	hash=$$(cat $(tile_sources) | sha256sum | cut -c1-16); \
@@ -161,6 +162,17 @@ top-eco-clock-level: top-level
 	else \
 	  rm -f $(TOP_WORK)/clock.hash && $(level_make) top-eco-clock && echo $$hash > $(TOP_WORK)/clock.hash && \
 	  $(call stage_time,top eco clock $$hash); \
+	fi
+
+# the hold stage on the clock ECO's result, redone when that result or the
+# stage changes
+top-eco-hold-level: top-eco-clock-level
+	hash=$$(cat $(TOP_WORK)/clock.hash flow/top_hold.mk flow/top/eco_hold.tcl | sha256sum | cut -c1-16); \
+	if [ -s $(TOP_WORK)/hold.hash ] && [ "$$(cat $(TOP_WORK)/hold.hash)" = "$$hash" ] && [ -s $(top_hold_results)/6_final.gds ]; then \
+	  echo "top hold stage: inputs unchanged ($$hash), cached result kept"; $(call stage_time,top eco hold kept $$hash); \
+	else \
+	  rm -f $(TOP_WORK)/hold.hash && $(level_make) top-eco-hold && echo $$hash > $(TOP_WORK)/hold.hash && \
+	  $(call stage_time,top eco hold $$hash); \
 	fi
 
 # full rebuild of both levels and the ECO, and sign-off of the tile and of

@@ -20,13 +20,11 @@ signed off (tile_signoff_11 at skarn_tile and eco_signoff_4 at the ECO's
 configuration skarn_mle-eco, whose figures equal those of the first
 release run, tile_signoff_9 and eco_signoff_2).
 
-The RTL on main carries a mend of both levels at the assertion of either
+The RTL on main mends faults of both levels at the assertion of either
 reset (runs/top_reset.rst). The Resets section and the reset rows of
-doc/interface.rst describe the mended RTL. Its layout (reset_signoff_1)
-is not signed off, because the tile misses setup at SS by 20 ps and the
-top hold at FF by 1.77 ps, so the
-pins, figures, views and chain lengths in this manual remain those of
-release 1.1.
+doc/interface.rst describe the mended RTL. Its layout is not signed off
+yet, so the pins, figures, views and chain lengths in this manual remain
+those of release 1.1.
 
 Outline and layers
 ------------------

@@ -1,0 +1,19 @@
+# Delay buffers in front of the hold misses that the Vt stage leaves, on the
+# clock ECO's routed top (FLOW_VARIANT hold). make signoff does not run it
+# yet, so sign-off, the checks and the hand-off still read the clock ECO's
+# database.
+top_hold_results = $(TOP_WORK)/results/asap7/skarn_mle/hold
+TOP_HOLD_MARGIN ?= 3
+TOP_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+
+.PHONY: top-eco-hold
+top-eco-hold:
+	test -s $(top_clock)/6_final.odb
+	rm -rf $(top_hold_results)
+	mkdir -p $(top_hold_results)
+	$(TOP_FLOW) FLOW_VARIANT=hold run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
+	  TOP_HOLD_SOURCE=$(top_clock) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_HOLD_BUFFER=$(TOP_HOLD_BUFFER)
+	cp $(top_clock)/6_final.sdc $(top_hold_results)/6_1_fill.sdc
+	cp $(top_clock)/6_final.sdc $(top_hold_results)/6_final.sdc
+	cp $(top_clock)/scan_chains.txt $(top_hold_results)/scan_chains.txt
+	$(TOP_FLOW) FLOW_VARIANT=hold do-6_report do-gds
