@@ -428,3 +428,45 @@ The first is a shift path, which the sign-off times in shift mode only:
    u_sram8.ram/wd_in[17]                             -3.06
    u_sram4.ram/wd_in[7]                              -2.62
    u_witness.head_data[22]/D                         -1.66
+
+The clock ECO (hash 3d0dc785a578db8e) added its 16 buffers, and the
+skarn_mle-eco sign-off of its database fails on hold at FF alone, on
+three SRAM write-data pins. The tile's sign-off of this layout is the one
+that the levels check reads.
+
+.. code-block:: text
+
+   FAIL  slack  40 of 42 items passed
+         fail hold/func/FF: -0.005944 ns, u_table_load.write_data[7]$_DFF_P_/QN
+              to u_sram9.ram/wd_in[7]; 3 of 12811 endpoints miss, by 0.01148 ns in all
+         fail hold/shift/FF: the same endpoints
+   next   u_sram4.ram/wd_in[7] -2.9 ps, u_sram8.ram/wd_in[17] -2.7 ps,
+          u_sram6.ram/wd_in[7] +4.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner (func)
+     - setup
+     - hold
+   * - SS
+     - +8.2 ps
+     - +18.2 ps
+   * - TT
+     - +149.2 ps
+     - +9.5 ps
+   * - FF
+     - +222.8 ps
+     - -5.9 ps
+
+Every cell on these paths is RVT, the slowest Vt that the flow uses, and
+their setup slack at SS is more than 700 ps, so the misses want delay
+cells. Of the project checks on this database, ten of eleven pass. The
+tile's and the top's slices, utilization (tile 54.41%), Vt mix (SLVT
+31.9% in the tile, 22.4% in the top), scan shift (5 chains of the tile,
+39 of the top, with u_witness.ready_q at bit 443 and
+u_output.out_valid_q at bit 822 of chain 0), the floorplan, four-state
+reset and tile clock pins pass. Flat timing fails at FF in both modes on
+the same hold (-5.9 ps), with setup +11.9 ps at SS, and it holds the
+tile's budgets: factor_data arrives 622.6 ps after the tile's mean
+register clock against 760 ps, and cmd_* 451.0 ps against 540 ps, at SS.

@@ -27,11 +27,14 @@ off the tile (skarn_tile) and the ECO's configuration of the top
 (skarn_mle-eco). In its build of the RTL at 17903e9 from an empty
 folder (reset_signoff_3), the tile signs off with SIGNOFF PASS
 skarn_tile (27 passed, setup +9.6 ps at SS, hold +2.2 ps at FF). The top
-routed to 0 violations, but its Vt stage leaves hold at -5.7 ps at FF at
-the flow's view, on paths into the witness buffer and the SRAMs' write
-data, so the top is not signed off (runs/top_reset.rst). Release 1.1
-(e564cd2) stays the last signed-off layout, it holds none of these
-mends, and the table below is release 1.1's.
+routed to 0 violations, and the sign-off of its clock ECO's database
+fails only on hold at FF: -5.9 ps on u_sram9.ram/wd_in[7], with two more
+SRAM write-data pins at -2.9 and -2.7 ps, all on paths already in RVT
+(runs/top_reset.rst). So the top is not signed off, and release 1.1
+(e564cd2) stays the last signed-off layout. It holds none of these
+mends, and the table below is release 1.1's. A hold stage with delay
+buffers (flow/top/eco_hold.tcl, `make top-eco-hold`) is in the tree but
+not yet in `make signoff`.
 
 Release 1.1 is release 1.0 with a clock buffer beside each of the 16
 tile clock pins, added by an ECO on release 1.0's routed top
@@ -265,12 +268,13 @@ kit used.
   first layout of the mend (top_reset_1, RTL of 00c4cc2), which was
   superseded unsigned, has them off the chains, and the RTL on main puts
   them on chain 0.
-- The top of the third layout (reset_signoff_3) misses hold at FF by up
-  to 6.8 ps on five endpoints at the Vt stage (u_witness.head_data[58]
-  and [22], write data of u_sram9, u_sram8 and u_sram4), whose data paths
-  the stage cannot slow further by Vt. A hold ECO with new delay cells
-  and an incremental route on the routed top, then its sign-off, is the
-  open step.
+- The top of the third layout (reset_signoff_3) misses hold at FF in
+  its skarn_mle-eco sign-off on three SRAM write-data pins (worst -5.9 ps,
+  u_table_load.write_data[7] to u_sram9.ram/wd_in[7]), and flat timing
+  fails on the same hold. The Vt stage cannot slow these paths, which are
+  RVT throughout. The hold stage (flow/top/eco_hold.tcl) was tried on the
+  Vt stage's database only, and it is not run by `make signoff`; running
+  it on the clock ECO's result and signing that off is the open step.
 - The second layout of the mend (reset_signoff_1, without the last
   fault's mend) was superseded unsigned. Its tile signed off at the
   760 and 540 ps budgets, and its top's ECO configuration failed only on
@@ -321,9 +325,9 @@ kit used.
   views were checked on the first build only (handoff_r12_1). No release
   run from an empty build folder was made, so `make signoff` still
   builds release 1.1.
-- Mutant survivors on the RTL of the reset mend: 4 (no output changes)
-  and 23, 96, 107 (seen only at a tile's ports, caught by the tile bench)
-  at the top, 5 in the tile (runs/mutants.rst).
+- Mutant survivors on the RTL of 17903e9 (reset_signoff_3): 4 (no
+  output changes), 23 and 96 (seen only at a tile's ports, caught by the
+  tile bench) at the top, and 5 in the tile (runs/mutants.rst).
 - With core_busy held high past the end of a core reset, a tile takes
   coefficient writes at ring edges 3 and 4, because the reset clears its
   busy synchronizer. Inside the top core_busy falls with the tile's reset,
