@@ -20,19 +20,19 @@ skarn_mle-eco,bench_eval_cycles,65554
 skarn_mle-eco,bench_expand_cycles,65536
 skarn_mle-eco,bench_power_from_ns,2773
 skarn_mle-eco,bench_power_to_ns,68309
-skarn_mle-eco,cell_area_um2,4108.98
+skarn_mle-eco,cell_area_um2,4088.07
 skarn_mle-eco,core_area_um2,112908
 skarn_mle-eco,die_area_um2,113945
 skarn_mle-eco,excepted_endpoints,470
 skarn_mle-eco,exceptions,16
-skarn_mle-eco,hold_slack_ns,0.00043
+skarn_mle-eco,hold_slack_ns,-0.005944
 skarn_mle-eco,max_delays_ns,1
 skarn_mle-eco,period_ns,1
-skarn_mle-eco,power_mw,81.5343
-skarn_mle-eco,setup_slack_ns,0.019589
+skarn_mle-eco,power_mw,192.595
+skarn_mle-eco,setup_slack_ns,0.008193
 skarn_mle-eco,synth_cells,21239
 skarn_mle-eco,timed_endpoints,27794
-skarn_mle-eco,wire_length_um,812663
+skarn_mle-eco,wire_length_um,812495
 skarn_tile,bench_eval_cycles,65554
 skarn_tile,bench_expand_cycles,65536
 skarn_tile,bench_power_from_ns,2773

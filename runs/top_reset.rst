@@ -431,8 +431,12 @@ The first is a shift path, which the sign-off times in shift mode only:
 
 The clock ECO (hash 3d0dc785a578db8e) added its 16 buffers, and the
 skarn_mle-eco sign-off of its database fails on hold at FF alone, on
-three SRAM write-data pins. The tile's sign-off of this layout is the one
-that the levels check reads.
+three SRAM write-data pins (SIGNOFF FAIL skarn_mle-eco, 29 passed;
+failed: slack). DRC (3,384 s, nothing outside the stock classes on 241
+of 1,204 windows), LVS, IR, frozen (5 of 5), bench (16 of 16), gate
+simulation (24 of 24), mutants and levels pass, the levels check reading
+this layout's tile sign-off. The unit's power is 192.6 mW, and the IR sum
+of both levels is 2.543% on VDD and 2.431% on VSS (IR SUM PASS).
 
 .. code-block:: text
 
@@ -461,7 +465,8 @@ that the levels check reads.
 
 Every cell on these paths is RVT, the slowest Vt that the flow uses, and
 their setup slack at SS is more than 700 ps, so the misses want delay
-cells. Of the project checks on this database, ten of eleven pass. The
+cells. Of the project checks on this database, ten of eleven pass, and the IR
+sum passes. The
 tile's and the top's slices, utilization (tile 54.41%), Vt mix (SLVT
 31.9% in the tile, 22.4% in the top), scan shift (5 chains of the tile,
 39 of the top, with u_witness.ready_q at bit 443 and
@@ -470,3 +475,6 @@ reset and tile clock pins pass. Flat timing fails at FF in both modes on
 the same hold (-5.9 ps), with setup +11.9 ps at SS, and it holds the
 tile's budgets: factor_data arrives 622.6 ps after the tile's mean
 register clock against 760 ps, and cmd_* 451.0 ps against 540 ps, at SS.
+
+The hand-off and its check were not run on this layout, since its top is
+not signed off.

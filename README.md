@@ -28,7 +28,8 @@ off the tile (skarn_tile) and the ECO's configuration of the top
 folder (reset_signoff_3), the tile signs off with SIGNOFF PASS
 skarn_tile (27 passed, setup +9.6 ps at SS, hold +2.2 ps at FF). The top
 routed to 0 violations, and the sign-off of its clock ECO's database
-fails only on hold at FF: -5.9 ps on u_sram9.ram/wd_in[7], with two more
+fails only on hold at FF (SIGNOFF FAIL skarn_mle-eco, 29 passed, DRC,
+LVS, IR and the IR sum of both levels among them): -5.9 ps on u_sram9.ram/wd_in[7], with two more
 SRAM write-data pins at -2.9 and -2.7 ps, all on paths already in RVT
 (runs/top_reset.rst). So the top is not signed off, and release 1.1
 (e564cd2) stays the last signed-off layout. It holds none of these
