@@ -478,3 +478,6 @@ register clock against 760 ps, and cmd_* 451.0 ps against 540 ps, at SS.
 
 The hand-off and its check were not run on this layout, since its top is
 not signed off.
+
+.. image:: skarn_mle_reset_3_floorplan.png
+   :alt: the clock ECO's routed top of the third layout, tiles above and below the SRAM band

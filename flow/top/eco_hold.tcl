@@ -32,11 +32,15 @@ puts "eco hold: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# endpoints under the margin with room for the buffer's setup cost
-set loads {}
+# endpoints under the margin with room for the buffer's setup cost; the
+# paths are read out before any slack query, which would free them
+set endpoints {}
 foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
-  set pin [get_property [lindex [get_property $path points] end] pin]
-  set name [get_full_name $pin]
+  lappend endpoints [get_full_name [get_property [lindex [get_property $path points] end] pin]]
+}
+set loads {}
+foreach name $endpoints {
+  set pin [get_pins $name]
   set setup [get_property $pin slack_max]
   if {$setup ne "" && $setup < $setup_reserve} {
     puts "eco hold: $name kept, setup slack $setup ps"
