@@ -481,3 +481,28 @@ not signed off.
 
 .. image:: skarn_mle_reset_3_floorplan.png
    :alt: the clock ECO's routed top of the third layout, tiles above and below the SRAM band
+
+Hold stage trial
+----------------
+
+flow/top/eco_hold.tcl puts a BUFx2 (RVT) in front of every FF hold
+endpoint under a margin whose setup slack is at least 100 ps, legalizes
+the new cells with every other cell locked, and routes only the nets
+that it splits, through the clock ECO's windowed route. It was tried on
+the Vt stage's database in a folder of its own (holdtrial), not on the
+clock ECO's result, and make signoff does not run it.
+
+With a margin of 3 ps it placed 13 buffers and routed 26 nets to 0
+violations. A probe at FF alone on the result (flow SDC, propagated
+clocks) cleared every listed miss, but two pins that share the net of
+u_table_load.write_data[7] with the buffered u_sram9 pin, whose load the
+split had lightened, came out short:
+
+.. code-block:: text
+
+   u_sram6.ram/wd_in[7]   -1.60
+   u_sram7.ram/wd_in[7]   -0.26
+   u_sram9.ram/wd_in[17]  +0.70
+
+A margin of 8 ps takes 60 endpoints and splits 119 nets, which also
+covers those siblings.
