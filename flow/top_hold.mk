@@ -3,7 +3,7 @@
 # yet, so sign-off, the checks and the hand-off still read the clock ECO's
 # database.
 top_hold_results = $(TOP_WORK)/results/asap7/skarn_mle/hold
-TOP_HOLD_MARGIN ?= 3
+TOP_HOLD_MARGIN ?= 8
 TOP_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 
 .PHONY: top-eco-hold

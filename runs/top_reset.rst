@@ -506,3 +506,10 @@ split had lightened, came out short:
 
 A margin of 8 ps takes 60 endpoints and splits 119 nets, which also
 covers those siblings.
+
+With a margin of 8 ps it placed 60 buffers and routed 119 nets to 0
+violations (about an hour on 4 threads beside the sign-off). The same
+probe at FF then reads every hold endpoint met, the worst
+u_sram9.ram/wd_in[17] at +0.86 ps and the next u_sram0.ram/wd_in[4] at
++3.34 ps. Setup at SS was not probed on it, and the stage was not run on
+the clock ECO's result or signed off.

@@ -274,8 +274,12 @@ kit used.
   u_table_load.write_data[7] to u_sram9.ram/wd_in[7]), and flat timing
   fails on the same hold. The Vt stage cannot slow these paths, which are
   RVT throughout. The hold stage (flow/top/eco_hold.tcl) was tried on the
-  Vt stage's database only, and it is not run by `make signoff`; running
-  it on the clock ECO's result and signing that off is the open step.
+  Vt stage's database only: with an 8 ps margin, 60 buffers and 119
+  routed nets, a probe at FF reads every hold endpoint met (worst +0.86
+  ps), and setup was not probed. It is not run by `make signoff`.
+  Running it on the clock ECO's result, with the sign-off configuration
+  reading its database and its goals raised for the new cells, and
+  signing that off is the open step.
 - The second layout of the mend (reset_signoff_1, without the last
   fault's mend) was superseded unsigned. Its tile signed off at the
   760 and 540 ps budgets, and its top's ECO configuration failed only on
