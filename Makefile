@@ -187,7 +187,7 @@ top-eco-hold-level: top-eco-clock-level
 TILE_SIGNOFF_CORES ?= 6
 TILE_SIGNOFF_CONFIG ?= signoff/skarn_tile.toml
 TOP_SIGNOFF_CONFIG ?= signoff/skarn_mle_eco.toml
-TOP_LEVEL_TARGET ?= top-eco-clock-level
+TOP_LEVEL_TARGET ?= top-eco-hold-level
 # --record after a change that moves a level's figures
 TOP_SIGNOFF_FLAGS ?=
 TILE_SIGNOFF_FLAGS ?=

@@ -9,8 +9,7 @@ top_clock_route = $(TOP_WORK)/results/asap7/skarn_mle/clock_route
 top_clock = $(TOP_WORK)/results/asap7/skarn_mle/clock
 TILE_CLOCK_BUFFER ?= BUFx4f_ASAP7_75t_L
 
-# sign-off, the project's checks and the hand-off read the ECO's database
-TOP_FINAL = $(top_clock)
+# flow/top_hold.mk's stage follows on this result and gives TOP_FINAL
 
 .PHONY: top-eco-clock top-eco-clock-route top-eco-clock-vt
 top-eco-clock: top-eco-clock-route top-eco-clock-vt

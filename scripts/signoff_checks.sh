@@ -31,7 +31,7 @@ check() {
 }
 
 tile_final=${TILE_FINAL:-build/skarn_tile/results/asap7/skarn_tile/hold}
-top_final=${TOP_FINAL:-build/skarn_mle/results/asap7/skarn_mle/clock}
+top_final=${TOP_FINAL:-build/skarn_mle/results/asap7/skarn_mle/hold}
 
 if [ $phase != ir ]; then
   rm -f $out/*.status

@@ -2,7 +2,7 @@
 # The register clock pins' slew limit at TT, held at the tiles' clock pins of
 # the routed top. SS and FF are reported.
 cd "$(dirname "$0")/.."
-top_final=${TOP_FINAL:-build/skarn_mle/results/asap7/skarn_mle/clock}
+top_final=${TOP_FINAL:-build/skarn_mle/results/asap7/skarn_mle/hold}
 tile_views=${TILE_VIEWS:-build/skarn_tile/views}
 out=${TILE_CLOCK_PINS_OUT:-build/tile_clock_pins}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}

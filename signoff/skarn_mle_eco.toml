@@ -5,28 +5,33 @@ patience = 4
 
 [files]
 synth = "build/skarn_mle/results/asap7/skarn_mle/base/1_2_yosys.v"
-odb = "build/skarn_mle/results/asap7/skarn_mle/clock/6_final.odb"
-gds = "build/skarn_mle/results/asap7/skarn_mle/clock/6_final.gds"
+odb = "build/skarn_mle/results/asap7/skarn_mle/hold/6_final.odb"
+gds = "build/skarn_mle/results/asap7/skarn_mle/hold/6_final.gds"
 
-# Release 1.1 is release 1.0's routed top with a clock buffer beside each
-# tile clock pin. The buffers found free sites in the rows beside the
-# tiles, so no cell of release 1.0 moved, and only the nets that feed or
-# leave them were routed again.
+# The final top is the Vt stage's routed top with two ECO stages on it: a
+# clock buffer beside each tile clock pin (eco/), then a delay buffer before
+# each hold endpoint under the hold stage's margin (flow/top_hold.mk). Both
+# stages place their buffers on free sites with every other cell locked, so
+# no cell of the Vt stage's result moves, and they route again only the nets
+# that feed or leave the buffers.
 [frozen]
 start = "build/skarn_mle/results/asap7/skarn_mle/vt/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "placement"]
-reason = "an ECO after hand-off must leave the unit's logic, pins, pin order and outline as the cluster placed them, and the new buffers fit into free sites, so release 1.0's placement stays too"
+reason = "an ECO after hand-off must leave the unit's logic, pins, pin order and outline as the cluster placed them, and the new buffers fit into free sites, so the Vt stage's placement stays too"
 
-# the ECO's own targets: sixteen buffers, and only the nets that feed them or
-# leave them routed again (24), with the neighbours that the router moves
-# where the new wires meet them (70 in the first run that routed clean)
+# the ECO stages' own targets: the clock ECO's sixteen buffers and at most
+# TOP_HOLD_MAX_BUFFERS (80) from the hold stage, which stops above that;
+# the nets that feed or leave them routed again, with the neighbours that
+# the router moves where the new wires meet them: 94 for the clock ECO
+# (24 nets routed, 70 neighbours), and for the hold stage at most 160 split
+# nets with about three neighbours each, the clock ECO's ratio
 [[goal]]
 figure = "cells_added"
-max = 16
+max = 96
 
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 750
 
 [[mode]]
 name = "func"

@@ -8,6 +8,7 @@ set source $::env(TOP_HOLD_SOURCE)
 set hold_margin $::env(TOP_HOLD_MARGIN)
 set setup_reserve 100.0
 set buffer_cell $::env(TOP_HOLD_BUFFER)
+set max_buffers $::env(TOP_HOLD_MAX_BUFFERS)
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -51,6 +52,10 @@ foreach name $endpoints {
 }
 if {[llength $loads] == 0} {
   error "eco hold: no endpoint under the margin"
+}
+# the configuration's cells_added and nets_rerouted goals allow this many
+if {[llength $loads] > $max_buffers} {
+  error "eco hold: [llength $loads] endpoints under the margin, more than $max_buffers"
 }
 
 remove_fillers
