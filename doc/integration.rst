@@ -499,10 +499,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes one folder for each release,
-build/handoff/skarn_mle-1.1, from the final databases of the top
-(build/skarn_mle/results/asap7/skarn_mle/clock, after the ECO) and the
-tile (build/skarn_tile/results/asap7/skarn_tile/hold, after its hold
-stage). ``make signoff``,
+build/handoff/skarn_mle-RELEASE (HANDOFF_RELEASE), from the final
+databases of the top (build/skarn_mle/results/asap7/skarn_mle/hold,
+after the clock ECO and the top's hold stage; release 1.1's is the clock
+ECO's, under clock) and the tile
+(build/skarn_tile/results/asap7/skarn_tile/hold, after its hold stage). ``make signoff``,
 or the level targets that it calls, must run first.
 
 .. list-table::
@@ -881,7 +882,7 @@ scripts/check_slices.tcl reads a database and a slice table and reports,
 for each register and in all, the share of bits whose origin lies within
 two rows of its slot, along and across the rows. It fails below 98%::
 
-   DB=build/skarn_mle/results/asap7/skarn_mle/clock/6_final.odb TABLE=flow/top/slices.tcl \
+   DB=build/skarn_mle/results/asap7/skarn_mle/hold/6_final.odb TABLE=flow/top/slices.tcl \
      openroad -exit -no_splash -no_init scripts/check_slices.tcl
 
 Without TABLE it reads the tile's table. ``make tile-slices`` and

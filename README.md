@@ -14,28 +14,22 @@ doc/integration.rst.
 
 ![release 1.1: tiles (green) above and below the SRAM band (yellow) and the M6 spine (blue)](runs/skarn_mle_1.1_floorplan.png)
 
-The RTL on main mends eight faults of both levels at the assertion of
-either reset (runs/top_reset.rst): no handshake completes at a core_clk
-edge in a core reset, a START or a coefficient write is taken whole or
-dropped whole at a ring reset, a coefficient write that completes in the
-ring_clk cycle before a tile's ring reset is dropped, STATUS.busy no
-longer reads 1 at a core reset, and each domain of the top and of the
-tile takes the other domain's reset as a level through a two-stage
-synchronizer. `make signoff` builds this RTL with release 1.1's recipe:
-both levels from RTL, the top's Vt stage and the clock ECO, and signs
-off the tile (skarn_tile) and the ECO's configuration of the top
-(skarn_mle-eco). In its build of the RTL at 17903e9 from an empty
-folder (reset_signoff_3), the tile signs off with SIGNOFF PASS
-skarn_tile (27 passed, setup +9.6 ps at SS, hold +2.2 ps at FF). The top
-routed to 0 violations, and the sign-off of its clock ECO's database
-fails only on hold at FF (SIGNOFF FAIL skarn_mle-eco, 29 passed, DRC,
-LVS, IR and the IR sum of both levels among them): -5.9 ps on u_sram9.ram/wd_in[7], with two more
-SRAM write-data pins at -2.9 and -2.7 ps, all on paths already in RVT
-(runs/top_reset.rst). So the top is not signed off, and release 1.1
-(e564cd2) stays the last signed-off layout. It holds none of these
-mends, and the table below is release 1.1's. A hold stage with delay
-buffers (flow/top/eco_hold.tcl, `make top-eco-hold`) is in the tree but
-not yet in `make signoff`.
+The RTL on main mends four faults of release 1.1 at the assertion of
+either reset (Open items lists them) and three that earlier commits of
+the mend brought in and that no release holds: a START whose last flit
+reached the top node at the first ring_clk edge of a ring reset ran,
+STATUS.busy read 1 for one ring_clk cycle after core_rst_n fell, and a
+coefficient write that completed in the ring_clk cycle after ring_rst_n
+fell was copied into base (runs/top_reset.rst). `make signoff` builds
+this RTL with release 1.1's recipe and one stage more: both levels from
+RTL, the top's Vt stage, the clock ECO, and a hold stage that puts a
+delay buffer before each hold endpoint of the top under 8 ps at FF
+(flow/top_hold.mk). It signs off the tile (skarn_tile) and the top's
+final database (skarn_mle-eco). No layout of this RTL is signed off yet:
+the layout of the RTL at 17903e9 (reset_signoff_4) is being built from
+an empty build folder. Release 1.1 (e564cd2) stays the last signed-off
+layout. It holds none of these mends, and the table below is release
+1.1's.
 
 Release 1.1 is release 1.0 with a clock buffer beside each of the 16
 tile clock pins, added by an ECO on release 1.0's routed top
@@ -185,13 +179,20 @@ hold stage (`tile-hold`) and views, then the top and the top's Vt stage
 release 1.1 (`top-eco-clock`, eco/tile_clock.mk): a buffer beside each
 tile clock pin on the Vt stage's result, routed in a window with only the
 changed nets, then a Vt round on its extraction and the final report and
-GDS (results under clock). The stages on routed databases have stamps of
-their own, so each is redone when it or its input changes. The tile's
+GDS (results under clock), and then the hold stage (`top-eco-hold`,
+flow/top_hold.mk, flow/top/eco_hold.tcl) on the clock ECO's result: a
+BUFx2_ASAP7_75t_R before each register or SRAM input whose hold slack at
+FF is under 8 ps and whose setup slack is at least 100 ps, at most 80 of
+them, legalized with every other cell locked, only the nets that they
+split routed again, then the final report and GDS (results under hold,
+the database that sign-off, the checks and the hand-off read). The
+stages on routed databases have stamps of their own, so each is redone
+when it or its input changes. The tile's
 sign-off run starts as soon as the tile's views are written and runs
 beside the top's build and the ECO (TILE_SIGNOFF_CORES threads, 6 by
 default), since the top's levels check reads the tile's finished run.
-Once the ECO is done, the sign-off command runs on the ECO's
-configuration, signoff/skarn_mle_eco.toml (SIGNOFF_CORES threads), and
+Once the hold stage is done, the sign-off command runs on the top's
+final configuration, signoff/skarn_mle_eco.toml (SIGNOFF_CORES threads), and
 beside it the part of scripts/signoff_checks.sh that reads only the final
 databases: the slice, utilization, Vt mix, floorplan and scan shift
 checks of both levels, the tile clock pins, flat timing and the
@@ -210,8 +211,8 @@ behind the witness buffer (tests/formal/witness_skid).
 `make top-image-floorplan` and `make top-image-clocks` draw the top and
 the clock nets to the tiles (TOP_FINAL, TOP_IMAGE_RELEASE).
 
-`make handoff` writes build/handoff/skarn_mle-1.1 from the ECO's
-database: the full unit's GDS (tiles merged, SRAM cells empty) and the
+`make handoff` writes build/handoff/skarn_mle-RELEASE (HANDOFF_RELEASE,
+1.1 by default) from the top's final database: the full unit's GDS (tiles merged, SRAM cells empty) and the
 tile's GDS, the abstract LEF, late and early Liberty views at SS, TT and
 FF, both netlists and SPEF files, stand-alone SDCs by mode and corner,
 and a scan chain file. `make handoff-check` checks the LEF's pins against
@@ -251,40 +252,26 @@ kit used.
 
 ## Open items
 
-- Release 1.1 (e564cd2), the last signed-off layout, has the reset
-  faults that the RTL on main mends (runs/top_reset.rst), and they stay
-  open until a layout of that RTL signs off at both levels. A ring reset
-  can split a START between its capture registers, so the sequencer hangs
-  or a table load writes SRAM entries that the host did not name.
-  wit_ready and out_valid stay high at the first core_clk edge in a core
-  reset and show their flops' power-up values before the first edge. A
-  write at the fall of core_rst_n can be taken by some of CONFIG's bits
-  and refused by others. A START whose last flit reaches the top node at
-  the first ring_clk edge of a ring reset runs. STATUS.busy reads 1 for
-  one ring_clk cycle after core_rst_n falls. A coefficient write at the
-  instant of a core reset can leave a malformed flit on ring_out. A
-  coefficient write whose last flit reaches its tile in the ring_clk
-  cycle after ring_rst_n falls is copied into base. Release 1.1 keeps
-  the registers of wit_ready and out_valid on its scan chains. Only the
-  first layout of the mend (top_reset_1, RTL of 00c4cc2), which was
-  superseded unsigned, has them off the chains, and the RTL on main puts
-  them on chain 0.
-- The top of the third layout (reset_signoff_3) misses hold at FF in
-  its skarn_mle-eco sign-off on three SRAM write-data pins (worst -5.9 ps,
-  u_table_load.write_data[7] to u_sram9.ram/wd_in[7]), and flat timing
-  fails on the same hold. The Vt stage cannot slow these paths, which are
-  RVT throughout. The hold stage (flow/top/eco_hold.tcl) was tried on the
-  Vt stage's database only: with an 8 ps margin, 60 buffers and 119
-  routed nets, a probe at FF reads every hold endpoint met (worst +0.86
-  ps), and setup was not probed. It is not run by `make signoff`.
-  Running it on the clock ECO's result, with the sign-off configuration
-  reading its database and its goals raised for the new cells, and
-  signing that off is the open step.
-- The second layout of the mend (reset_signoff_1, without the last
-  fault's mend) was superseded unsigned. Its tile signed off at the
-  760 and 540 ps budgets, and its top's ECO configuration failed only on
-  the levels check, which read the tile's report while the tile was being
-  signed off again (runs/top_reset.rst).
+- Release 1.1 (e564cd2), the last signed-off layout, has four reset
+  faults that the RTL on main mends (runs/top_reset.rst). A ring reset
+  alone can split a START between the capture registers of the
+  sequencer, the witness buffer, the table load and the weight shifter,
+  so the sequencer enters an evaluation and hangs with wit_ready low
+  until a core reset, or a table load writes SRAM entries that the host
+  did not name. wit_ready and out_valid stay high at the first core_clk
+  edge in a core reset, so a word or a beat is transferred while the
+  core domain is in reset, and they show their flops' power-up values
+  before the first edge. A write that completes at the ring_clk edge at
+  which core_rst_n falls can be taken by some of CONFIG's bits and
+  refused by others. A coefficient write at the instant of a core reset
+  can leave a malformed flit on a tile's ring_out, such as a read header
+  that the next tile answers.
+- The layout of the RTL on main: the tile of reset_signoff_3 signs off
+  (SIGNOFF PASS skarn_tile, setup +9.6 ps at SS, hold +2.2 ps at FF), and
+  its top, after the Vt stage and the clock ECO, failed its skarn_mle-eco
+  sign-off on hold at FF alone (-5.9 ps on u_sram9.ram/wd_in[7], three
+  SRAM write-data pins in all, on RVT paths). The hold stage mends that
+  layout's top; reset_signoff_4 builds it in `make signoff`.
 
 - Each tile is clocked later than in release 1.0, by 3.8 to 43.1 ps at
   the tile pins at SS, although every new buffer is in the fastest Vt that
