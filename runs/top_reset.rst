@@ -513,3 +513,29 @@ probe at FF then reads every hold endpoint met, the worst
 u_sram9.ram/wd_in[17] at +0.86 ps and the next u_sram0.ram/wd_in[4] at
 +3.34 ps. Setup at SS was not probed on it, and the stage was not run on
 the clock ECO's result or signed off.
+
+Fourth layout
+-------------
+
+The hold stage runs in ``make signoff`` from 83aa6e9 on: the top's
+configuration reads the hold stage's database, and its cells_added and
+nets_rerouted goals admit the stage's own buffers and nets (96 and 750,
+from 16 and 100). The build folder was empty again, so one ``make
+signoff`` with --record at both levels (TILE_SIGNOFF_CORES=4,
+SIGNOFF_CORES=8, the flows at their default 8 and 11 threads) rebuilt
+everything, the tile first by ``make tile-level`` in the same folder.
+
+The tile's input hash (4c56aaae751b0578) and hold stage hash
+(b5e57a9014de04ef) are those of the third layout, and the rebuild gives
+the same tile: 1 h 56 min to final, 5 min for the hold stage and 2 min
+for the views, and the same figures in its sign-off, which rewrote
+runs/signoff.csv without a change (SIGNOFF PASS skarn_tile, 27 passed,
+in 33 min beside the top's flow):
+
+.. code-block:: text
+
+   setup_slack_ns=0.009572 hold_slack_ns=0.002183 power_mw=13.897 synth_cells=20562
+   mutants: survivor 5 (ring.assembly_gate enable stuck at 1)
+   SIGNOFF PASS skarn_tile: 27 passed
+
+The top's input hash is again d70b8f08501cc576.
