@@ -538,4 +538,21 @@ in 33 min beside the top's flow):
    mutants: survivor 5 (ring.assembly_gate enable stuck at 1)
    SIGNOFF PASS skarn_tile: 27 passed
 
-The top's input hash is again d70b8f08501cc576.
+The top's input hash is again d70b8f08501cc576. The top took 52 min for
+global placement, 3.3 min for detailed placement, 4.9 min for the clock
+tree, 21.5 min for global route and 63.3 min for detailed route, which
+ended with 0 violations on 11 threads beside the tile's sign-off (2 h 40
+min from the start of the top to its final report and GDS). The Vt stage
+took 11 min and gives the third layout's result again:
+
+.. code-block:: text
+
+   eco vt: 64 budget pins of the tiles, 127 cells to SLVT, 9 kept for hold
+   eco vt: 6 SRAM clock buffers to a faster Vt
+   eco vt: launch round 1, no clock buffer to a slower Vt
+   worst slack max 10.1
+   worst slack min -5.7
+
+The Vt stage's hash (1659e1a6a7aa1a60) differs from the third layout's,
+since it covers the tile's GDS, whose header holds the time at which it
+was written.
