@@ -25,9 +25,14 @@ this RTL with release 1.1's recipe and one stage more: both levels from
 RTL, the top's Vt stage, the clock ECO, and a hold stage that puts a
 delay buffer before each hold endpoint of the top under 8 ps at FF
 (flow/top_hold.mk). It signs off the tile (skarn_tile) and the top's
-final database (skarn_mle-eco). No layout of this RTL is signed off yet:
-the layout of the RTL at 17903e9 (reset_signoff_4) is being built from
-an empty build folder. Release 1.1 (e564cd2) stays the last signed-off
+final database (skarn_mle-eco). No layout of this RTL is signed off at
+both levels yet. Its fourth layout (reset_signoff_4, RTL of 17903e9,
+recipe of 83aa6e9), built by one `make signoff` from an empty build
+folder, has a signed-off tile (SIGNOFF PASS skarn_tile, setup +9.6 ps at
+SS, hold +2.2 ps at FF), and its top was routed to 0 violations and
+passed the Vt stage and the clock ECO; the hold stage and the top's
+sign-off were running when this was written (runs/top_reset.rst,
+Fourth layout). Release 1.1 (e564cd2) stays the last signed-off
 layout. It holds none of these mends, and the table below is release
 1.1's.
 
@@ -270,8 +275,10 @@ kit used.
   (SIGNOFF PASS skarn_tile, setup +9.6 ps at SS, hold +2.2 ps at FF), and
   its top, after the Vt stage and the clock ECO, failed its skarn_mle-eco
   sign-off on hold at FF alone (-5.9 ps on u_sram9.ram/wd_in[7], three
-  SRAM write-data pins in all, on RVT paths). The hold stage mends that
-  layout's top; reset_signoff_4 builds it in `make signoff`.
+  SRAM write-data pins in all, on RVT paths). The fourth layout
+  (reset_signoff_4) rebuilds both with the hold stage in `make signoff`;
+  its top sign-off, the project checks on its databases, the IR sum, the
+  hand-off and the hand-off check are not recorded yet.
 
 - Each tile is clocked later than in release 1.0, by 3.8 to 43.1 ps at
   the tile pins at SS, although every new buffer is in the fastest Vt that
