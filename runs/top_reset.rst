@@ -556,3 +556,18 @@ took 11 min and gives the third layout's result again:
 The Vt stage's hash (1659e1a6a7aa1a60) differs from the third layout's,
 since it covers the tile's GDS, whose header holds the time at which it
 was written.
+
+The clock ECO took 43 min (its windowed detailed route 1,718 s) and left
+the flow's view, several corners in one session, at setup -1.7 ps and
+hold -5.9 ps. The hold stage then read the clock ECO's database and
+chose 69 endpoints under its 8 ps margin at FF, every one with at least
+100 ps of setup slack, and split 136 nets. The worst were:
+
+.. code-block:: text
+
+   eco hold: u_lookup.sram_address[7]$_DFF_P_/SI, hold slack -11.967233 ps   (shift path)
+   eco hold: u_witness.head_data[58]$_DFF_P_/D, hold slack -8.455597 ps
+   eco hold: u_sram9.ram/wd_in[7], hold slack -5.943857 ps
+   eco hold: u_witness.head_data[22]$_DFF_P_/D, hold slack -3.339579 ps
+   eco hold: u_sram4.ram/wd_in[7], hold slack -2.857076 ps
+   eco hold: u_sram8.ram/wd_in[17], hold slack -2.683465 ps
