@@ -97,7 +97,7 @@ tile_sources = $(shell $(tile_make) -s --no-print-directory print-VERILOG_FILES 
 # The tile's GDS is merged by the Vt stage, whose stamp covers it.
 top_tile_views = $(tile_views)/skarn_tile.lef $(tile_views)/skarn_tile_slow.lib $(tile_views)/skarn_tile_fast.lib
 top_sources = $(shell $(TOP_FLOW) -s --no-print-directory print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p') \
-  $(filter-out flow/top/eco_vt.tcl flow/top/eco_hold.tcl,$(sort $(wildcard flow/top.mk flow/top/* flow/common/* constraints/skarn_mle/*))) \
+  $(filter-out flow/top/eco_vt.tcl flow/top/eco_hold.tcl flow/top/eco_hold_repair.tcl,$(sort $(wildcard flow/top.mk flow/top/* flow/common/* constraints/skarn_mle/*))) \
   $(TOP_EXTRA_SOURCES) $(top_tile_views)
 # Called through a variable so that make -n prints these recipes and does
 # not run their rm -rf, which it would do for a line naming $$(MAKE).
@@ -167,7 +167,7 @@ top-eco-clock-level: top-level
 # the hold stage on the clock ECO's result, redone when that result or the
 # stage changes
 top-eco-hold-level: top-eco-clock-level
-	hash=$$(cat $(TOP_WORK)/clock.hash flow/top_hold.mk flow/top/eco_hold.tcl | sha256sum | cut -c1-16); \
+	hash=$$(cat $(TOP_WORK)/clock.hash flow/top_hold.mk flow/top/eco_hold.tcl flow/top/eco_hold_repair.tcl | sha256sum | cut -c1-16); \
 	if [ -s $(TOP_WORK)/hold.hash ] && [ "$$(cat $(TOP_WORK)/hold.hash)" = "$$hash" ] && [ -s $(top_hold_results)/6_final.gds ]; then \
 	  echo "top hold stage: inputs unchanged ($$hash), cached result kept"; $(call stage_time,top eco hold kept $$hash); \
 	else \

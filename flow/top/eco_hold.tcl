@@ -141,14 +141,11 @@ dict for {name rule} $kept_rules {
   [$block findNet $name] setNonDefaultRule $rule
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# the router's markers are mended in a session of its own
+# (flow/top/eco_hold_repair.tcl), since a second router pass in this
+# process would hold both passes' memory; the fill follows there
 puts "eco hold: [llength $buffers] buffers, $rerouted nets routed, $violations router violations"
-if {$violations > 0} {
-  error "eco hold: $violations routing violations left"
-}
-if {![design_is_routed]} {
-  error "eco hold: nets left unrouted"
-}
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set file [open $::env(REPORTS_DIR)/eco_hold_violations.txt w]
+puts $file $violations
+close $file
+write_db $::env(RESULTS_DIR)/6_eco_hold_routed.odb
