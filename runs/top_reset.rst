@@ -571,3 +571,27 @@ chose 69 endpoints under its 8 ps margin at FF, every one with at least
    eco hold: u_witness.head_data[22]$_DFF_P_/D, hold slack -3.339579 ps
    eco hold: u_sram4.ram/wd_in[7], hold slack -2.857076 ps
    eco hold: u_sram8.ram/wd_in[17], hold slack -2.683465 ps
+
+The hold stage placed the 69 buffers, routed the 136 nets in a window of
+410 by 112 um (0, 100.3 to 410.4, 212.0 um) and ended with 6 markers on
+M4 after 59 iterations, so the stage stopped and ``make signoff`` ended
+without the top's sign-off, the project checks or the IR sum (the
+make signoff run took 4 h 14 min). The markers lie at two columns of
+SRAM pins where the buffers crowd (29 of the 69 buffers between x = 90
+and 102 um, 21 between x = 203 and 217 um):
+
+.. code-block:: text
+
+   Short               u_lookup.word[43] and u_lookup.word[44]   M4 (213.605, 160.128)
+   Metal Spacing       sram_write_data[0] and net18227           M4 (96.833, 132.960)
+   EOL, 3 eolKeepOut   the same two nets at the same place
+
+Neither u_lookup.word net was split by the stage: the router moved them
+as neighbours. The stage wrote no database, since it stopped before its
+fill. It now writes its routed database and the marker count, and a
+second session routes again every net that a marker names, in a window
+around them, before the fill; a second router pass in the first
+session's process is avoided, since in the clock ECO such a pass was
+killed, probably for memory. The stage was run again in this form on
+the same clock ECO result (make top-eco-hold-level, every earlier stage
+kept by its hash).

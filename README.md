@@ -30,8 +30,10 @@ both levels yet. Its fourth layout (reset_signoff_4, RTL of 17903e9,
 recipe of 83aa6e9), built by one `make signoff` from an empty build
 folder, has a signed-off tile (SIGNOFF PASS skarn_tile, setup +9.6 ps at
 SS, hold +2.2 ps at FF), and its top was routed to 0 violations and
-passed the Vt stage and the clock ECO; the hold stage and the top's
-sign-off were running when this was written (runs/top_reset.rst,
+passed the Vt stage and the clock ECO. Its hold stage placed 69 buffers
+but left 6 router markers on M4 at two SRAM pin columns, so that `make
+signoff` stopped before the top's sign-off; the stage now routes the
+nets named in the markers again in a second session (runs/top_reset.rst,
 Fourth layout). Release 1.1 (e564cd2) stays the last signed-off
 layout. It holds none of these mends, and the table below is release
 1.1's.
@@ -276,9 +278,10 @@ kit used.
   its top, after the Vt stage and the clock ECO, failed its skarn_mle-eco
   sign-off on hold at FF alone (-5.9 ps on u_sram9.ram/wd_in[7], three
   SRAM write-data pins in all, on RVT paths). The fourth layout
-  (reset_signoff_4) rebuilds both with the hold stage in `make signoff`;
-  its top sign-off, the project checks on its databases, the IR sum, the
-  hand-off and the hand-off check are not recorded yet.
+  (reset_signoff_4) rebuilt both with the hold stage in `make signoff`,
+  whose first form stopped on 6 router markers. The top's sign-off, the
+  project checks on its databases, the IR sum, the hand-off and the
+  hand-off check have not run on it.
 
 - Each tile is clocked later than in release 1.0, by 3.8 to 43.1 ps at
   the tile pins at SS, although every new buffer is in the fastest Vt that
