@@ -41,30 +41,18 @@ layout. It holds none of these mends, and the table below is release
 Release 1.1 is release 1.0 with a clock buffer beside each of the 16
 tile clock pins, added by an ECO on release 1.0's routed top
 (runs/top_eco_clock.rst), and with hand-off views that the cluster can
-time as delivered (runs/handoff_views.rst). Release 1.0's RTL and
-constraints are unchanged, and of its flow only the Vt rounds changed,
-which now read timing as a fresh session does and write the same
-databases byte for byte, so `make signoff` still rebuilds release 1.0's
-databases, and the ECO is a scripted stage on them with its own sign-off
-configuration (signoff/skarn_mle_eco.toml, named skarn_mle-eco, with a
-[frozen] table against release 1.0's routed top). One uninterrupted
-`make signoff` in a fresh clone of e564cd2, with the lock beside it and
-release 1.0's build stages kept from the build cache by content hash,
-gave SIGNOFF PASS at skarn_tile (tile_signoff_11) and at skarn_mle-eco
-(eco_signoff_4), and every project check passes (12 of 12), the tile
-clock pins among them; `make handoff` and `make handoff-check` followed
-in the same clone (runs/release_1.1.rst). The hand-off views are set and
-checked at four conditions at the ports: the pin table's loads, the
-sign-off's input driver with 16 and 40 fF more, and a 60 ps clock
-transition. signoff/pending holds rows for release 1.2's top only. Release 1.0 stays signed off as
-runs/release_1.0.rst records it. Later commits build release 1.2 beside
-release 1.1 (below), and `make signoff` rebuilt and signed off release
-1.1 up to the reset mend, whose RTL it now builds. Of release 1.1's flow
-they changed only the flat timing
-check, whose tile means were one register each (flat_rel11_fix), and the
-hand-off, whose views are now tables over transition and load
-(handoff_dev_3), so `make handoff` on release 1.1's databases gives views
-of that form.
+time as delivered (runs/handoff_views.rst). Its ECO is a scripted stage
+with its own sign-off configuration (signoff/skarn_mle_eco.toml, named
+skarn_mle-eco, with a [frozen] table against the Vt stage's routed top).
+One uninterrupted `make signoff` in a fresh clone of e564cd2 gave SIGNOFF
+PASS at skarn_tile (tile_signoff_11) and at skarn_mle-eco
+(eco_signoff_4), and every project check passed (12 of 12); `make
+handoff` and `make handoff-check` followed in the same clone
+(runs/release_1.1.rst). Release 1.0 stays signed off as
+runs/release_1.0.rst records it. signoff/pending holds rows for release
+1.2's top only. `make handoff` now writes its views as tables over
+transition and load (handoff_dev_3), checked at seven conditions at the
+ports.
 
 ## Targets and results
 
@@ -211,8 +199,7 @@ takes 1 h 14 min: 25 min of tile sign-off, then 50 min of the ECO's
 sign-off with the database checks beside it (runs/release_1.1.rst). Per-stage targets
 are `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`,
 `tile-route`, `tile-final`, `tile-views` and the same for `top-`, with
-`top-grt` to stop at global route. The older ECO stage with hold repair
-never finished and has been removed from the flow (runs/top_eco.rst).
+`top-grt` to stop at global route.
 `make witness-proof` runs the proofs
 behind the witness buffer (tests/formal/witness_skid).
 `make top-image-floorplan` and `make top-image-clocks` draw the top and
