@@ -56,14 +56,16 @@ puts "eco hold repair: $first_violations violations, $markers markers, [dict siz
 
 set violations 0
 if {[dict size $nets] > 0} {
-  global_route -start_incremental -allow_congestion
+  # the incremental router takes up only nets whose pins change, so the
+  # guides come from a global route of every net, and the nets that keep
+  # their wires drop theirs below
   dict for {name net} $nets {
     puts "eco hold repair: $name"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold_repair.rpt
+  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold_repair.rpt
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       $net clearGuides
