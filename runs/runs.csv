@@ -178,3 +178,4 @@ reset_3_holdtrial,"hold stage on the third layout's Vt stage database (flow/top/
 reset_3_holdtrial8,"the same stage with a margin of 8 ps: 60 buffers, 119 nets routed to 0 violations; FF probe (flow SDC, propagated clocks, FF alone) worst hold +0.86 ps (u_sram9.ram/wd_in[17]); SS setup not probed; not on the clock ECO's result, not signed off",hold ECO,,,0.86,,0,
 reset_signoff_4_tile,"tile of the coefficient mend (17903e9) rebuilt from an empty folder by make tile-level and make signoff at 83aa6e9 on 8 threads (input hash 4c56aaae751b0578, hold stage b5e57a9014de04ef, as reset_signoff_3): 1 h 56 min to final, hold stage and views 7 min; SIGNOFF PASS skarn_tile, 27 passed, in 33 min beside the top flow, figures equal to reset_signoff_3 (setup +9.6 ps at SS, hold +2.2 ps at FF, 13.897 mW, 20,562 cells; mutant survivor 5)",sign-off,9.6,0,2.2,0,0,
 reset_signoff_4_top,"top of the coefficient mend on that tile by make signoff at 83aa6e9 on 11 threads (input hash d70b8f08501cc576): global placement 52 min, detailed placement 3.3 min, CTS 4.9 min, global route 21.5 min, detailed route 63.3 min to 0 violations; Vt stage (1659e1a6a7aa1a60) setup +10.1 ps, hold -5.7 ps in the flow view; clock ECO (095a7ea93bc8c520) 43 min; hold stage 69 buffers, 136 nets, 6 M4 markers left at SRAM pin columns, stage stopped, no top sign-off",route,,,,0,6,
+reset_4_hold,"hold stage in two sessions on the fourth layout's clock ECO result (make top-eco-hold-level at 8271f5a, second session by hand at c00bb95): 69 buffers, 136 nets, 6 M4 markers after the first session; 4 marker nets routed again to 0 violations; partial sign-off run (--only parasitics,slack,frozen,goals, not a sign-off): slack 42 of 42 pass, setup +8.2 ps at SS, hold +3.8 ps at FF (u_sram0.ram/wd_in[4]), frozen 5 of 5, cells_added 85, nets_rerouted 550",ECO,8.2,0,3.8,0,0,

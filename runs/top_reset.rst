@@ -595,3 +595,36 @@ session's process is avoided, since in the clock ECO such a pass was
 killed, probably for memory. The stage was run again in this form on
 the same clock ECO result (make top-eco-hold-level, every earlier stage
 kept by its hash).
+
+Its first session repeated the first run exactly: 69 buffers, 136 nets
+and the same 6 markers. The second session found the 4 nets that the
+markers name (u_lookup.word[43], u_lookup.word[44], sram_write_data[0],
+net18227), but the incremental global route gave them no guides, since
+it takes up only nets whose pins change, and the stage stopped. With
+guides from a global route of every net (c00bb95), the second session,
+started by hand on the first session's database with the same make
+variables, routed the 4 nets again in a window of 221 by 83 um to 0
+violations (21 after the router's first iteration), filled the rows,
+and the flow's final report and GDS followed (about 20 min in all). The
+hold stage's stamp was not written, since its second session was not
+started by make, so the next ``make signoff`` runs the whole stage again.
+
+A partial run of the sign-off command on this database (``signoff run
+signoff/skarn_mle_eco.toml --only parasitics,slack,frozen,goals``, in
+build/checks/hold_probe; not a sign-off) reads:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  slack        42 of 42 items passed
+   setup/func/SS  +0.008189 ns  out_ready to u_output.out_data[0]$_DFFE_PP_/D
+   hold/func/FF   +0.003792 ns  u_table_load.write_data[4]$_DFF_P_/QN to u_sram0.ram/wd_in[4]
+   hold/func/SS   +0.020482 ns,  hold/func/TT +0.015233 ns,  setup/func/TT +0.14917 ns,  setup/func/FF +0.22276 ns
+   cells_added 85 (at most 96), cells_moved 0, cells_removed 0, cells_resized 0
+   nets_rerouted 550 (at most 750)
+
+Its goals check errs on the goals whose figures come from checks that
+the partial run left out (bench cycles, die area), so its verdict is
+SIGNOFF FAIL by design of the partial run. DRC, LVS, the bench, gate
+simulation, IR, the project checks, the IR sum, the hand-off and the
+hand-off check were not run on this database.

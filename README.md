@@ -32,9 +32,14 @@ folder, has a signed-off tile (SIGNOFF PASS skarn_tile, setup +9.6 ps at
 SS, hold +2.2 ps at FF), and its top was routed to 0 violations and
 passed the Vt stage and the clock ECO. Its hold stage placed 69 buffers
 but left 6 router markers on M4 at two SRAM pin columns, so that `make
-signoff` stopped before the top's sign-off; the stage now routes the
-nets named in the markers again in a second session (runs/top_reset.rst,
-Fourth layout). Release 1.1 (e564cd2) stays the last signed-off
+signoff` stopped before the top's sign-off. The stage now routes the
+nets named in the markers again in a second session, which on that
+database, started by hand, routed clean; a partial run of the sign-off
+command on the result (slack, frozen and goals only, not a sign-off)
+reads setup +8.2 ps at SS and hold +3.8 ps at FF, 85 cells added and 550
+nets routed again (runs/top_reset.rst, Fourth layout). The top's
+sign-off, the project checks, the IR sum, the hand-off and its check
+have not run on it. Release 1.1 (e564cd2) stays the last signed-off
 layout. It holds none of these mends, and the table below is release
 1.1's.
 
@@ -266,9 +271,10 @@ kit used.
   sign-off on hold at FF alone (-5.9 ps on u_sram9.ram/wd_in[7], three
   SRAM write-data pins in all, on RVT paths). The fourth layout
   (reset_signoff_4) rebuilt both with the hold stage in `make signoff`,
-  whose first form stopped on 6 router markers. The top's sign-off, the
-  project checks on its databases, the IR sum, the hand-off and the
-  hand-off check have not run on it.
+  whose first form stopped on 6 router markers; the two-session stage
+  routed clean, and its result has had only a partial sign-off run. The
+  top's sign-off from one `make signoff`, the project checks, the IR sum,
+  the hand-off and the hand-off check are still to run.
 
 - Each tile is clocked later than in release 1.0, by 3.8 to 43.1 ps at
   the tile pins at SS, although every new buffer is in the fastest Vt that
