@@ -634,7 +634,7 @@ databases beside nothing else (build/checks_probe), passed ten of its
 eleven checks before this record was written: the slices, utilization,
 Vt mix (SLVT 22.4% at the top) and scan shift of both levels (the top's
 39 chains in 1,105 s), the floorplan, the four-state reset and the tile
-clock pins. Flat timing had passed func at SS (hold +20.5 ps), shift at
+clock pins. Flat timing had passed func at SS (setup +12.1 ps, hold +20.5 ps), shift at
 SS and func at FF (hold +3.8 ps, setup +216.9 ps) and was still timing
 shift at FF; its result is not recorded. The IR sum needs the top's
 sign-off report and did not run.
